@@ -1,0 +1,16 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of Gipping-SMI
+# ============================================================================
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all
+all: views
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+include signoff/signoff.mk

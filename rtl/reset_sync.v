@@ -1,0 +1,26 @@
+// ============================================================================
+// reset_sync.v
+// Reset synchronizer with test-mode bypass
+// ============================================================================
+
+module reset_sync (
+    input  wire clk,
+    input  wire test_mode,
+    input  wire rst_in_n,
+    output wire rst_out_n
+);
+
+    reg meta;
+    reg stable;
+
+    // Assertion and release are both synchronous, because the scan flops
+    // have no asynchronous reset. The clock must run while rst_in_n is low.
+    always @(posedge clk) begin
+        meta   <= rst_in_n;
+        stable <= meta;
+    end
+
+    // Test mode hands the reset to the pin so that ATPG controls it
+    assign rst_out_n = test_mode ? rst_in_n : stable;
+
+endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// sync_bits.v
+// Two-stage synchronizer for independent or Gray-coded bits
+// ============================================================================
+
+module sync_bits #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] meta;
+    reg [WIDTH-1:0] stable;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            meta   <= {WIDTH{1'b0}};
+            stable <= {WIDTH{1'b0}};
+        end else begin
+            meta   <= d;
+            stable <= meta;
+        end
+    end
+
+    assign q = stable;
+
+endmodule
