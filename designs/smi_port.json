@@ -1,0 +1,95 @@
+{
+  "top": "smi_port",
+  "files": [
+    "rtl/sync_bits.v",
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/sram_128x64.v",
+    "rtl/tx_crc.v",
+    "rtl/rx_lane.v",
+    "rtl/rx_align.v",
+    "rtl/rx_check.v",
+    "rtl/req_queue.v",
+    "rtl/reorder_buffer.v",
+    "rtl/replay_buffer.v",
+    "rtl/tx_frame.v",
+    "rtl/smi_port.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "cclk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    },
+    {
+      "port": "rxclk",
+      "period_ns": 1.0664,
+      "target_ns": 1.0664
+    }
+  ],
+  "reset": {
+    "port": "crst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gipping_smi_tb",
+    "files": [
+      "rtl/sram_256x64.v",
+      "rtl/secded_encode.v",
+      "rtl/secded_decode.v",
+      "rtl/bank_sched.v",
+      "rtl/bank_rmw.v",
+      "rtl/bank.v",
+      "rtl/req_xbar.v",
+      "rtl/rsp_xbar.v",
+      "rtl/core_regs.v",
+      "rtl/ahb_regs.v",
+      "rtl/gipping_smi.v",
+      "tb/gipping_smi_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bank_rates",
+      "+test=ppm_skew",
+      "+test=link_errors",
+      "+test=ecc",
+      "+test=resets",
+      "+test=regs",
+      "+test=order"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/smi_ref_model.sv",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/smi_port/settings.tcl",
+    "sdc": [
+      "constraints/smi_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
