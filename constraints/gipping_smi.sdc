@@ -1,0 +1,142 @@
+# ============================================================================
+# gipping_smi.sdc
+# Tile drivers, port budgets and crossings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Bank SRAMs
+# ----------------------------------------------------------------------------
+# The bank SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set bus_outputs [get_ports {hrdata* hreadyout hresp}]
+set_load 6 [get_ports {tx0_data* tx1_data* tx2_data* tx3_data*}]
+set_load 4 $bus_outputs
+set_load 3 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival cclk]
+set bus_clock  [at_mean_arrival hclk]
+
+# ----------------------------------------------------------------------------
+# rxclk0 to rxclk3: SerDes receive
+# ----------------------------------------------------------------------------
+# Receive data is timed from its rxclk at the pin, where the SerDes launches
+# it. Each receive reset is timed on its own clock.
+foreach port {0 1 2 3} {
+    set receive_clock($port) [at_mean_arrival rxclk$port]
+    set_input_delay -clock rxclk$port -max 375 [get_ports rx${port}_data*]
+    set_input_delay -clock rxclk$port -min 60  [get_ports rx${port}_data*]
+    set_input_delay {*}$receive_clock($port) 0 [get_ports rx${port}_rst_n]
+}
+
+# ----------------------------------------------------------------------------
+# cclk: SerDes transmit
+# ----------------------------------------------------------------------------
+set transmit [get_ports {tx0_data* tx1_data* tx2_data* tx3_data*}]
+set_output_delay {*}$core_clock -max 400 $transmit
+set_output_delay {*}$core_clock -min -50 $transmit
+
+set_input_delay {*}$core_clock 0 [get_ports crst_n]
+
+# ----------------------------------------------------------------------------
+# hclk: AHB-Lite
+# ----------------------------------------------------------------------------
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay  {*}$bus_clock -max 2000 $bus_inputs
+set_input_delay  {*}$bus_clock -min 0    $bus_inputs
+set_output_delay {*}$bus_clock -max 2000 $bus_outputs
+set_output_delay {*}$bus_clock -min 0    $bus_outputs
+
+set_input_delay {*}$bus_clock 0 [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
+# Test controls and scan chains
+# ----------------------------------------------------------------------------
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 200 $test_inputs
+set_input_delay {*}$core_clock -min 0   $test_inputs
+
+if {[info exists ::scan_free]} {
+    # In the layout flow scan_en is free and reaches flops of every clock. It
+    # is static in every mode of operation, so one bound covers all its paths.
+    set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+    # Static control: no hold relation.
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# Chains by clock: in each port n, 12n to 12n+8 on cclk and 12n+9 to 12n+11
+# on rxclkn; the top's own chains 48 to 78 on cclk and 79 on hclk.
+proc scan_bits {prefix first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "${prefix}\[$bit\]"
+    }
+    get_ports $names
+}
+set scan_clocks {}
+foreach port {0 1 2 3} {
+    set base [expr {12 * $port}]
+    lappend scan_clocks cclk $base [expr {$base + 8}]
+    lappend scan_clocks rxclk$port [expr {$base + 9}] [expr {$base + 11}]
+}
+lappend scan_clocks cclk 48 78 hclk 79 79
+
+foreach {clock first last} $scan_clocks {
+    set reference [at_mean_arrival $clock]
+    set_input_delay  {*}$reference -max 500 [scan_bits scan_in $first $last]
+    set_input_delay  {*}$reference -min 0   [scan_bits scan_in $first $last]
+    set_output_delay {*}$reference -max 500 [scan_bits scan_out $first $last]
+    set_output_delay {*}$reference -min 0   [scan_bits scan_out $first $last]
+}
+
+# ----------------------------------------------------------------------------
+# Raw resets
+# ----------------------------------------------------------------------------
+if {$smi_mode eq "func"} {
+    # crst_n and hresetn are asynchronous to every clock and enter the first
+    # stage of their reset synchronizer. The bound keeps the two stages of
+    # settling time.
+    set_max_delay 500 -ignore_clock_latency -from [get_ports {crst_n hresetn}] \
+        -to [get_pins {u_rst_core.meta*/D u_rst_bus.meta*/D}]
+    # The ports synchronize crst_n and their rx_rst_n inside, with the same
+    # bound on the way to their pins.
+    set_max_delay 500 -ignore_clock_latency -to [get_pins {u_port*/crst_n u_port*/rx_rst_n}]
+    # hresetn also holds hreadyout high and hresp low through gates while it
+    # is low. The bound leaves 1000 ps inside, after the bus's 2000 ps.
+    set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -to $bus_outputs
+    # Asynchronous reset inputs: no hold relation to any clock.
+    set_false_path -hold -from [get_ports {crst_n hresetn rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
+}
+
+# ----------------------------------------------------------------------------
+# hclk and cclk: register handshake
+# ----------------------------------------------------------------------------
+# Request, acknowledge and the core reset status cross through sync_bits.
+set request_first_stage [get_pins {u_core_regs.u_req_sync.meta*/D}]
+set answer_first_stages [get_pins {u_ahb.u_ack_sync.meta*/D u_ahb.u_ready_sync.meta*/D}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks hclk] -to $request_first_stage
+set_max_delay 800 -ignore_clock_latency -from [get_clocks cclk] -to $answer_first_stages
+# Synchronizer inputs: no hold relation between the clocks.
+set_false_path -hold -from [get_clocks hclk] -to $request_first_stage
+set_false_path -hold -from [get_clocks cclk] -to $answer_first_stages
+
+# Address, write flag and write data stand still while the request is high,
+# and are used two cclk edges after it, so one cclk period bounds them.
+set request_held [get_cells {u_ahb.reg_write* u_ahb.reg_addr* u_ahb.reg_wdata*}]
+set_max_delay 1000 -ignore_clock_latency -from $request_held -to [get_clocks cclk]
+# Qualified crossing: held while it is read.
+set_false_path -hold -from $request_held -to [get_clocks cclk]
+
+# Read data and the error flag stand still while the acknowledge is high, and
+# are used two hclk edges after it.
+set answer_held [get_cells {u_core_regs.reg_error* u_core_regs.reg_rdata*}]
+set_max_delay 2000 -ignore_clock_latency -from $answer_held -to [get_clocks hclk]
+# Qualified crossing: held while it is read.
+set_false_path -hold -from $answer_held -to [get_clocks hclk]
