@@ -21,6 +21,54 @@ sdc  = ["constraints/gipping_smi.func.sdc"]
 name = "shift"
 sdc  = ["constraints/gipping_smi.shift.sdc"]
 
+# Port budgets, drivers and loads
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name    = "tx*_data*"
+load_ff = 6
+
+[[timing.port]]
+name    = ["hrdata*", "hreadyout", "hresp"]
+load_ff = 4
+
+[[timing.port]]
+name     = "rx*_data*"
+modes    = ["shift"]
+input_ns = [0.060, 0.375]
+against  = "pin"
+
+[[timing.port]]
+name      = "tx*_data*"
+modes     = ["shift"]
+output_ns = [-0.050, 0.400]
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name     = ["crst_n", "hresetn", "rx*_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 0.0]
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"

@@ -20,6 +20,47 @@ sdc  = ["constraints/smi_port.func.sdc"]
 name = "shift"
 sdc  = ["constraints/smi_port.shift.sdc"]
 
+# Port budgets, drivers and loads
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name     = "rx_data*"
+input_ns = [0.060, 0.375]
+against  = "pin"
+
+[[timing.port]]
+name      = "tx_data*"
+output_ns = [-0.050, 0.400]
+load_ff   = 6
+
+[[timing.port]]
+name     = ["req_credit*", "rsp_*", "cfg_*"]
+input_ns = [0.030, 0.700]
+
+[[timing.port]]
+name      = ["req_valid", "req_bank*", "req_index*", "req_op*", "req_data*", "req_tag*", "stat_*"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name     = ["crst_n", "rx_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 0.0]
+
 # Macros
 [[macro]]
 name  = "fakeram7_128x64"
@@ -41,10 +82,10 @@ reason = "raw resets enter only their domain's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane*.write_pointer_gray*", "u_rst_rx.stable"]
+from   = ["u_lane*.write_gray*", "u_rst_rx.stable"]
 reason = "Gray write pointers and the receive reset status cross into cclk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_lane*.buffer*"]
+from   = ["u_lane*.g_entry*.word*"]
 reason = "elastic buffer words are read only after the synchronized write pointer passes them"
