@@ -451,8 +451,8 @@ Port                     Dir    Function
 ``hresp``                out    AHB-Lite response (1 = ERROR)
 ``scan_en``              in     scan shift enable, 0 in functional mode
 ``test_mode``            in     test mode, 0 in functional mode
-``scan_in[71:0]``        in     scan chain inputs
-``scan_out[71:0]``       out    scan chain outputs
+``scan_in[79:0]``        in     scan chain inputs
+``scan_out[79:0]``       out    scan chain outputs
 ======================== ====== ==========================================
 
 Receive data is valid from 60 ps to 375 ps after the rising edge of its

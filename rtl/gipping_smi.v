@@ -42,8 +42,8 @@ module gipping_smi (
     // Test
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [71:0]  scan_in,
-    output wire [71:0]  scan_out
+    input  wire [79:0]  scan_in,
+    output wire [79:0]  scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -227,9 +227,9 @@ module gipping_smi (
     );
 
     // The top's own chains are stitched in the layout
-    assign scan_out[71:48] = 24'd0;
+    assign scan_out[79:48] = 32'd0;
 
-    wire [23:0] unused_scan_in = scan_in[71:48];
+    wire [31:0] unused_scan_in = scan_in[79:48];
 
     // Payload bits 63:57 carry nothing past the partition
     wire [27:0]  unused_req_data_high;
