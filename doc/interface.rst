@@ -217,7 +217,7 @@ tolerates.
 4.4 Credits
 -----------
 
-The far end may have at most ``QUEUE_DEPTH`` (16) requests in a port's queue.
+The far end may have at most ``QUEUE_DEPTH`` (12) requests in a port's queue.
 Every transmit frame carries in bits 95:88 the cumulative count, modulo 256, of
 requests that have left the queue since the link came up. A request leaves the
 queue when it is issued to a bank, or at once if it has an address error. The
@@ -326,8 +326,9 @@ its write five cycles later, so a bank completes one INC every two cycles to
 different counters. An INC to the counter of the INC that the bank issued in
 the cycle before takes that INC's sum without a read, so INCs to one counter
 complete one a cycle. Only INCs and WRITEs in flight hold back a later request
-to their counter, and a request that waits is issued within 6 cycles. A
-request that waits only for a free SRAM cycle stops the bank from issuing any
+to their counter. Requests that wait for one counter are issued in the order
+in which they arrived, so a waiting request is issued within 5 cycles plus one
+for each older request waiting for the same counter. A request that waits only for a free SRAM cycle stops the bank from issuing any
 other request until it has issued.
 
 5.4 Error correction
@@ -392,7 +393,8 @@ link enable is 1 has an undefined effect on that port.
 INIT_CMD starts an indirect access to the counter that INIT_INDEX names. READ
 stores the value in INIT_DATA_LO and INIT_DATA_HI and its status in
 INIT_STATUS. WRITE stores the value of INIT_DATA_LO and INIT_DATA_HI, with the
-codeword bits that ECC_FLIP enables inverted, and then clears both flip enables.
+codeword bits that ECC_FLIP enables inverted. Both flip enables are cleared
+when the WRITE starts.
 CLEAR_ALL writes zero with clean check bits to all 4,096 counters. STATUS bit 8
 is 1 from the write of INIT_CMD until the command has completed. A write of
 INIT_CMD while it is 1 is answered ERROR. Initialization requests share each

@@ -1,0 +1,188 @@
+===============================================================================
+Gipping-SMI integration notes
+===============================================================================
+
+1 Tile
+======
+
+Gipping-SMI is a hard tile that serves four SerDes links of the network
+lookup memory chip with 4,096 atomic counters. The chip carries two tiles,
+each with its own four SerDes ports, its own AHB-Lite select and its own
+resets. The behaviour at the ports and registers is given in the Gipping-SMI
+interface specification, and the inside of the tile in the Gipping-SMI design
+plan. This document gives what the chip must provide and what it receives.
+
+1.1 Outline and placement
+-------------------------
+
+The tile is a rectangle of about 2:1 with its long side to the south. Its
+planned size is given in the design plan, section 8.3, and the LEF view gives
+the exact outline and pins. The tile is placed as drawn, with its south edge
+against the four SerDes ports. Inside, the four port partitions stand in a
+row along the south edge, port 0 at the west end, and the counter SRAMs in a
+row along the north edge. The tile routes on M1 to M7 and takes its supply
+from above M7 (section 6).
+
+1.2 Pin edges
+-------------
+
+The following table gives where each group of pins lies. Every SerDes pin
+lies on the south edge directly under the partition pin that it feeds, so the
+pins of port n face the SerDes port placed under partition n.
+
+======================= ================================================ ======== =======================
+Group                   Pins                                             Edge     Position
+======================= ================================================ ======== =======================
+SerDes receive, port n  ``rxclk<n>``, ``rx<n>_rst_n``,                   south    under partition n,
+                        ``rx<n>_data[63:0]``                                      west half
+SerDes transmit, port n ``tx<n>_data[63:0]``                             south    under partition n,
+                                                                                  east half
+core clock and reset    ``cclk``, ``crst_n``                             west     lowest place, just
+                                                                                  above partition 0
+AHB-Lite                ``hclk``, ``hresetn``, ``hsel``, ``haddr``,      west     above ``cclk``
+                        ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+                        ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
+test                    ``scan_en``, ``test_mode``, ``scan_in[71:0]``,   west     above ``cclk``
+                        ``scan_out[71:0]``
+supply                  ``VDD``, ``VSS``                                 top      M7 straps over the
+                                                                                  whole tile
+======================= ================================================ ======== =======================
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The following table gives the clocks that the chip provides. Their periods
+are given in the interface specification, section 2. All of them are
+asynchronous to each other, and the tile synchronizes every crossing itself.
+
+=========== ================== ============================================
+Clock       Pin                Source
+=========== ================== ============================================
+CCLK        ``cclk``           transmit PLL (lane rate divided by 16)
+RXCLK n     ``rxclk<n>``       clock recovered by SerDes port n
+HCLK        ``hclk``           chip fabric clock
+=========== ================== ============================================
+
+``cclk`` also launches the transmit data, so the SerDes transmit side must
+sample ``tx<n>_data`` with a clock in phase with ``cclk`` at the tile pin. The
+tile's own insertion delays and their limits are given in the design plan,
+section 6.1. The chip need not balance any tile clock against its other
+logic.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset: ``crst_n`` for cclk,
+``rx<n>_rst_n`` for RXCLK n and ``hresetn`` for hclk. A reset may be asserted
+and released at any time, with no order among them. Each must be held low as
+the interface specification, section 2, requires, and the clock of its domain
+must run throughout, because both edges of every reset are taken through a
+synchronizer on that clock. At power-up all resets must be asserted while the
+clocks run. In test mode (``test_mode`` = 1) each reset passes from its pin to
+the logic without the synchronizer, so that the tester controls it.
+
+``hresetn`` also holds ``hreadyout`` high and ``hresp`` low through gates, so
+it must meet the same input budget as the other AHB-Lite inputs.
+
+3 Timing at the pins
+====================
+
+The pin budgets are given in the interface specification, section 7.1. The
+following table gives the clock at which each budget is measured.
+
+================== ====================================== ==========================
+Interface          Reference                              Inside the tile
+================== ====================================== ==========================
+SerDes receive     ``rxclk<n>`` at the tile pin           pin register in the
+                                                          partition
+SerDes transmit    ``cclk`` at the tile pin               output register in the
+                                                          partition, tile insertion
+                                                          included
+AHB-Lite           ``hclk`` at the tile pin               registers of ``ahb_regs``
+                                                          at the west end
+test controls      ``cclk`` at the tile pin               static in both modes
+scan chains        clock of the chain at the tile pin     first and last flop of
+                                                          each chain
+================== ====================================== ==========================
+
+The following table gives the drivers and loads that the tile's timing
+assumes at its pins. The chip's drivers must be at least as strong, and its
+loads no larger.
+
+===================================== ==============================
+Pins                                  Assumption
+===================================== ==============================
+every input                           driven by ``BUFx4_ASAP7_75t_R``
+``tx<n>_data``                        6 fF
+``hrdata``, ``hreadyout``, ``hresp``  4 fF
+``scan_out``                          3 fF
+===================================== ==============================
+
+The scan ports are budgeted at 500 ps of input or output delay against their
+chain's clock, and ``scan_en`` and ``test_mode`` at 200 ps of input delay
+against ``cclk``.
+
+4 Scan and modes
+================
+
+The tile has a functional mode and a scan shift mode, whose clocks and
+control values are given in the design plan, section 7.1. In functional mode
+``scan_en`` and ``test_mode`` must be held at 0. Each chain holds the flops of
+one clock only, so the tester shifts it with that clock. The chains are plain
+mux-D chains with no compression. Their length limit and which bits of
+``scan_in`` and ``scan_out`` belong to which clock are given in the design
+plan, section 7.2.
+
+The chains are stitched in the layout, and the RTL ties ``scan_out`` to 0.
+Test patterns must therefore be generated from the layout netlist of the
+hand-off views, together with the chain order that the layout writes to
+``build/<level>/scan_chains.txt``.
+
+5 Hand-off views
+================
+
+Running ``make`` in a clean checkout builds the views of both levels,
+``smi_port`` and ``gipping_smi``. The chip needs those of ``gipping_smi``,
+which contain the four partitions. Those of ``smi_port`` are for flat timing
+and for checks that look inside the tile. The following table gives the
+views of one level. Files are under ``build/<level>/``, with ``<level>``
+standing for the level's name.
+
+================= ============================ ====================================
+View              File                         Content
+================= ============================ ====================================
+GDS               ``final.gds``                layout, partitions and SRAMs merged
+LEF               ``views/<level>.lef``        outline, pins, obstructions
+Liberty, slow     ``views/<level>_SS.lib``     timing model at the slow corner
+Liberty, typical  ``views/<level>_TT.lib``     timing model at the typical corner
+Liberty, fast     ``views/<level>_FF.lib``     timing model at the fast corner
+netlist           ``views/<level>.v``          layout netlist with scan chains
+SPEF              ``views/<level>.spef``       extracted parasitics
+SDC, functional   ``views/<level>.func.sdc``   constraints of the functional mode
+SDC, shift        ``views/<level>.shift.sdc``  constraints of the shift mode
+================= ============================ ====================================
+
+The SRAM timing views of the ASAP7 kit are typical only, so timing that rests
+on them is an estimate at the slow and fast corners. Every SRAM pin is
+registered inside the tile, so no Liberty arc of the tile passes through an
+SRAM.
+
+6 Power
+=======
+
+The tile has one supply, ``VDD`` and ``VSS``, with no switched or retained
+domain. Its supply pins are the M7 straps across the whole tile (design plan,
+section 9.1), which the chip grid must join from above along their length.
+The static IR drop inside the tile, from these pins to any cell, is budgeted
+in the design plan, section 9.2. The chip's own drop to the tile's pins comes
+on top and is not part of that budget. The macro power at full rate is also
+given there, and the power of the standard cells is taken from the workload
+activity of the testbench.
+
+7 Status
+========
+
+Sign-off results are recorded in ``runs/`` and in the README.

@@ -1,0 +1,860 @@
+===============================================================================
+Gipping-SMI design plan
+===============================================================================
+
+1 Design
+========
+
+Gipping-SMI is built on two levels. The port partition ``smi_port`` holds all
+the logic of one SerDes link. It is hardened once and placed four times
+(``u_port0`` to ``u_port3``). The top level ``gipping_smi`` holds the request
+and response crossbars, the eight counter banks, the register block and the
+core clock trunk. The behaviour at the ports and registers is given in the
+Gipping-SMI interface specification, called the interface specification
+below, and is not repeated here.
+
+1.1 Levels
+----------
+
+The following table gives the two levels. The cell counts are planning
+estimates, which the first synthesis replaces (section 8.3).
+
+================ ========= =================================== ======== ===================
+Level            Instances Contents                            Cells    SRAMs
+                                                               (est.)
+================ ========= =================================== ======== ===================
+``smi_port``     4         receive lanes, alignment, frame     20,000   1 x
+                           check, request queue, reorder                ``fakeram7_128x64``
+                           buffer, transmit, replay buffer
+``gipping_smi``  1         request crossbar, 8 banks,          18,000   16 x
+                           response crossbar, register block            ``fakeram_256x64``
+================ ========= =================================== ======== ===================
+
+The parameter ``QUEUE_DEPTH`` (16) sets the request queue and the reorder
+buffer of each port. It may be set from 12 to 24 after trial synthesis, so
+that the tile comes nearest 98,000 placed cells, and every size derived in
+section 2 holds over that range. ``SLOT_DEPTH`` (2) sets the request slots of
+each port at each bank. Both keep their defaults, because ``smi_port`` is
+instantiated without parameter overrides.
+
+1.2 Port partition
+------------------
+
+The following table lists the units of ``smi_port`` in data-flow order, with
+the registers that carry their state.
+
+================= ================== ========= ==================================================
+Instance          Module             Clock     Function and main registers
+================= ================== ========= ==================================================
+``u_lane0..3``    ``rx_lane``        rxclk,    pin register, 16 entries of 18 bits (word, marker
+                                     cclk      flag, filler flag), each behind its own clock gate,
+                                               5-bit Gray write pointer, pointer synchronizer into
+                                               cclk, one-hot read mux
+``u_align``       ``rx_align``       cclk      alignment search, deskew and IDLE drop, with a read
+                                               pointer, one-hot select, marker count and fill per
+                                               lane, beat 0 register, 128-bit frame register
+``u_check``       ``rx_check``       cclk      CRC check stage, sequence check, link state,
+                                               expected sequence, replay wait, NAK request, far
+                                               acknowledge and NAK decode, error events
+``u_queue``       ``req_queue``      cclk      ``QUEUE_DEPTH`` entries with an age matrix, tag
+                                               counter, slot credit counter per bank, count of
+                                               issued and unreleased requests, ``req_*`` output
+                                               register
+``u_rob``         ``reorder_buffer`` cclk      response input register, 2 x ``QUEUE_DEPTH``
+                                               entries of status and value, pending, stale, done
+                                               and error bits per tag, release head
+``u_tx``          ``tx_frame``       cclk      frame choice every two cycles, sequence, window
+                                               base and count, replay pointer and timer, credit
+                                               count, IDLE spacing count, 112-bit frame body,
+                                               ``tx_data`` register
+``u_tx.u_crc``    ``tx_crc``         cclk      CRC-16 of the frame body (``u_check`` holds another
+                                               instance for receive frames)
+``u_tx.u_replay`` ``replay_buffer``  cclk      64 response frames in one ``sram_128x64``
+``u_rst_core``    ``reset_sync``     cclk      core reset synchronizer
+``u_rst_rx``      ``reset_sync``     rxclk     receive reset synchronizer
+================= ================== ========= ==================================================
+
+1.3 Top level
+-------------
+
+The following table lists the units of ``gipping_smi`` besides the four
+partitions.
+
+================= ================== ========= ==================================================
+Instance          Module             Clock     Function and main registers
+================= ================== ========= ==================================================
+``u_req_xbar``    ``req_xbar``       cclk      32 slot FIFOs (port and bank) of two 74-bit entries,
+                                               ``req_credit`` register
+``u_bank0..7``    ``bank``           cclk      scheduler ``u_sched`` (``bank_sched``) and pipeline
+                                               ``u_rmw`` (``bank_rmw``) with two ``sram_256x64``,
+                                               section 3
+``u_rsp_xbar``    ``rsp_xbar``       cclk      response queue per bank (head register and a
+                                               7-entry store), round-robin among banks and output
+                                               register per port, ``rsp_credit`` register
+``u_ahb``         ``ahb_regs``       hclk      AHB-Lite slave state machine, request and held
+                                               address and data toward cclk, read data register
+``u_core_regs``   ``core_regs``      cclk      configuration, initialization requester per bank,
+                                               ECC flip pattern, 28 port counts and 8 ECC counts
+``u_rst_core``    ``reset_sync``     cclk      core reset synchronizer
+``u_rst_bus``     ``reset_sync``     hclk      bus reset synchronizer
+================= ================== ========= ==================================================
+
+1.4 Data flow
+-------------
+
+Each lane word is registered at the pin on ``rxclk`` and written into the
+lane's elastic buffer. Once the lanes are aligned, ``u_align`` reads one word
+from every lane each cclk cycle, assembles beat 0 and beat 1 into a 128-bit
+frame and drops IDLE frames as section 2.1 describes. ``u_check`` checks the
+CRC and the sequence, moves the link state, and passes each accepted request
+to ``u_queue`` and the far end's acknowledges and NAKs to ``u_tx``.
+
+``u_queue`` tags every request in arrival order and issues the oldest one
+whose bank has a free slot on the registered ``req_*`` ports. A request with
+an address error leaves the queue at once and is entered in the reorder buffer
+as finished. At the top, ``u_req_xbar`` writes the request into the slot FIFO
+of its port and bank. The bank's scheduler chooses among the four slot heads
+and the initialization requester, the pipeline executes the operation, and the
+response goes with its port and tag into the bank's queue in ``u_rsp_xbar``.
+Each port takes at most one response a cycle.
+
+Back in the partition, ``u_rob`` stores each response under its tag and
+releases the responses in tag order to ``u_tx``. ``u_tx`` builds the RSP
+frame, keeps its status and value in the replay buffer, and sends the two
+beats on ``tx_data``. Requests of the register block use the same bank
+pipelines as a fifth requester and return to ``u_core_regs`` on their own
+response lines.
+
+2 Sizes and margins
+===================
+
+2.1 Elastic buffer and IDLE drop
+--------------------------------
+
+With ``rxclk`` 200 ppm fast, the writer gains 2 x 10\ :sup:`-4` beat each
+cycle. The far end sends an IDLE at least every 1,024 frames (interface
+specification, section 4.2), which is 2,048 beats, so the gain between two
+IDLE frames is at most 0.41 beat. Dropping an IDLE frame removes two beats in
+one read cycle, almost five times the drift of an interval. With ``rxclk`` 200 ppm slow, the read
+waits a cycle whenever a lane shows no word, about once in 5,000 cycles, and
+no fill builds up.
+
+The buffer depth follows from the fill of the lane that leads by the full
+lane skew, at +200 ppm. Visible words are those that the read side sees
+through the synchronized pointer, and the lane fill check counts only these.
+The latest lane shows at most 4 visible words, which are the drop threshold of
+3 and less than one beat of drift. Words not yet visible are those in the
+buffer write, the two synchronizer stages and the crossing phase, which is
+row 1 of section 2.7 less the pin register and the read. The following table
+sums the fill.
+
+=========================================== =======
+Contribution                                Entries
+=========================================== =======
+latest lane, visible before a drop          4
+lane skew                                   4
+leading lane, visible                       8
+leading lane, written but not yet visible   4
+leading lane, occupancy                     12
+buffer                                      16
+=========================================== =======
+
+The fill check takes a lane whose visible fill exceeds 12 as lost, because
+with up to 4 unseen words its 16 entries may then be full, and starts a new
+alignment search. In aligned operation the fill moves by less than a beat
+between IDLE frames, so only a fault brings a lane from the bound of 8 to the
+limit. The receive unit's own bench, at +200 ppm with one IDLE in 1,024
+frames and 4 beats of skew over 60,000 requests, dropped 26 to 31 IDLE frames
+and saw a highest visible fill of 8 while aligned.
+
+2.2 Replay window
+-----------------
+
+The replay window holds 64 RSP frames, which take 128 cycles to send at one
+frame every two cycles. The transmitter never stalls on the window while the
+acknowledge of a frame returns within 128 cycles of its first beat. The
+following table gives the logic's share of that round trip. The far end's
+figures are taken to be equal to the port's own.
+
+=============================================================== ======
+Step                                                            Cycles
+=============================================================== ======
+far end, receive, alignment and check of the frame              9
+far end, wait for the next frame boundary                       2
+far end, frame build and output register                        3
+port, receive, alignment and check of the acknowledging frame   9
+port, window update                                             1
+total                                                           24
+=============================================================== ======
+
+The receive figure is the 8.0 to 9.4 cycles that the receive unit's bench
+measured from the pins to an accepted frame. About 100 cycles (about 110 ns)
+are left for the SerDes and the channel in both directions. The replay timeout
+must exceed the round trip, and its reset value (interface specification,
+section 6.2) is eight times the window's span.
+
+Every frame of a replay is read from the replay SRAM. Frame s owns words 2s
+and 2s + 1 of the ``fakeram7_128x64``, and only word 2s is written, with the
+status and value. The single SRAM port gives each frame one access in its
+two-cycle slot, so the sequence, acknowledge and credit fields are rebuilt
+when the frame is sent again.
+
+2.3 Reorder buffer and tags
+---------------------------
+
+A tag is given at arrival and is held until the response is released. At most
+``QUEUE_DEPTH`` requests wait in the queue, because the far end keeps to its
+credits, and at most ``QUEUE_DEPTH`` are issued and unreleased, because the
+queue stops issuing there. At most 2 x ``QUEUE_DEPTH`` tags are therefore live
+at once, so cyclic tags over that range never collide, and the reorder buffer
+has one entry per tag. The 6-bit ``req_tag`` and ``rsp_tag`` cover the 48
+tags of the largest allowed depth (24). At 16 the tags run from 0 to 31.
+
+2.4 Request slots
+-----------------
+
+A port holds ``SLOT_DEPTH`` = 2 slots at each bank. When the bank takes the
+request at once, a slot is free again 4 cycles after the issue. In those
+cycles the crossbar writes the slot FIFO, the bank pops it in S0, the
+crossbar sends the registered ``req_credit`` pulse, and the partition counts
+it back. Two slots in 4 cycles give 0.5 request per cycle, which equals the
+greatest rate of one port (one request per frame), so a port that sends every
+request to one bank is not slowed by the slots. A bank that is busy with other requesters holds
+the slots longer. The requests behind them wait in the port's queue, where a
+request to another bank can pass them.
+
+2.5 Response queues
+-------------------
+
+Each bank has a response queue of 8 entries in ``u_rsp_xbar``. The bank
+issues a port request only while an entry is free, counting the responses
+still in its pipeline. A request issued at cycle t has its response at the
+crossbar at t + 5. The queue pops no earlier than that cycle, and
+``rsp_credit`` pulses one cycle after the pop and is used by the scheduler in
+the cycle it arrives. The credit thus returns by t + 6 or t + 7, so 7 entries
+carry one issue per cycle and the eighth covers a cycle lost at the port's
+round-robin. Initialization responses bypass the queue on their own lines and
+take no credit.
+
+2.6 Modulo fields
+-----------------
+
+The acknowledge and credit fields count modulo 256. The window of 64 frames
+and the queue of at most 24 requests both stay below half of that range, so an
+acknowledge or a credit count is never read one lap off. The transmit credit
+count is cleared whenever the link enters SEND_INIT or SEEN_INIT.
+
+2.7 Latency budget
+------------------
+
+The following table gives the worst-case budget from the first receive beat
+on the latest lane to the first transmit beat, without contention and with
+``rxclk`` 200 ppm fast. The CRC goes out in the second transmit beat, so it is
+not on this path.
+
+=== ============================================================ ======
+Row Stage                                                        Cycles
+=== ============================================================ ======
+1   pin register, buffer write, pointer synchronizer with        6
+    crossing phase, read
+2   buffer fill before an IDLE drop                              1
+3   frame assembly (second beat), CRC and sequence check         2
+4   queue write with bypass, issue, partition output register    2
+5   request crossbar, S0 to S4, response crossbar                8
+6   partition input register, reorder buffer release             2
+7   transmit frame slot, frame build, output register            3
+all total                                                        24
+=== ============================================================ ======
+
+The budget leaves 6 cycles to the limit of the interface specification,
+section 8. The following table gives the unit-level measurements that cover
+parts of it. They come from each unit's own bench, not from the tile's
+testbench, which measures the whole path in its latency run (section 10).
+
+============================================ ====== ================ =========================
+Path                                         Rows   Budget           Unit-level result
+============================================ ====== ================ =========================
+pins to accepted request, +200 ppm           1 to 3 9                8.0 to 9.4 (receive unit
+                                                                     bench)
+partition ``req_valid`` to ``rsp_valid``     5      8                7 (top unit bench)
+bank issue to response                       5      part of 8        5 (bank unit bench)
+pins to pins, stand-in bank answering in 8   all    24               22 to 24 (receive unit
+                                                                     bench)
+============================================ ====== ================ =========================
+
+3 Bank pipeline
+===============
+
+3.1 Stages
+----------
+
+Each bank issues at most one request a cycle. The following table gives the
+stages of a request issued at cycle t.
+
+===== ====== ====================================================================
+Stage Cycle  Work
+===== ====== ====================================================================
+S0    t      round-robin among the four ports and the initialization requester,
+             in-flight compare, forwarding and SRAM slot decision, ``slot_pop``
+S1    t + 1  SRAM input register (read slot)
+S2    t + 2  read capture through the macro mux (index bit 8 selects the SRAM)
+S3    t + 3  SEC-DED decode and correct
+S4    t + 4  execute (57-bit add with the forward select), response register
+             (valid at t + 5)
+S5    t + 5  encode into the SRAM input register (write slot at t + 6)
+===== ====== ====================================================================
+
+Every SRAM input is driven straight from the SRAM input register, which is
+placed beside the macros with the read capture (section 8.2). A READ uses the
+read slot only, a WRITE the write slot only, and an INC the read slot and the
+write slot five cycles later. Bank b's scheduler tracks the index and kind of
+the requests in S1 to S5.
+
+3.2 Issue rules
+---------------
+
+The scheduler applies the following rules.
+
+- Only an INC or WRITE in S1 to S5 holds back a later request to its counter.
+  A READ in flight holds back nothing, so READs of one counter issue one a
+  cycle.
+- An INC to the counter of the INC issued in the cycle before is forwarded. It
+  issues without a read and takes, in S4, the sum from the S4 result register
+  one cycle after it is made. The loop of the 57-bit add, the forward select
+  and the index compare closes in one cycle. No INC is forwarded to a counter
+  for which a request waits, except an INC older than that request.
+- A forwarded sum carries its status. An INC forwarded from an UNCORRECTABLE
+  INC returns UNCORRECTABLE and does not write. One forwarded from a CORRECTED
+  INC returns OK, since the earlier INC stored clean check bits.
+- An INC or WRITE issued at t reserves the write slot at t + 6. A READ or a
+  non-forwarded INC needs the read slot at t + 1 to be free of such a
+  reservation.
+- A waiting request keeps its turn. The round-robin turn moves only when a
+  request that was not waiting issues.
+- If the round-robin choice lacks only a free SRAM slot, it is held, and no
+  other request issues in that bank until it has issued.
+- A port request issues only while the bank's response queue has a free entry
+  (section 2.5).
+
+Turn order and age order are computed ahead of time from registers, so that
+S0 holds only the final selection.
+
+3.3 Waiting order and the bound for a hot counter
+-------------------------------------------------
+
+Requests that wait for a counter are served in age order, and while any
+request waits for a counter, new requests to it queue behind. A waiting INC
+that is older than a waiting READ or WRITE may still be forwarded. A waiting
+request therefore issues at most 5 cycles, plus one cycle for each older INC
+that waits for the same counter, after it starts to wait. Each other
+requester has at most one such INC at the head of its slot queue. A READ or
+WRITE from a port thus waits at most 8 cycles behind INCs from the three other
+ports, and the initialization requester, which never sends an INC, at most 9
+cycles behind INCs from all four ports.
+
+This is the design's bound. The earlier figure of 6 cycles
+counted no older waiting INC. Letting a READ pass the older waiting INCs was
+measured in the bank's unit bench to starve INCs for more than 2,000 cycles
+while READs and WRITEs kept arriving, so age order is kept.
+
+3.4 Further decisions
+---------------------
+
+The following points are settled in the bank.
+
+- Each bank has one 64-bit flip register for initialization WRITEs. An
+  initialization WRITE with a nonzero flip pattern waits while another such
+  WRITE is in flight.
+- The eight response credits count port requests only.
+- A WRITE returns OK. The ``ecc_corrected`` and ``ecc_uncorrectable`` events
+  pulse with the response, for READs and INCs that read the SRAM.
+- An UNCORRECTABLE operand and its addend are set to zero before the add, so
+  the response carries zero, and so does an INC forwarded from it.
+- Operation code 3 cannot arrive from a frame and is executed as a READ.
+
+3.5 Unit results
+----------------
+
+The following table gives the rates that the bank's unit bench measured.
+
+=================================================== ===================
+Case                                                Result
+=================================================== ===================
+READs from two ports to one bank                    1.000 per cycle
+INCs of distinct counters                           0.500 per cycle
+back-to-back INCs of one counter                    1.000 per cycle
+READs of one counter from four ports                1.000 per cycle
+READ of another counter under forwarded INCs        bounded, 15 cycles
+=================================================== ===================
+
+Synthesized alone, one bank came to 3,032 cells with 721 registers and met
+1.0666 ns with 4 ps of slack by the layout estimate.
+
+4 Receive path and register block
+=================================
+
+4.1 Receive path
+----------------
+
+The following table gives how the receive path settles cases that the
+interface specification leaves open.
+
+=============================== ================================================
+Case                            Behaviour
+=============================== ================================================
+alignment search                A searching lane passes any marker older than
+                                one that another lane already holds. A stopped
+                                lane reads on as soon as another lane holds a
+                                newer count. Without this, 4 beats of skew with
+                                back-to-back IDLE frames pushed the fill to 12.
+lane overflow                   A lane whose visible fill exceeds 12 restarts
+                                the search from the write pointers. A restart
+                                during a search is the same realignment event.
+first search                    The search after any reset counts as a
+                                realignment, so REALIGNS reads 1 after a core
+                                reset.
+start of assembly               Frame assembly starts at the beat 0 after the
+                                frame whose markers aligned the lanes.
+received RSP frame              Treated as an unlisted type and counted as a
+                                CRC error.
+NAK and error counting          NAKs are sent only in RUN. CRC errors are
+                                counted in every state.
+acknowledges                    Every valid frame in RUN other than LINK_INIT
+                                delivers its acknowledge to the transmitter.
+SEQ_ERRORS                      Counts every sequenced frame dropped as ahead of
+                                the expected one, also while waiting for a
+                                replay, and every request dropped for a full
+                                queue.
+expected frame, full queue      If the expected frame is dropped for a full
+                                queue while the receiver already waits, no
+                                second NAK is sent. The far end's replay
+                                timeout recovers the link.
+``cfg_enable`` low in RUN       The link goes to SEND_INIT at once, without
+                                FLUSH. Responses still in flight are marked
+                                stale in the reorder buffer and dropped, and the
+                                queue issues nothing until they have returned.
+FLUSH                           Lasts at least two cycles.
+receive reset                   While the rxclk domain is in reset, the read
+                                pointers follow the write pointers. The end of
+                                the reset, seen in cclk, starts the search.
+=============================== ================================================
+
+The receive path has two known weaknesses, and the testbench covers both.
+First, if a search starts between lane 0's marker, which is in beat 0, and
+the markers of the other lanes, which are in beat 1, the lanes settle on
+different frames. They then overflow and the search restarts, which is
+counted once. Second, IDLE frames exactly 8 frames apart carry equal marker
+counts, so the lanes can align on different frames. Four CRC errors in a row
+then start a new search.
+
+4.2 Register block
+------------------
+
+The following table gives how the register block settles cases that the
+interface specification leaves open.
+
+=============================== ================================================
+Case                            Behaviour
+=============================== ================================================
+decoding                        The register map is decoded only in
+                                ``core_regs``. ``ahb_regs`` checks size,
+                                alignment and core reset.
+INIT_CMD written with 0         Answered OKAY and starts nothing, unless a
+                                command is busy.
+command fields                  Bank, index, data and flip bits are latched when
+                                a command starts. The ECC_FLIP enables are
+                                cleared at the start of the WRITE.
+write meeting a READ result     A bus write to INIT_DATA_LO or INIT_DATA_HI
+                                wins over a READ result in the same cycle.
+CLEAR_ALL                       Runs each bank on its own and ends when all
+                                4,096 responses are back. INIT_STATUS is not
+                                changed.
+count cleared with an event     The count reads 1 afterwards. Events are
+                                registered once before they are counted.
+``hrdata``                      Keeps the last read value and is not cleared on
+                                ERROR.
+write just before ``crst_n``    A write answered OKAY is lost when the core
+                                reset clears the registers.
+=============================== ================================================
+
+In the top unit bench, the latest access that was still answered ERROR after
+``crst_n`` rose started 10.0 ns after the release, inside the window of
+interface specification section 6.1 (16.3 ns at the nominal periods).
+
+5 Resets, clock gating and crossings
+====================================
+
+5.1 Reset domains
+-----------------
+
+What a reset of one domain alone does is given in the interface
+specification, section 2. The following table gives the synchronizers and
+what each domain's reset clears.
+
+=========== ====================== ============================= ==========================
+Domain      Reset pin              Synchronizers                 Registers reset
+=========== ====================== ============================= ==========================
+cclk        ``crst_n``             ``u_rst_core`` at the top     control and valid
+                                   and in each partition         registers of every cclk
+                                                                 unit
+rxclk n     ``rxn_rst_n``          ``u_rst_rx`` in partition n   write pointers of the
+            (``rx_rst_n``)                                       lanes
+hclk        ``hresetn``            ``u_rst_bus``                 bus state of ``ahb_regs``
+=========== ====================== ============================= ==========================
+
+5.2 Reset structure
+-------------------
+
+Every reset is synchronized by its own ``reset_sync``, two flops on the
+domain's clock, and both assertion and release are synchronous, because the
+ASAP7 scan flop has no asynchronous reset. The clock of a domain must
+therefore run while its reset is low. Only control and valid registers are
+reset. Data registers are never read before they are written and have no
+reset. In test mode ``reset_sync`` passes the reset pin straight through, so
+that test patterns control it.
+
+Each partition synchronizes ``crst_n`` itself, so its release can differ from
+the top's by one cycle. This is harmless, because a port issues nothing
+before its link has completed the LINK_INIT exchange. ``hresetn`` also holds
+``hreadyout`` high and ``hresp`` low through gates while it is low, which is
+the only place where a raw reset reaches logic other than its synchronizer.
+
+5.3 Clock gating
+----------------
+
+Registers that share an enable over eight bits or more are clock-gated
+through ``clock_gate``, whose test enable is ``scan_en``. Gated registers have
+no reset, and control registers with a reset are never gated, so no reset
+relies on a gated clock. Examples are the elastic buffer entries, the queue
+and reorder buffer entries, the slot FIFO entries, the pipeline stage
+registers and the SRAM write data register.
+
+5.4 Crossings
+-------------
+
+All clocks are asynchronous to each other. Every synchronizer is a
+``sync_bits`` of two stages. The following table gives the crossings. Each is
+bounded by a maximum delay in the constraints and has no hold check.
+
+============================ ============== =================== ==============================
+Crossing                     Direction      Scheme              Where
+============================ ============== =================== ==============================
+write pointer of each lane   rxclk to cclk  Gray code, 5 bits   ``u_lane*.u_sync_write``
+elastic buffer words         rxclk to cclk  qualified by the    ``u_lane*.g_entry*.word``
+                                            synchronized
+                                            pointer
+receive reset status         rxclk to cclk  ``sync_bits``       ``u_align.u_sync_reset``
+register request             hclk to cclk   four-phase          ``u_core_regs.u_req_sync``
+                                            handshake
+address, write flag, data    hclk to cclk   held while the      ``u_ahb.reg_addr``,
+                                            request is high     ``reg_write``, ``reg_wdata``
+register acknowledge         cclk to hclk   four-phase          ``u_ahb.u_ack_sync``
+                                            handshake
+read data and error flag     cclk to hclk   held while the      ``u_core_regs.reg_rdata``,
+                                            acknowledge is high ``reg_error``
+core reset status            cclk to hclk   ``sync_bits``       ``u_ahb.u_ready_sync``
+raw resets                   pin to domain  ``reset_sync``      ``u_rst_*``
+============================ ============== =================== ==============================
+
+``core_regs`` answers a request that is already high when it leaves reset
+with an error acknowledge and takes no action. ``ahb_regs`` answers ERROR
+while its synchronized status shows the cclk logic in reset.
+
+6 Clocking
+==========
+
+6.1 Targets
+-----------
+
+The following table gives the clock tree targets at the slow corner. Skew is
+measured with the scheduled offsets of section 6.5 removed.
+
+========== =============================================== ========= =======
+Clock      Tree                                            Insertion Skew
+                                                           (max)     (max)
+========== =============================================== ========= =======
+CCLK       trunk from the southwest corner, partition      600 ps    100 ps
+           trees
+RXCLK n    inside the south strip of partition n           350 ps    80 ps
+HCLK       local tree at the west end                      none      none
+========== =============================================== ========= =======
+
+6.2 Core clock
+--------------
+
+``cclk`` enters at the southwest corner. A designed trunk runs east along the
+strip between the partitions and the SRAM row, with a tap for each
+partition's ``cclk`` pin and one for each bank column. The east partitions
+and the north banks lie farthest from the pin, and all of them share the one
+insertion limit. The partition's own tree latency is taken from its timing
+view, so the top delivers ``cclk`` to each partition pin that much earlier
+than to its own registers.
+
+6.3 Receive and bus clocks
+--------------------------
+
+Each ``rxclk`` pin lies amid its partition's receive pins, and its tree stays
+inside the partition's south strip with the pin registers and the buffer
+write side. ``hclk`` serves only ``ahb_regs`` and the synchronizers beside it,
+at the west end.
+
+6.4 Timing views
+----------------
+
+The SRAM views are typical only. Their cell delays carry a derate of 10%
+early and late, twice the 5% on-chip variation of the standard cells, and
+every figure that rests on them is an estimate.
+
+6.5 Scheduled offsets
+---------------------
+
+Scheduled offsets are allowed only on the SRAM clock pins and the forwarding
+loop registers, at most 150 ps each, and each with a written reason in the
+skew schedule. The routed tree must match the schedule within 20 ps. No
+offset is planned. One is added only where a placed path report or a
+fast-corner hold run calls for it.
+
+7 Modes and scan
+================
+
+7.1 Modes
+---------
+
+The following table gives the two modes. The functional periods are those of
+the interface specification, section 2.
+
+========== ================================== ============ =============
+Mode       Clocks                             ``scan_en``  ``test_mode``
+========== ================================== ============ =============
+``func``   functional periods                 0            0
+``shift``  every clock 10 ns from its own pin 1            1
+========== ================================== ============ =============
+
+Both modes use 30 ps of setup and 8 ps of hold uncertainty and a derate of
+5% early and late on cells and nets.
+
+7.2 Scan
+--------
+
+Scan uses mux-D flops. Synthesis bars the flops that have no scan twin, the
+layout swaps every flop for its twin after the floorplan, and the chains are
+stitched after global placement. A chain holds at most 600 flops and never
+mixes clocks, so no lockup latch is needed. In the RTL ``scan_out`` is tied to
+0 and ``scan_in`` is unused, so the chains exist only in the layout netlists.
+
+The following table gives the chains. Partition n uses its own ``scan_in`` and
+``scan_out`` bits 0 to 11, which the top brings to tile bits 12n to 12n + 11.
+
+=============== ====================== ========= ======
+Level           Tile bits              Clock     Chains
+=============== ====================== ========= ======
+partition n     12n to 12n + 8         cclk      9
+partition n     12n + 9 to 12n + 11    rxclk n   3
+top             48 to 78               cclk      31
+top             79                     hclk      1
+=============== ====================== ========= ======
+
+8 Floorplan
+===========
+
+8.1 Port partition
+------------------
+
+The partition's core is square and sized so that its standard cells, counted
+as their scan twins, and its SRAM fill 54% of it. The replay SRAM stands in
+the northeast corner of the core, as drawn, with its pins on its west edge
+facing the transmit logic, and has a halo of 2 um. The following table gives
+the pin edges. Positions are fractions of the edge, and on the north edge of
+the part west of the SRAM.
+
+=================================== ======== ============
+Pins                                Edge     Position
+=================================== ======== ============
+``rx_data``                         south    0.04 to 0.54
+``rxclk``, ``rx_rst_n``             south    0.27 to 0.31
+``tx_data``                         south    0.58 to 0.96
+``scan_*``, ``test_mode``           north    0.02 to 0.14
+``req_*``                           north    0.15 to 0.50
+``cclk``, ``crst_n``                north    0.50 to 0.54
+``cfg_*``, ``stat_*``               north    0.54 to 0.66
+``rsp_*``                           north    0.66 to 0.98
+=================================== ======== ============
+
+The partition routes on M2 to M6.
+
+8.2 Top level
+-------------
+
+The four partitions stand in a row along the south edge, ``u_port0`` at the
+west end, with equal plain channels of at most 12 um between them. They stand
+3.24 um above the die edge, so that four rows beneath each hold the buffers
+of its SerDes pins. Every SerDes pin lies on the die edge right under the
+partition pin that it feeds, on the same layer and of the same size.
+
+The sixteen bank SRAMs lie in one row along the north edge, bank 0 at the west
+end, and the row ends at the core's east edge. Each bank's pair faces across a
+pin channel, ``u_sram0`` mirrored (MY) with its pins east and ``u_sram1`` as
+drawn (R0) with its pins west, and the pairs stand back to back. A pin
+channel carries the 2 x 139 nets of its pair on M3, M5 and M7 and is 6.48 um
+wide, which keeps the row at 319.4 um. The channels are too narrow for tapped
+rows, so their rows are removed and a placement blockage covers them.
+
+Each bank's ``u_rmw`` cells, with the SRAM input registers and the read
+capture, are held in a region 20 um deep under the bank's pair. The crossbars
+and schedulers fill the strip of at least 20 um between the SRAM row and the
+partitions. ``cclk`` and ``crst_n`` enter on the west edge at the lowest place
+above partition 0, and the AHB-Lite and test pins lie above them on the west
+edge, where ``ahb_regs`` sits.
+
+The core holds the partitions and, at 54% utilization, the top's own cells
+and SRAMs. Its width follows from an aspect ratio of 2, unless the SRAM row
+is wider, in which case the row sets the width and the height follows. The
+top routes on M2 to M7.
+
+8.3 Sizes
+---------
+
+The following table gives the planned figures, which are estimates.
+
+============================================= ==========================
+Item                                          Estimate
+============================================= ==========================
+partition standard cells                      20,000
+top standard cells                            18,000
+partition outline                             about 70 x 85 um
+SRAM row (16 x 16.72 um and 8 pin channels)   319.4 um
+die                                           about 320 x 160 um
+utilization, both levels                      54%
+============================================= ==========================
+
+The following table gives the measured figures, with the run that made each.
+
+============================================= ============== =================
+Item                                          Measured       Run
+============================================= ============== =================
+partition standard cells after synthesis      not measured
+top standard cells after synthesis            not measured
+partition outline                             not measured
+die                                           not measured
+width set by                                  not measured
+utilization, partition                        not measured
+utilization, top                              not measured
+============================================= ============== =================
+
+9 Power grid and IR drop
+========================
+
+9.1 Grid
+--------
+
+Both levels have one supply, VDD and VSS. The following table gives the
+grid.
+
+======= ====================================== ================ ==========
+Layer   Use                                    Width            Pitch
+======= ====================================== ================ ==========
+M1, M2  rails on every row                     0.018 um         row
+M5      straps across the rows                 0.216 um         10.8 um
+M6      straps along the rows, partition pins  0.288 um         10.8 um
+M5      straps over each SRAM to its M4 bars   0.216 um         5.4 um
+M7      top straps, supply pins of the tile    0.544 um         21.6 um
+======= ====================================== ================ ==========
+
+The partition's supply pins are its M6 straps, which the top's M7 straps
+cross and join.
+
+9.2 IR-drop budget
+------------------
+
+The static IR drop of 3% per rail is split as 1% inside the partition and
+2% at the top, because the two drops add. The macros are taken at 3 mW for
+each ``fakeram_256x64`` and 2 mW for each ``fakeram7_128x64`` at full rate,
+56 mW for the tile's twenty macros. The standard-cell power is taken from the
+activity of the testbench's workload run. By the grid's own estimate, at
+10.8 um between straps of one net, the rails drop about 0.5 mV and the M5
+straps about 2 mV inside the partition.
+
+10 Verification
+===============
+
+10.1 Reference model and testbench
+----------------------------------
+
+The specification and a reference model come first. The reference model
+computes the expected value and status of every response from the requests
+in the order in which the banks serve them. One self-checking testbench of
+``gipping_smi`` is written from the interface specification, independently
+of the RTL. It drives the four links through far-end models
+that keep to the link protocol, tests every partition where it stands, and
+prints its measurements as ``FIGURE`` lines. The following table gives its
+runs.
+
+================= ====================================================================
+Run               Checks
+================= ====================================================================
+``workload``      every port at full rate over every bank, tile rate, activity for
+                  power
+``latency``       request-to-response latency with ``rxclk`` 200 ppm fast and no
+                  contention
+``bank_rates``    bank read and INC rates, forwarding, hot counters, a READ and an
+                  initialization access under forwarded INCs
+``ppm_skew``      200 ppm fast and slow with 4 beats of lane skew over several IDLE
+                  intervals, realignment on identical IDLE frames
+``link_errors``   CRC errors both ways, lost acknowledges, NAK and timeout replay,
+                  a full window, credits in lost frames
+``ecc``           single and double errors, also under forwarded INCs
+``resets``        each reset alone in mid-traffic, and an access in the first cycle
+                  after each reset ends
+``regs``          register map, initialization, CLEAR_ALL under traffic, counts
+``order``         response order when a younger request issues first
+================= ====================================================================
+
+The following table gives the figures that the sign-off goals read and their
+limits. A rate is given in percent of the rate that the interface
+specification states in section 5.3 or 8, and the latency limit is that of
+section 8.
+
+========================== ============ ===========================
+Figure                     Limit        Run
+========================== ============ ===========================
+``bench_tile_rate_pct``    at least 99  ``workload``
+``bench_latency_cycles``   section 8    ``latency``
+``bench_bank_read_pct``    at least 99  ``bank_rates``
+``bench_bank_inc_pct``     at least 99  ``bank_rates``
+``bench_forward_inc_pct``  at least 99  ``bank_rates``
+========================== ============ ===========================
+
+10.2 Protocol models
+--------------------
+
+The link protocol and the bank pipeline are model-checked in Murphi at the
+smallest sizes at which requests collide. ``model/link.m`` holds one port and
+its far end with sequences, cumulative acknowledges, NAK and replay, the
+replay timeout, cumulative credits, and the LINK_INIT exchange after a reset
+of either end, over channels that lose and corrupt frames.
+``model/bank_pipeline.m`` holds one bank cycle by cycle with its scheduler,
+in-flight table, forwarding and write-slot reservation. Both check ownership,
+data, order and deadlock. ``make model`` runs them outside continuous
+integration. Their sizes, run times, findings and what they leave out are
+given in the Gipping-SMI protocol models document. Each counterexample
+becomes a testbench case.
+
+10.3 Sign-off and the project's scripts
+---------------------------------------
+
+The ``signoff`` command, configured in ``signoff/`` for the partition and for
+the top, checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in both modes at the slow and
+fast corners, electrical rules, placement, routing, the power grid and IR
+drop, DRC and LVS. Continuous integration runs its lock, design and bench
+checks, the partition flow through global placement with an equivalence
+proof of that netlist, the early checks of both levels, and the floorplan and
+scan target check of the placed partition. ``make signoff`` rebuilds both
+levels from a clean checkout and runs the command on each.
+
+The project's own scripts cover what the command does not measure. They
+are a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, flat timing
+across the two levels, and the floorplan check, which holds the placed
+design to the utilization, keep-outs, pin sides, macro orientations, chains
+and routing layers of this plan.
