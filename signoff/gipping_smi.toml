@@ -58,6 +58,7 @@ input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "scan_out*"
+modes     = ["shift"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]

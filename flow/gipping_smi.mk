@@ -1,0 +1,51 @@
+# ============================================================================
+# gipping_smi.mk
+# Tile top level floorplan and placement targets
+# ============================================================================
+
+TOP_DIR     := $(BUILD)/gipping_smi
+TOP_VIEWS   ?= $(BUILD)/smi_port/views
+TOP_THREADS ?= 4
+TOP_SDC     := constraints/gipping_smi.func.sdc constraints/gipping_smi.sdc constraints/common.sdc
+TOP_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/figures.tcl \
+               flow/gipping_smi/settings.tcl
+TOP_PORT    := $(TOP_VIEWS)/smi_port.lef $(TOP_VIEWS)/smi_port_SS.lib
+
+.PHONY: floorplan-gipping_smi global-gipping_smi place-gipping_smi
+floorplan-gipping_smi: $(TOP_DIR)/floorplan.odb
+global-gipping_smi: $(TOP_DIR)/global.odb
+place-gipping_smi: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/floorplan.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/synth.v $(TOP_PORT) $(TOP_SCRIPTS) $(wildcard $(TOP_SDC)) flow/top_floorplan.tcl)
+
+$(TOP_DIR)/global.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_PORT) $(TOP_SCRIPTS) $(wildcard $(TOP_SDC)) flow/top_global.tcl)
+
+$(TOP_DIR)/place.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/global.odb $(TOP_PORT) $(TOP_SCRIPTS) $(wildcard $(TOP_SDC)) flow/top_place.tcl)
+
+$(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth.v $(TOP_PORT)
+$(TOP_DIR)/global.inputs: $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/global.odb
+
+# $(call top_stage,STAGE,DEF)
+define top_stage
+	LEVEL_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) \
+	    $(call run_layout,flow/top_$(1).tcl,$(TOP_DIR)/$(1).log) || \
+	    { tail -n 20 $(TOP_DIR)/$(1).log; exit 1; }
+	PICTURE_STEM=$(TOP_DIR)/$(2) PORT_VIEWS=$(TOP_VIEWS) \
+	    $(PICTURE) flow/top_image.tcl > $(TOP_DIR)/$(2).picture.log 2>&1
+endef
+
+$(TOP_DIR)/floorplan.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
+	$(call top_stage,floorplan,floorplan)
+
+$(TOP_DIR)/global.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/global.odb: $(TOP_DIR)/global.inputs
+	$(call top_stage,global,global)
+
+$(TOP_DIR)/place.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
+	$(call top_stage,place,placed)

@@ -1,0 +1,63 @@
+# ============================================================================
+# top_place.tcl
+# Tile top level repair and detailed placement
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/figures.tcl
+source flow/gipping_smi/settings.tcl
+set out $::env(LEVEL_DIR)
+set_thread_count $threads
+
+read_platform SS $macros
+read_lef $port_views/$port_master.lef
+read_liberty $port_views/${port_master}_SS.lib
+read_db $out/global.odb
+
+set scan_free 1
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# The flops are scan flops by now, and repair may size them among their
+# own kind. The platform bar on SDF* only keeps synthesis from using them.
+unset_dont_use [get_lib_cells */SDFH*]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Sign-off asks for a buffer at every port. scan_en is held by case
+# analysis in the functional constraints, and still needs its buffer tree.
+buffer_ports
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_timing -setup
+
+# Timing repair can leave a slew or load over its limit behind
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and outputs
+# ----------------------------------------------------------------------------
+check_constraints
+check_supplies
+check_macros {R0 MY}
+
+estimate_parasitics -placement
+write_figures $out/place.figures
+report_checks -path_delay max -group_path_count 20 -format end > $out/placed_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/placed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/placed_electrical.rpt
+
+write_db      $out/place.odb
+write_def     $out/placed.def
+write_verilog $out/placed.v
