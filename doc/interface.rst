@@ -189,7 +189,8 @@ replays from the oldest unacknowledged frame. A replayed frame carries the
 current acknowledge and credit count and a new CRC.
 
 The far end must follow the same rules with its own window of at most 64
-request frames, and must send at least one IDLE frame in every 1,024 frames.
+request frames, and must send at least one IDLE or LINK_INIT frame in every
+1,024 frames.
 The port sends at least one IDLE or LINK_INIT frame in every 1,024 frames in
 every state, replay included, ahead of waiting responses.
 
@@ -230,8 +231,16 @@ use one credit.
 
 The port's link has four states. After a cclk reset, and while ``cfg_enable``
 is 0, it is in SEND_INIT and the port sends LINK_INIT frames with the seen bit
-(bit 104) at 0, except for the idle rule of section 4.2. In SEND_INIT the port
-sends no other frames than LINK_INIT and IDLE and accepts no request.
+(bit 104) at 0. In SEND_INIT and SEEN_INIT the port sends only LINK_INIT
+frames and accepts no request.
+
+After a cclk reset, and after ``cfg_enable`` rises, the port ignores every
+received LINK_INIT frame for ``REPLAY_TIMEOUT`` cycles (the quiet time). The
+frames that either end sent before the reset have then left the link, so no
+leftover LINK_INIT can complete the new exchange and no old response or
+request can be taken as a new one. The round trip of the link must therefore
+be shorter than ``REPLAY_TIMEOUT``. The far end must keep the same quiet time
+after its own reset, and must not send IDLE frames in SEND_INIT or SEEN_INIT.
 
 ============= ================================================= ================
 State         Leaves on                                         To
