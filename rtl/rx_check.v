@@ -13,6 +13,7 @@ module rx_check (
     output reg          realign_request,
 
     input  wire         cfg_enable,
+    input  wire [15:0]  cfg_replay_timeout,
 
     output reg          rxq_valid,
     output reg  [1:0]   rxq_op,
@@ -123,6 +124,9 @@ module rx_check (
     // ------------------------------------------------------------------------
 
     reg        enable_q;
+    reg [15:0] timeout_q;
+    reg [15:0] quiet_count;
+    wire       quiet;
     reg        waiting;
     reg        flush_settled;
     reg [1:0]  crc_run;
@@ -159,11 +163,15 @@ module rx_check (
     assign run_error = frame_bad & enable_q & (link_state == RUN);
     assign nak_now   = (gap | run_error) & ~waiting;
 
+    // Quiet time after a reset or enable: LINK_INIT frames still on the link
+    // from before it must not complete the new exchange.
+    assign quiet = |quiet_count;
+
     always @(*) begin
         state_next = link_state;
         case (link_state)
             SEND_INIT: begin
-                if (frame_good & init_s1) begin
+                if (frame_good & init_s1 & ~quiet) begin
                     state_next = SEEN_INIT;
                 end
             end
@@ -193,6 +201,7 @@ module rx_check (
     always @(posedge clk) begin
         if (!rst_n) begin
             enable_q          <= 1'b0;
+            quiet_count       <= 16'd0;
             link_state        <= SEND_INIT;
             rx_expected_seq   <= 16'd0;
             waiting           <= 1'b0;
@@ -210,6 +219,12 @@ module rx_check (
         end else begin
             enable_q      <= cfg_enable;
             link_state    <= state_next;
+
+            if (!enable_q) begin
+                quiet_count <= timeout_q;
+            end else if (quiet) begin
+                quiet_count <= quiet_count - 16'd1;
+            end
             flush_settled <= (link_state == FLUSH);
 
             if (to_init) begin
@@ -246,6 +261,7 @@ module rx_check (
 
     // Outputs qualified by the pulses above
     always @(posedge clk) begin
+        timeout_q      <= cfg_replay_timeout;
         rxq_op         <= op_s1;
         rxq_bank       <= frame[91:89];
         rxq_index      <= frame[88:80];

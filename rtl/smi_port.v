@@ -198,6 +198,7 @@ module smi_port #(
         .search_start      (stat_realign),
         .realign_request   (realign_request),
         .cfg_enable        (cfg_enable),
+        .cfg_replay_timeout (cfg_replay_timeout),
         .rxq_valid         (rxq_valid),
         .rxq_op            (rxq_op),
         .rxq_bank          (rxq_bank),
