@@ -336,8 +336,10 @@ different counters. An INC to the counter of the INC that the bank issued in
 the cycle before takes that INC's sum without a read, so INCs to one counter
 complete one a cycle. Only INCs and WRITEs in flight hold back a later request
 to their counter. Requests that wait for one counter are issued in the order
-in which they arrived, so a waiting request is issued within 5 cycles plus one
-for each older request waiting for the same counter. A request that waits only for a free SRAM cycle stops the bank from issuing any
+in which they arrived. An older waiting INC that is forwarded delays a later
+one by a cycle, and an older WRITE or unforwarded INC by up to six, so with the
+five requesters of a bank a waiting request is issued within 35 cycles. A
+request that waits only for a free SRAM cycle stops the bank from issuing any
 other request until it has issued.
 
 5.4 Error correction
