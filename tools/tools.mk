@@ -28,3 +28,10 @@ run_layout = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1
 # $(call run_equivalence,top,netlist,out)
 run_equivalence = EQ_THREADS=$(FLOW_THREADS) tools/equivalence.sh $(1) $(2) $(3) > $(3).log 2>&1 || \
     { tail -n 20 $(3).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call sim_run,file list,top,cache folder) compiles and runs one bench run;
+# the plusargs follow the call.
+sim_run = poppy sim -f $(1) --top $(2) --cache $(3)
