@@ -64,12 +64,14 @@
       "+test=workload",
       "+test=latency",
       "+test=bank_rates",
-      "+test=ppm_skew",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
       "+test=link_errors",
       "+test=ecc",
       "+test=resets",
-      "+test=regs",
-      "+test=order"
+      "+test=registers",
+      "+test=order",
+      "+test=link_init"
     ]
   },
   "spec": "doc/interface.rst",

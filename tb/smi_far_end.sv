@@ -1,0 +1,595 @@
+// ============================================================================
+// smi_far_end.sv
+// Far end of one serial link: requests out, responses checked
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package smi_far_end_pkg;
+
+    import smi_tb_pkg::*;
+    import smi_ref_model_pkg::*;
+
+    // A class, so that the four far ends share one compiled copy
+    class smi_far_end_model;
+
+        int port;
+
+        // --------------------------------------------------------------------
+        // Link state, used by both sides
+        // --------------------------------------------------------------------
+
+        logic [1:0]  link_state;
+        logic [15:0] tx_next;          // next new request sequence
+        logic [15:0] tx_base;          // oldest unacknowledged request
+        logic        replay_active;
+        logic [15:0] replay_seq;
+        logic [7:0]  credits;
+        logic [15:0] rx_expected;
+        logic        rx_waiting;
+        logic        nak_due;
+        logic        injected_since_accept;
+        logic        base_moved;
+        request_t    window [WINDOW];
+        request_t    outstanding [$];
+
+        real         cclk_rise_ns;
+        real         rxclk_rise_ns;
+        real         request_time_ns [256];
+
+        // Lost requests make their counters unknown to the model
+        function void lose_outstanding();
+            foreach (outstanding[i])
+                if (outstanding[i].addr[15:12] == 4'd0)
+                    model_known[outstanding[i].addr[11:0]] = 1'b0;
+            outstanding.delete();
+            foreach (send_queue[port][i])
+                if (send_queue[port][i].check == CHECK_EXACT && !model_known[send_queue[port][i].addr[11:0]])
+                    send_queue[port][i].check = CHECK_NONE;
+            fe_outstanding[port] = 0;
+        endfunction
+
+        function void restart_link(logic [1:0] state);
+            lose_outstanding();
+            link_state    = state;
+            tx_next       = '0;
+            tx_base       = '0;
+            replay_active = 1'b0;
+            replay_seq    = '0;
+            credits       = '0;
+            rx_expected   = '0;
+            rx_waiting    = 1'b0;
+            nak_due       = 1'b0;
+            injected_since_accept = 1'b0;
+            fe_state[port] = state;
+        endfunction
+
+        // Far-end reset, called by the test
+        function void far_end_reset();
+            fe_restarts[port]++;
+            restart_link(LS_SEND_INIT);
+        endfunction
+
+        function void clear_link();
+            link_state    = LS_OFF;
+            tx_next       = '0;
+            tx_base       = '0;
+            replay_active = 1'b0;
+            replay_seq    = '0;
+            credits       = '0;
+            rx_expected   = '0;
+            rx_waiting    = 1'b0;
+            nak_due       = 1'b0;
+            injected_since_accept = 1'b0;
+            base_moved    = 1'b0;
+            cclk_rise_ns  = 0.0;
+            rxclk_rise_ns = 0.0;
+            for (int i = 0; i < WINDOW; i++)
+                window[i] = '0;
+            for (int i = 0; i < 256; i++)
+                request_time_ns[i] = 0.0;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Transmit side, on rxclk
+        // --------------------------------------------------------------------
+
+        logic [63:0]  beat_ring [128];
+        int           ring_write;
+        logic         beat_phase;
+        logic [63:0]  second_beat;
+        int           frame_count;
+        int           frames_since_idle;
+        int           frames_since_request;
+        int           frames_since_advance;
+        int           sequenced_sent;
+        logic [7:0]   ack_sent;
+        logic [7:0]   ack_held;
+        int           latency_seq [$];
+        int           latency_slot [$];
+
+        function void clear_transmit();
+            for (int i = 0; i < 128; i++)
+                beat_ring[i] = '0;
+            ring_write  = 0;
+            beat_phase  = 1'b0;
+            second_beat = '0;
+            frame_count = 0;
+            frames_since_idle    = 0;
+            frames_since_request = 0;
+            frames_since_advance = 0;
+            sequenced_sent       = 0;
+            ack_sent    = '0;
+            ack_held    = '0;
+        endfunction
+
+        function logic [7:0] ack_now();
+            if (fe_hold_ack[port])
+                return ack_held;
+            ack_held = rx_expected[7:0];
+            return rx_expected[7:0];
+        endfunction
+
+        function logic [127:0] idle_frame(logic [7:0] ftype, logic seen);
+            return make_frame(ftype, {15'd0, seen}, ack_now(), 16'h0000, marker_payload(frame_count[2:0]));
+        endfunction
+
+        function logic [127:0] request_frame(request_t req, logic [15:0] seq);
+            logic [7:0] ftype;
+            case (req.op)
+                OP_READ:  ftype = T_READ;
+                OP_WRITE: ftype = T_WRITE;
+                default:  ftype = T_INC;
+            endcase
+            return make_frame(ftype, seq, ack_now(), req.addr, req.payload);
+        endfunction
+
+        function logic credit_open();
+            if (fe_ignore_credits[port])
+                return 1'b1;
+            return 8'(tx_next[7:0] - credits) < 8'(QUEUE_DEPTH);
+        endfunction
+
+        // Injected faults toward the port: a drop sends an IDLE in the frame's
+        // place, a corruption flips one payload bit so that the CRC fails.
+        function logic [127:0] inject(logic [127:0] frame);
+            if (fe_drop_next[port] > 0) begin
+                fe_drop_next[port]--;
+                fe_drops_injected[port]++;
+                return idle_frame(T_IDLE, 1'b0);
+            end
+            sequenced_sent++;
+            if (fe_corrupt_next[port] > 0 || (fe_corrupt_every[port] > 0 && sequenced_sent % fe_corrupt_every[port] == 0)) begin
+                if (fe_corrupt_next[port] > 0)
+                    fe_corrupt_next[port]--;
+                fe_crc_injected[port]++;
+                return frame ^ (128'd1 << 20);
+            end
+            return frame;
+        endfunction
+
+        function logic [127:0] choose_frame();
+            logic [127:0] frame;
+            request_t     req;
+            logic         sequenced;
+            sequenced = 1'b0;
+
+            if (frames_since_idle >= fe_idle_interval[port] - 1) begin
+                frame = idle_frame(T_IDLE, 1'b0);
+            end else if (link_state == LS_SEND_INIT || link_state == LS_SEEN_INIT) begin
+                frame = idle_frame(T_LINK_INIT, link_state == LS_SEEN_INIT);
+            end else if (fe_idle_only[port]) begin
+                frame = idle_frame(T_IDLE, 1'b0);
+            end else if (fe_bad_type_next[port] > 0) begin
+                fe_bad_type_next[port]--;
+                frame = make_frame(8'h42, 16'd0, ack_now(), 16'h0000, 64'd0);
+            end else if (nak_due || fe_nak_now[port] > 0) begin
+                if (fe_nak_now[port] > 0)
+                    fe_nak_now[port]--;
+                nak_due = 1'b0;
+                fe_naks_sent[port]++;
+                frame = make_frame(T_NAK, rx_expected, ack_now(), 16'h0000, 64'd0);
+            end else if (replay_active) begin
+                frame = request_frame(window[replay_seq[5:0]], replay_seq);
+                replay_seq = replay_seq + 16'd1;
+                if (replay_seq == tx_next)
+                    replay_active = 1'b0;
+                sequenced = 1'b1;
+            end else if (credit_open() && 16'(tx_next - tx_base) < 16'(WINDOW)
+                         && frames_since_request >= gen_spacing[port]
+                         && (send_queue[port].size() > 0 || generate_request(port, req))) begin
+                if (send_queue[port].size() > 0)
+                    req = send_queue[port].pop_front();
+                window[tx_next[5:0]] = req;
+                outstanding.push_back(req);
+                fe_outstanding[port] = outstanding.size();
+                frame = request_frame(req, tx_next);
+                if (fe_measure_latency[port]) begin
+                    latency_seq.push_back(tx_next[7:0]);
+                    latency_slot.push_back(ring_write);
+                end
+                tx_next = tx_next + 16'd1;
+                fe_req_count[port]++;
+                frames_since_request = 0;
+                sequenced = 1'b1;
+            end else if (ack_now() != ack_sent) begin
+                frame = make_frame(T_ACK, 16'd0, ack_now(), 16'h0000, 64'd0);
+            end else begin
+                frame = idle_frame(T_IDLE, 1'b0);
+            end
+
+            if (frame[127:120] == T_IDLE || frame[127:120] == T_LINK_INIT)
+                frames_since_idle = 0;
+            else begin
+                frames_since_idle++;
+                ack_sent = frame[103:96];
+            end
+            if (sequenced)
+                frame = inject(frame);
+            return frame;
+        endfunction
+
+        // One beat toward the port, at the falling edge of rxclk
+        function logic [63:0] transmit_step();
+            logic [63:0] beat;
+            logic [63:0] lanes;
+            int          max_skew;
+            int          slot;
+
+            if (fe_reset_request[port]) begin
+                fe_reset_request[port] = 1'b0;
+                far_end_reset();
+            end
+            if (!fe_enable[port]) begin
+                if (link_state != LS_OFF)
+                    restart_link(LS_OFF);
+            end else if (link_state == LS_OFF) begin
+                restart_link(LS_SEND_INIT);
+            end
+
+            if (!beat_phase) begin
+                if (link_state == LS_OFF) begin
+                    beat = '0;
+                    second_beat = '0;
+                end else begin
+                    logic [127:0] frame;
+                    frame = choose_frame();
+                    beat = frame[127:64];
+                    second_beat = frame[63:0];
+                    frame_count++;
+                    frames_since_request++;
+                    frames_since_advance++;
+                    if (base_moved || tx_base == tx_next)
+                        frames_since_advance = 0;
+                    base_moved = 1'b0;
+                    if (frames_since_advance > fe_replay_timeout[port] && !replay_active && link_state == LS_RUN) begin
+                        replay_active = 1'b1;
+                        replay_seq = tx_base;
+                        fe_replays[port]++;
+                        frames_since_advance = 0;
+                    end
+                end
+            end else begin
+                beat = second_beat;
+            end
+            beat_phase = !beat_phase;
+
+            beat_ring[ring_write & 127] = beat;
+            max_skew = 0;
+            for (int l = 0; l < 4; l++) begin
+                slot = (ring_write - fe_link_delay[port] - fe_lane_skew[port][l]) & 127;
+                lanes[16*l +: 16] = beat_ring[slot][16*l +: 16];
+                if (fe_lane_skew[port][l] > max_skew)
+                    max_skew = fe_lane_skew[port][l];
+            end
+
+            // Arrival of a request's first beat on the latest lane
+            while (latency_slot.size() > 0 && ring_write - fe_link_delay[port] - max_skew >= latency_slot[0]) begin
+                request_time_ns[latency_seq[0]] = rxclk_rise_ns;
+                void'(latency_seq.pop_front());
+                void'(latency_slot.pop_front());
+            end
+            ring_write++;
+            return lanes;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Receive side, on cclk
+        // --------------------------------------------------------------------
+
+        logic [63:0]  tx_ring [64];
+        logic         reset_ring [64];
+        int           tx_ring_write;
+        logic         rx_locked;
+        logic         rx_phase;
+        logic [63:0]  first_beat;
+        real          first_beat_ns;
+        real          previous_beat_ns;
+        logic [63:0]  previous_beat;
+        int           rx_since_idle;
+        int           rx_since_marker;
+        logic [2:0]   rx_marker_count;
+        logic         rx_marker_valid;
+        logic [7:0]   rx_credit_seen;
+
+        function void clear_receive();
+            for (int i = 0; i < 64; i++) begin
+                tx_ring[i]    = '0;
+                reset_ring[i] = 1'b1;
+            end
+            tx_ring_write    = 0;
+            rx_locked        = 1'b0;
+            rx_phase         = 1'b0;
+            first_beat       = '0;
+            first_beat_ns    = 0.0;
+            previous_beat_ns = 0.0;
+            previous_beat    = '0;
+            rx_since_idle    = 0;
+            rx_since_marker  = 0;
+            rx_marker_count  = '0;
+            rx_marker_valid  = 1'b0;
+            rx_credit_seen   = '0;
+        endfunction
+
+        function void frame_error(string text);
+            bench_error($sformatf("port %0d transmit: %s", port, text));
+        endfunction
+
+        function void apply_ack(logic [7:0] ack);
+            logic [7:0] count;
+            count = ack - tx_base[7:0];
+            if (16'(count) <= 16'(tx_next - tx_base)) begin
+                if (count != 0)
+                    base_moved = 1'b1;
+                tx_base = tx_base + 16'(count);
+            end else begin
+                frame_error($sformatf("acknowledge 0x%02h outside the window 0x%04h to 0x%04h", ack, tx_base, tx_next));
+            end
+        endfunction
+
+        function void apply_credit(logic [7:0] credit);
+            if (8'(credit - credits) > 8'(tx_next[7:0] - credits))
+                frame_error($sformatf("credit count 0x%02h ahead of requests sent (credits 0x%02h, next 0x%04h)",
+                                      credit, credits, tx_next));
+            else
+                credits = credit;
+        endfunction
+
+        function void accept_response(logic [127:0] frame);
+            request_t req;
+            real      latency;
+            if (outstanding.size() == 0) begin
+                frame_error($sformatf("response 0x%04h answers no request", frame[119:104]));
+                return;
+            end
+            req = outstanding.pop_front();
+            fe_outstanding[port] = outstanding.size();
+            check_response(port, req, frame[81:80], frame[72:16]);
+            if (fe_measure_latency[port]) begin
+                latency = (first_beat_ns - request_time_ns[frame[111:104]]) / cclk_period_ns;
+                fe_latency_count[port]++;
+                fe_latency_sum[port] += latency;
+                if (latency > fe_latency_max[port])
+                    fe_latency_max[port] = latency;
+            end
+            fe_rsp_count[port]++;
+            fe_last_rsp_ns[port] = $realtime;
+        endfunction
+
+        function void lose_frame();
+            fe_rx_lost[port]++;
+            if (link_state == LS_RUN && !rx_waiting) begin
+                nak_due    = 1'b1;
+                rx_waiting = 1'b1;
+            end
+            injected_since_accept = 1'b1;
+        endfunction
+
+        function void process_frame(logic [127:0] frame);
+            logic [7:0]  ftype;
+            logic [15:0] seq;
+            logic [15:0] ahead;
+            logic [2:0]  count;
+
+            fe_frames_rx[port]++;
+            ftype = frame[127:120];
+            seq   = frame[119:104];
+
+            if (!crc_good(frame)) begin
+                frame_error($sformatf("CRC error in frame %032h", frame));
+                rx_locked = 1'b0;
+                rx_marker_valid = 1'b0;
+                return;
+            end
+            if (!type_known_tx(ftype)) begin
+                frame_error($sformatf("unlisted type 0x%02h", ftype));
+                return;
+            end
+            if (frame[87:82] != 6'd0)
+                frame_error($sformatf("address bits 7:2 not zero in type 0x%02h", ftype));
+
+            // IDLE spacing and lane markers
+            rx_since_marker++;
+            if (ftype == T_IDLE || ftype == T_LINK_INIT) begin
+                if (!markers_good(frame, count))
+                    frame_error($sformatf("bad lane markers %016h", frame[79:16]));
+                else if (rx_marker_valid && count != 3'(rx_marker_count + rx_since_marker))
+                    frame_error($sformatf("marker count %0d, expected %0d", count, 3'(rx_marker_count + rx_since_marker)));
+                rx_marker_count = count;
+                rx_marker_valid = 1'b1;
+                rx_since_marker = 0;
+                rx_since_idle   = 0;
+            end else begin
+                rx_since_idle++;
+                if (rx_since_idle > fe_max_idle_gap[port])
+                    fe_max_idle_gap[port] = rx_since_idle;
+                if (rx_since_idle == 1024)
+                    frame_error("1,024 frames without IDLE or LINK_INIT");
+            end
+            if ((ftype == T_IDLE || ftype == T_ACK) && seq != 16'd0)
+                frame_error($sformatf("sequence field 0x%04h in type 0x%02h", seq, ftype));
+
+            // Faults injected on the way back
+            if (link_state == LS_RUN && ftype != T_LINK_INIT) begin
+                if ((fe_lose_every[port] > 0 && fe_frames_rx[port] % fe_lose_every[port] == 0)
+                    || (fe_lose_credit_frames[port] && frame[95:88] != rx_credit_seen && frame[88])) begin
+                    rx_credit_seen = frame[95:88];
+                    lose_frame();
+                    return;
+                end
+            end
+            rx_credit_seen = frame[95:88];
+
+            // Link initialization
+            if (ftype == T_LINK_INIT) begin
+                case (link_state)
+                    LS_SEND_INIT:
+                        restart_link(LS_SEEN_INIT);
+                    LS_SEEN_INIT:
+                        if (frame[104]) begin
+                            link_state = LS_RUN;
+                            fe_state[port] = LS_RUN;
+                            fe_link_ups[port]++;
+                        end
+                    LS_RUN:
+                        if (!frame[104]) begin
+                            if (!fe_restart_allowed[port])
+                                frame_error("link restarted by LINK_INIT in RUN");
+                            fe_restart_pending[port] = 1'b0;
+                            restart_link(LS_SEEN_INIT);
+                        end
+                    default: ;
+                endcase
+                return;
+            end
+            if (link_state == LS_SEND_INIT || link_state == LS_OFF)
+                return;
+            if (link_state == LS_SEEN_INIT) begin
+                link_state = LS_RUN;
+                fe_state[port] = LS_RUN;
+                fe_link_ups[port]++;
+            end
+
+            apply_ack(frame[103:96]);
+            apply_credit(frame[95:88]);
+
+            case (ftype)
+                T_RSP: begin
+                    if (frame[79:73] != 7'd0)
+                        frame_error("RSP payload bits 79:73 not zero");
+                    ahead = seq - rx_expected;
+                    if (ahead == 16'd0) begin
+                        accept_response(frame);
+                        rx_expected = rx_expected + 16'd1;
+                        rx_waiting = 1'b0;
+                        injected_since_accept = 1'b0;
+                    end else if (ahead < 16'd32768) begin
+                        if (!injected_since_accept)
+                            frame_error($sformatf("response sequence 0x%04h skips expected 0x%04h", seq, rx_expected));
+                        if (!rx_waiting) begin
+                            nak_due    = 1'b1;
+                            rx_waiting = 1'b1;
+                        end
+                    end
+                end
+                T_NAK: begin
+                    fe_naks_received[port]++;
+                    if (!fe_naks_allowed[port])
+                        frame_error($sformatf("NAK 0x%04h with no fault injected", seq));
+                    if (16'(seq - tx_base) <= 16'(tx_next - tx_base)) begin
+                        if (seq != tx_base)
+                            base_moved = 1'b1;
+                        tx_base = seq;
+                        if (seq != tx_next) begin
+                            replay_active = 1'b1;
+                            replay_seq    = seq;
+                            fe_replays[port]++;
+                        end
+                    end else begin
+                        frame_error($sformatf("NAK 0x%04h outside the window 0x%04h to 0x%04h", seq, tx_base, tx_next));
+                    end
+                end
+                default: ;
+            endcase
+        endfunction
+
+        // One transmit beat of the port, at the falling edge of cclk
+        function void receive_step(logic [63:0] tx_data);
+            logic [63:0] beat;
+            logic        in_reset;
+            logic [2:0]  count;
+
+            // The link delay applies to the reset window as well
+            tx_ring[tx_ring_write & 63]    = tx_data;
+            reset_ring[tx_ring_write & 63] = fe_dut_in_reset[port];
+            beat = tx_ring[(tx_ring_write - fe_link_delay[port]) & 63];
+            in_reset = reset_ring[(tx_ring_write - fe_link_delay[port]) & 63];
+            tx_ring_write++;
+
+            if (in_reset) begin
+                rx_locked = 1'b0;
+                rx_marker_valid = 1'b0;
+                rx_since_idle = 0;
+            end else if (!rx_locked) begin
+                // Frame phase from the first IDLE or LINK_INIT with a good CRC
+                if (crc_good({previous_beat, beat}) && previous_beat[63:57] == 7'd0
+                    && markers_good({previous_beat, beat}, count)) begin
+                    rx_locked = 1'b1;
+                    rx_phase  = 1'b0;
+                    first_beat_ns = previous_beat_ns;
+                    process_frame({previous_beat, beat});
+                end
+            end else if (!rx_phase) begin
+                first_beat    = beat;
+                first_beat_ns = cclk_rise_ns;
+                rx_phase      = 1'b1;
+            end else begin
+                rx_phase = 1'b0;
+                process_frame({first_beat, beat});
+            end
+            previous_beat    = beat;
+            previous_beat_ns = cclk_rise_ns;
+        endfunction
+
+        function new(int index);
+            port = index;
+            clear_link();
+            clear_transmit();
+            clear_receive();
+        endfunction
+
+    endclass
+
+endpackage
+
+module smi_far_end #(
+    parameter int PORT = 0
+) (
+    input  logic        rxclk,
+    input  logic        cclk,
+    output logic [63:0] rx_data,
+    input  logic [63:0] tx_data
+);
+
+    import smi_far_end_pkg::*;
+
+    smi_far_end_model far_end;
+
+    initial begin
+        far_end = new(PORT);
+        rx_data = '0;
+    end
+
+    always @(posedge cclk)
+        far_end.cclk_rise_ns = $realtime;
+
+    always @(posedge rxclk)
+        far_end.rxclk_rise_ns = $realtime;
+
+    always @(negedge rxclk)
+        rx_data = far_end.transmit_step();
+
+    always @(negedge cclk)
+        far_end.receive_step(tx_data);
+
+endmodule

@@ -1,0 +1,291 @@
+// ============================================================================
+// smi_tb_pkg.sv
+// Frames, CRC, pins and far-end state of the testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package smi_tb_pkg;
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam int PORTS       = 4;
+    localparam int COUNTERS    = 4096;
+    localparam int QUEUE_DEPTH = 16;
+    localparam int WINDOW      = 64;
+
+    localparam logic [7:0] T_IDLE      = 8'h00;
+    localparam logic [7:0] T_LINK_INIT = 8'h01;
+    localparam logic [7:0] T_READ      = 8'h10;
+    localparam logic [7:0] T_WRITE     = 8'h11;
+    localparam logic [7:0] T_INC       = 8'h12;
+    localparam logic [7:0] T_RSP       = 8'h20;
+    localparam logic [7:0] T_ACK       = 8'h30;
+    localparam logic [7:0] T_NAK       = 8'h31;
+
+    localparam logic [1:0] OP_READ  = 2'd0;
+    localparam logic [1:0] OP_WRITE = 2'd1;
+    localparam logic [1:0] OP_INC   = 2'd2;
+
+    localparam logic [1:0] ST_OK      = 2'd0;
+    localparam logic [1:0] ST_CORR    = 2'd1;
+    localparam logic [1:0] ST_UNCORR  = 2'd2;
+    localparam logic [1:0] ST_ADDRERR = 2'd3;
+
+    localparam int CHECK_EXACT  = 0;
+    localparam int CHECK_HOT    = 1;
+    localparam int CHECK_STATUS = 2;
+    localparam int CHECK_NONE   = 3;
+
+    localparam int HOT_SLOTS = 4;
+
+    // Per-port addends of hot counters: each port owns a 12-bit digit below
+    // bit 48 and bits 56:48 name the epoch, so a value tells which INCs of
+    // every port the bank served before it.
+    localparam int HOT_DIGIT = 12;
+    localparam int HOT_EPOCH_LSB = 48;
+
+    // ------------------------------------------------------------------------
+    // Types
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic [1:0]  op;
+        logic [15:0] addr;
+        logic [63:0] payload;
+        logic [2:0]  check;
+        logic [56:0] value;
+        logic [1:0]  status;
+        logic [2:0]  hot_slot;
+        logic        must_uncorr;
+        logic [31:0] id;
+    } request_t;
+
+    typedef struct packed {
+        logic [1:0]  port;
+        logic        is_inc;
+        logic [8:0]  epoch;
+        logic [47:0] digits;
+    } hot_record_t;
+
+    // ------------------------------------------------------------------------
+    // Run bookkeeping
+    // ------------------------------------------------------------------------
+
+    int error_count;
+    int error_print_limit = 30;
+
+    function automatic void bench_error(string text);
+        error_count++;
+        if (error_count <= error_print_limit)
+            $display("ERROR at %0.1f ns: %s", $realtime, text);
+        if (error_count == error_print_limit)
+            $display("ERROR further errors not printed");
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // CRC-16/CCITT, bit 127 first
+    // ------------------------------------------------------------------------
+
+    function automatic logic [15:0] crc16(input logic [111:0] body);
+        logic [15:0] crc;
+        logic        feedback;
+        crc = 16'hFFFF;
+        for (int i = 111; i >= 0; i--) begin
+            feedback = crc[15] ^ body[i];
+            crc = {crc[14:0], 1'b0};
+            if (feedback)
+                crc = crc ^ 16'h1021;
+        end
+        return crc;
+    endfunction
+
+    function automatic logic [127:0] seal(input logic [127:0] frame);
+        return {frame[127:16], crc16(frame[127:16])};
+    endfunction
+
+    function automatic logic crc_good(input logic [127:0] frame);
+        return crc16(frame[127:16]) == frame[15:0];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Frame building
+    // ------------------------------------------------------------------------
+
+    function automatic logic [15:0] marker(input int lane, input logic [2:0] count);
+        return {8'hBC, lane[1:0], count, 3'b000};
+    endfunction
+
+    function automatic logic [63:0] marker_payload(input logic [2:0] count);
+        return {marker(0, count), marker(3, count), marker(2, count), marker(1, count)};
+    endfunction
+
+    function automatic logic [127:0] make_frame(input logic [7:0] ftype, input logic [15:0] seq,
+                                                input logic [7:0] ack, input logic [15:0] addr,
+                                                input logic [63:0] payload);
+        return seal({ftype, seq, ack, addr, payload, 16'h0000});
+    endfunction
+
+    function automatic logic markers_good(input logic [127:0] frame, output logic [2:0] count);
+        count = frame[69:67];
+        return frame[79:16] == marker_payload(frame[69:67]);
+    endfunction
+
+    function automatic logic type_known_tx(input logic [7:0] ftype);
+        return ftype inside {T_IDLE, T_LINK_INIT, T_RSP, T_ACK, T_NAK};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Far-end configuration and counts, one entry per port
+    // ------------------------------------------------------------------------
+
+    // traffic
+    int          gen_mode      [PORTS];   // 0 queue only, 1 random, 2 bank walk, 3 hot counter, 4 one counter
+    int          gen_remaining [PORTS];   // requests still to generate, -1 unlimited
+    logic [7:0]  gen_bank_mask [PORTS];
+    int          gen_read_pct  [PORTS];
+    int          gen_write_pct [PORTS];
+    int          gen_bank      [PORTS];
+    int          gen_counter   [PORTS];
+    int          gen_hot_slot  [PORTS];
+    int          gen_walk      [PORTS];
+    int          gen_spacing   [PORTS];   // minimum frames between new requests
+    request_t    send_queue    [PORTS][$];
+
+    // Pins driven by the test sequences, and bus outputs sampled at each
+    // rising edge of hclk
+    logic        pin_crst_n;
+    logic        pin_hresetn;
+    logic [3:0]  pin_rx_rst_n;
+    logic        pin_hsel;
+    logic [11:0] pin_haddr;
+    logic [1:0]  pin_htrans;
+    logic        pin_hwrite;
+    logic [2:0]  pin_hsize;
+    logic [31:0] pin_hwdata;
+    logic [31:0] pin_hrdata;
+    logic        pin_hreadyout;
+    logic        pin_hresp;
+    logic        ahb_data_phase;
+
+    real         cclk_period_ns;
+    longint      cclk_rises;
+    longint      cclk_falls;
+    longint      hclk_rises;
+    longint      hclk_falls;
+    longint      rxclk_rises [PORTS];
+    longint      rxclk_falls [PORTS];
+    real         hclk_period_ns;
+    real         rx_ppm [PORTS];
+    real         rx_phase_ns [PORTS];
+
+    // link behaviour
+    logic        fe_enable        [PORTS];
+    logic        fe_reset_request [PORTS];
+    int          fe_idle_interval [PORTS];
+    int          fe_link_delay    [PORTS];
+    int          fe_lane_skew     [PORTS][4];
+    int          fe_replay_timeout [PORTS];
+    logic        fe_naks_allowed  [PORTS];
+    logic        fe_restart_allowed [PORTS];
+    logic        fe_restart_pending [PORTS];
+    logic        fe_hold_ack      [PORTS];
+    logic        fe_idle_only     [PORTS];
+    logic        fe_dut_in_reset  [PORTS];
+    int          fe_corrupt_next  [PORTS];   // sequenced frames to corrupt toward the port
+    int          fe_drop_next     [PORTS];   // sequenced frames to drop toward the port
+    int          fe_corrupt_every [PORTS];   // every Nth sequenced frame toward the port
+    int          fe_lose_every    [PORTS];   // every Nth frame from the port is lost
+    logic        fe_lose_credit_frames [PORTS];
+    int          fe_nak_now       [PORTS];
+    int          fe_bad_type_next [PORTS];   // frames of an unlisted type, good CRC
+    logic        fe_ignore_credits [PORTS];
+    logic        fe_measure_latency [PORTS];
+
+    // counts
+    longint      fe_rsp_count      [PORTS];
+    longint      fe_req_count      [PORTS];
+    longint      fe_frames_rx      [PORTS];
+    int          fe_link_ups       [PORTS];
+    int          fe_restarts       [PORTS];
+    int          fe_naks_sent      [PORTS];
+    int          fe_naks_received  [PORTS];
+    int          fe_crc_injected   [PORTS];
+    int          fe_drops_injected [PORTS];
+    int          fe_rx_lost        [PORTS];
+    int          fe_replays        [PORTS];
+    int          fe_port_replays   [PORTS];
+    int          fe_max_idle_gap   [PORTS];
+    int          fe_status_count   [PORTS][4];
+    logic [1:0]  fe_state          [PORTS];
+    int          fe_outstanding    [PORTS];
+    real         fe_latency_max    [PORTS];
+    real         fe_latency_sum    [PORTS];
+    int          fe_latency_count  [PORTS];
+    real         fe_last_rsp_ns    [PORTS];
+
+    localparam logic [1:0] LS_SEND_INIT = 2'd0;
+    localparam logic [1:0] LS_SEEN_INIT = 2'd1;
+    localparam logic [1:0] LS_RUN       = 2'd2;
+    localparam logic [1:0] LS_OFF       = 2'd3;
+
+    function automatic void far_end_defaults(int p);
+        gen_mode[p]       = 0;
+        gen_remaining[p]  = 0;
+        gen_bank_mask[p]  = 8'hFF;
+        gen_read_pct[p]   = 40;
+        gen_write_pct[p]  = 20;
+        gen_bank[p]       = 0;
+        gen_counter[p]    = 0;
+        gen_hot_slot[p]   = 0;
+        gen_walk[p]       = 0;
+        gen_spacing[p]    = 0;
+        send_queue[p].delete();
+        fe_enable[p]        = 1'b0;
+        fe_reset_request[p] = 1'b0;
+        fe_idle_interval[p] = 1024;
+        fe_link_delay[p]    = 0;
+        for (int l = 0; l < 4; l++)
+            fe_lane_skew[p][l] = 0;
+        fe_replay_timeout[p]  = 600;
+        fe_naks_allowed[p]    = 1'b0;
+        fe_restart_allowed[p] = 1'b0;
+        fe_restart_pending[p] = 1'b0;
+        fe_hold_ack[p]        = 1'b0;
+        fe_idle_only[p]       = 1'b0;
+        fe_dut_in_reset[p]    = 1'b1;
+        fe_corrupt_next[p]    = 0;
+        fe_drop_next[p]       = 0;
+        fe_corrupt_every[p]   = 0;
+        fe_lose_every[p]      = 0;
+        fe_lose_credit_frames[p] = 1'b0;
+        fe_nak_now[p]         = 0;
+        fe_bad_type_next[p]   = 0;
+        fe_ignore_credits[p]  = 1'b0;
+        fe_measure_latency[p] = 1'b0;
+        fe_rsp_count[p]       = 0;
+        fe_req_count[p]       = 0;
+        fe_frames_rx[p]       = 0;
+        fe_link_ups[p]        = 0;
+        fe_restarts[p]        = 0;
+        fe_naks_sent[p]       = 0;
+        fe_naks_received[p]   = 0;
+        fe_crc_injected[p]    = 0;
+        fe_drops_injected[p]  = 0;
+        fe_rx_lost[p]         = 0;
+        fe_replays[p]         = 0;
+        fe_port_replays[p]    = 0;
+        fe_max_idle_gap[p]    = 0;
+        for (int s = 0; s < 4; s++)
+            fe_status_count[p][s] = 0;
+        fe_state[p]           = LS_OFF;
+        fe_outstanding[p]     = 0;
+        fe_latency_max[p]     = 0.0;
+        fe_latency_sum[p]     = 0.0;
+        fe_latency_count[p]   = 0;
+        fe_last_rsp_ns[p]     = 0.0;
+    endfunction
+
+endpackage

@@ -1,0 +1,1429 @@
+// ============================================================================
+// smi_tb_runs.sv
+// Test sequences of the tile testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package smi_tb_runs_pkg;
+
+    import smi_tb_pkg::*;
+    import smi_ref_model_pkg::*;
+
+    // Tasks live in a class so that each is compiled once rather than at
+    // every call.
+    class smi_tb_runs;
+
+        logic [3:0] control_now = 4'hF;
+
+        // Clock edges are counted by the clock generators, and the sequences
+        // wait on the counts.
+        task cclk_posedge();
+            longint count;
+            count = cclk_rises;
+            wait (cclk_rises != count);
+        endtask
+
+        task hclk_posedge();
+            longint count;
+            count = hclk_rises;
+            wait (hclk_rises != count);
+        endtask
+
+        task rx_negedge(int p);
+            longint count;
+            count = rxclk_falls[p];
+            wait (rxclk_falls[p] != count);
+        endtask
+
+        task rx_posedge(int p);
+            longint count;
+            count = rxclk_rises[p];
+            wait (rxclk_rises[p] != count);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Register map
+        // --------------------------------------------------------------------
+
+        localparam logic [11:0] R_ID             = 12'h000;
+        localparam logic [11:0] R_CONTROL        = 12'h004;
+        localparam logic [11:0] R_REPLAY_TIMEOUT = 12'h008;
+        localparam logic [11:0] R_STATUS         = 12'h00C;
+        localparam logic [11:0] R_INIT_INDEX     = 12'h010;
+        localparam logic [11:0] R_INIT_DATA_LO   = 12'h014;
+        localparam logic [11:0] R_INIT_DATA_HI   = 12'h018;
+        localparam logic [11:0] R_INIT_CMD       = 12'h01C;
+        localparam logic [11:0] R_INIT_STATUS    = 12'h020;
+        localparam logic [11:0] R_ECC_FLIP       = 12'h024;
+        localparam logic [11:0] R_PORT_COUNTS    = 12'h100;
+        localparam logic [11:0] R_ECC_COUNTS     = 12'h200;
+
+        localparam int K_CRC_ERRORS    = 0;
+        localparam int K_SEQ_ERRORS    = 1;
+        localparam int K_NAKS_SENT     = 2;
+        localparam int K_NAKS_RECEIVED = 3;
+        localparam int K_REPLAYS       = 4;
+        localparam int K_REALIGNS      = 5;
+        localparam int K_LINK_UPS      = 6;
+
+        localparam logic [31:0] ID_VALUE = 32'h534D4901;
+
+        // --------------------------------------------------------------------
+        // Waits
+        // --------------------------------------------------------------------
+
+        task cycles(int count);
+            repeat (count) cclk_posedge();
+        endtask
+
+        task hcycles(int count);
+            repeat (count) hclk_posedge();
+        endtask
+
+        function longint responses_total();
+            longint total;
+            total = 0;
+            for (int p = 0; p < PORTS; p++)
+                total += fe_rsp_count[p];
+            return total;
+        endfunction
+
+        task wait_links_up(logic [3:0] mask, int limit);
+            int waited;
+            waited = 0;
+            while (waited < limit) begin
+                logic up;
+                up = 1'b1;
+                for (int p = 0; p < PORTS; p++)
+                    if (mask[p] && (fe_state[p] != LS_RUN || fe_restart_pending[p]))
+                        up = 1'b0;
+                if (up)
+                    return;
+                cycles(10);
+                waited += 10;
+            end
+            for (int p = 0; p < PORTS; p++)
+                if (mask[p] && (fe_state[p] != LS_RUN || fe_restart_pending[p]))
+                    bench_error($sformatf("port %0d link not up after %0d cycles (far-end state %0d)", p, limit, fe_state[p]));
+        endtask
+
+        function logic port_idle(int p);
+            return send_queue[p].size() == 0 && (gen_mode[p] == 0 || gen_remaining[p] == 0) && fe_outstanding[p] == 0;
+        endfunction
+
+        task stop_traffic();
+            for (int p = 0; p < PORTS; p++)
+                gen_remaining[p] = 0;
+        endtask
+
+        task drain_ports(logic [3:0] mask, int limit);
+            int waited;
+            logic idle;
+            waited = 0;
+            do begin
+                idle = 1'b1;
+                for (int p = 0; p < PORTS; p++)
+                    if (mask[p] && !port_idle(p))
+                        idle = 1'b0;
+                if (!idle) begin
+                    cycles(10);
+                    waited += 10;
+                end
+            end while (!idle && waited < limit);
+            if (!idle)
+                for (int p = 0; p < PORTS; p++)
+                    if (mask[p] && !port_idle(p))
+                        bench_error($sformatf("port %0d not drained after %0d cycles: %0d queued, %0d outstanding",
+                                              p, limit, send_queue[p].size(), fe_outstanding[p]));
+            for (int p = 0; p < PORTS; p++)
+                if (mask[p])
+                    gen_mode[p] = 0;
+        endtask
+
+        task drain(int limit);
+            drain_ports(4'hF, limit);
+        endtask
+
+        // Traffic of one kind on the ports in mask
+        task traffic(logic [3:0] mask, int mode, logic [7:0] banks, int read_pct, int write_pct);
+            for (int p = 0; p < PORTS; p++) begin
+                if (!mask[p])
+                    continue;
+                gen_mode[p]      = mode;
+                gen_remaining[p] = -1;
+                gen_bank_mask[p] = banks;
+                gen_read_pct[p]  = read_pct;
+                gen_write_pct[p] = write_pct;
+            end
+        endtask
+
+        // Responses per cycle in percent of the given full rate
+        task measure_rate(int window, real full_rate, output real percent);
+            longint start;
+            start = responses_total();
+            cycles(window);
+            percent = 100.0 * real'(responses_total() - start) / (real'(window) * full_rate);
+        endtask
+
+        // --------------------------------------------------------------------
+        // AHB-Lite master
+        // --------------------------------------------------------------------
+
+        // Pins written after a rising edge reach the design at the next falling
+        // edge, half a period from either rising edge
+        task ahb_access(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                        input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+            int   waited;
+            logic last_ready;
+            logic last_resp;
+            hclk_posedge();
+            pin_hsel   = 1'b1;
+            pin_htrans = 2'b10;
+            pin_haddr  = addr;
+            pin_hwrite = write;
+            pin_hsize  = size;
+            waited = 0;
+            hclk_posedge();
+            while (!pin_hreadyout && waited < 400) begin
+                hclk_posedge();
+                waited++;
+            end
+            ahb_data_phase = 1'b1;
+            pin_hsel   = 1'b0;
+            pin_htrans = 2'b00;
+            pin_hwdata = wdata;
+            last_ready = 1'b1;
+            last_resp  = 1'b0;
+            hclk_posedge();
+            while (!pin_hreadyout && waited < 400) begin
+                last_ready = pin_hreadyout;
+                last_resp  = pin_hresp;
+                hclk_posedge();
+                waited++;
+            end
+            ahb_data_phase = 1'b0;
+            rdata = pin_hrdata;
+            error = pin_hresp;
+            if (waited >= 400)
+                bench_error($sformatf("AHB access to 0x%03h not answered in 400 hclk cycles", addr));
+            if (error && (last_ready || !last_resp))
+                bench_error($sformatf("AHB ERROR to 0x%03h without its first cycle", addr));
+        endtask
+
+        task reg_read(input logic [11:0] addr, output logic [31:0] data);
+            logic error;
+            ahb_access(1'b0, addr, 3'd2, 32'd0, data, error);
+            if (error)
+                bench_error($sformatf("read of register 0x%03h answered ERROR", addr));
+        endtask
+
+        task reg_write(input logic [11:0] addr, input logic [31:0] data);
+            logic [31:0] unused;
+            logic        error;
+            ahb_access(1'b1, addr, 3'd2, data, unused, error);
+            if (error)
+                bench_error($sformatf("write of register 0x%03h answered ERROR", addr));
+        endtask
+
+        task reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+            logic [31:0] data;
+            reg_read(addr, data);
+            if (data !== expected)
+                bench_error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+        endtask
+
+        task expect_error(input logic write, input logic [11:0] addr, input logic [2:0] size, input string what);
+            logic [31:0] data;
+            logic        error;
+            ahb_access(write, addr, size, 32'hFFFF_FFFF, data, error);
+            if (!error)
+                bench_error($sformatf("%s: access to 0x%03h (write %0d, size %0d) not answered ERROR", what, addr, write, size));
+        endtask
+
+        // Link enable; a port whose enable falls restarts its link
+        task set_control(input logic [31:0] value);
+            for (int p = 0; p < PORTS; p++)
+                if (!value[p] && control_now[p]) begin
+                    fe_restart_allowed[p] = 1'b1;
+                    fe_restart_pending[p] = 1'b1;
+                end
+            reg_write(R_CONTROL, value);
+            control_now = value[3:0];
+        endtask
+
+        function logic [11:0] port_count_addr(int p, int k);
+            return R_PORT_COUNTS + 12'(32 * p + 4 * k);
+        endfunction
+
+        task port_count(input int p, input int k, output int value);
+            logic [31:0] data;
+            reg_read(port_count_addr(p, k), data);
+            value = data;
+            if (data[31:16] != 16'd0)
+                bench_error($sformatf("port %0d count %0d reads 0x%08h, above 16 bits", p, k, data));
+        endtask
+
+        // Only the port counts named in kinds, bit k for count k
+        task clear_port_counts(input logic [6:0] kinds);
+            for (int p = 0; p < PORTS; p++)
+                for (int k = 0; k < 7; k++)
+                    if (kinds[k])
+                        reg_write(port_count_addr(p, k), 32'd0);
+        endtask
+
+        task clear_ecc_counts();
+            for (int b = 0; b < 8; b++)
+                reg_write(R_ECC_COUNTS + 12'(4 * b), 32'd0);
+        endtask
+
+        task clear_counts();
+            for (int p = 0; p < PORTS; p++)
+                for (int k = 0; k < 7; k++)
+                    reg_write(port_count_addr(p, k), 32'd0);
+            for (int b = 0; b < 8; b++)
+                reg_write(R_ECC_COUNTS + 12'(4 * b), 32'd0);
+        endtask
+
+        task wait_init_done(input int limit_ns);
+            logic [31:0] data;
+            real         start;
+            start = $realtime;
+            do
+                reg_read(R_STATUS, data);
+            while (data[8] && $realtime - start < limit_ns);
+            if (data[8])
+                bench_error($sformatf("initialization still busy after %0d ns", limit_ns));
+        endtask
+
+        // Initialization write with optional codeword bit flips
+        task init_write(input logic [11:0] counter, input logic [56:0] value, input logic [14:0] flips);
+            reg_write(R_INIT_INDEX, {20'd0, counter});
+            reg_write(R_INIT_DATA_LO, value[31:0]);
+            reg_write(R_INIT_DATA_HI, {7'd0, value[56:32]});
+            reg_write(R_ECC_FLIP, {17'd0, flips});
+            reg_write(R_INIT_CMD, 32'd2);
+            wait_init_done(4000);
+            reg_expect(R_ECC_FLIP, {17'd0, flips & 15'h3F3F}, "flip enables cleared after WRITE");
+            model_value[counter] = value;
+            model_known[counter] = 1'b1;
+            model_flaw[counter]  = 2'(32'(flips[6]) + 32'(flips[14]));
+            if (flips[6] && flips[14] && flips[5:0] == flips[13:8])
+                model_flaw[counter] = 2'd0;
+        endtask
+
+        task init_read(input logic [11:0] counter, output logic [56:0] value, output logic [1:0] status);
+            logic [31:0] low;
+            logic [31:0] high;
+            logic [31:0] stat;
+            reg_write(R_INIT_INDEX, {20'd0, counter});
+            reg_write(R_INIT_CMD, 32'd1);
+            wait_init_done(4000);
+            reg_read(R_INIT_DATA_LO, low);
+            reg_read(R_INIT_DATA_HI, high);
+            reg_read(R_INIT_STATUS, stat);
+            value  = {high[24:0], low};
+            status = stat[1:0];
+            if (high[31:25] != 7'd0 || stat[31:2] != 30'd0)
+                bench_error($sformatf("initialization read of 0x%03h: unused bits set (0x%08h, 0x%08h)", counter, high, stat));
+        endtask
+
+        // Initialization read checked against the model
+        task init_check(input logic [11:0] counter, input string what);
+            logic [56:0] value;
+            logic [1:0]  status;
+            logic [1:0]  expected_status;
+            logic [56:0] expected_value;
+            init_read(counter, value, status);
+            expected_value  = model_value[counter];
+            expected_status = ST_OK;
+            if (model_flaw[counter] == 2'd1)
+                expected_status = ST_CORR;
+            if (model_flaw[counter] == 2'd2) begin
+                expected_status = ST_UNCORR;
+                expected_value  = '0;
+            end
+            if (model_known[counter] && (value !== expected_value || status !== expected_status))
+                bench_error($sformatf("%s: initialization read of 0x%03h gave status %0d value 0x%015h, expected status %0d value 0x%015h",
+                                      what, counter, status, value, expected_status, expected_value));
+        endtask
+
+        task clear_all(input int limit_ns);
+            reg_write(R_INIT_CMD, 32'd3);
+            wait_init_done(limit_ns);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Resets
+        // --------------------------------------------------------------------
+
+        task core_reset_assert();
+            for (int p = 0; p < PORTS; p++) begin
+                fe_dut_in_reset[p]    = 1'b1;
+                fe_restart_allowed[p] = 1'b1;
+                fe_restart_pending[p] = 1'b1;
+            end
+            cclk_posedge();
+            pin_crst_n = 1'b0;
+        endtask
+
+        task core_reset_release();
+            cclk_posedge();
+            pin_crst_n = 1'b1;
+            control_now = 4'hF;
+            for (int p = 0; p < PORTS; p++)
+                fe_dut_in_reset[p] = 1'b0;
+        endtask
+
+        task bring_up(input logic do_clear);
+            model_reset();
+            for (int p = 0; p < PORTS; p++) begin
+                fe_enable[p] = 1'b1;
+                fe_restart_allowed[p] = 1'b1;
+            end
+            cycles(12);
+            hclk_posedge();
+            pin_hresetn = 1'b1;
+            for (int p = 0; p < PORTS; p++) begin
+                rx_negedge(p);
+                pin_rx_rst_n[p] = 1'b1;
+            end
+            core_reset_release();
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            reg_expect(R_ID, ID_VALUE, "identification");
+            if (do_clear) begin
+                clear_all(20000);
+                model_clear_all();
+            end
+        endtask
+
+        // --------------------------------------------------------------------
+        // Checks used by several runs
+        // --------------------------------------------------------------------
+
+        // Read back every counter the model knows, each from the port that owns it
+        task readback(input int limit);
+            int p;
+            for (int c = 0; c < COUNTERS; c++) begin
+                if (!model_touched[c] || !model_known[c])
+                    continue;
+                p = (c[8:0] >= 16) ? c[1:0] : c[3:2];
+                queue_request(p, OP_READ, {4'd0, c[11:0]}, 64'd0);
+            end
+            drain(limit);
+        endtask
+
+        task expect_count(input int p, input int k, input int expected, input string what);
+            int value;
+            port_count(p, k, value);
+            if (value != expected)
+                bench_error($sformatf("%s: port %0d count %0d is %0d, expected %0d", what, p, k, value, expected));
+        endtask
+
+        task expect_count_range(input int p, input int k, input int low, input int high, input string what);
+            int value;
+            port_count(p, k, value);
+            if (value < low || value > high)
+                bench_error($sformatf("%s: port %0d count %0d is %0d, expected %0d to %0d", what, p, k, value, low, high));
+        endtask
+
+        // --------------------------------------------------------------------
+        // Common steps
+        // --------------------------------------------------------------------
+
+        function void phase(string name);
+            $display("%8.2f us  %s", $realtime / 1000.0, name);
+        endfunction
+
+        function void queue_expect(int p, logic [1:0] op, logic [11:0] counter, logic [63:0] payload,
+                                   logic [56:0] value, logic [1:0] status);
+            request_t req;
+            req = '0;
+            req.op      = op;
+            req.addr    = {4'd0, counter};
+            req.payload = payload;
+            req.check   = CHECK_EXACT;
+            req.value   = value;
+            req.status  = status;
+            req.id      = next_request_id++;
+            send_queue[p].push_back(req);
+        endfunction
+
+        // Counts of a port that saw no fault
+        // Requests that reach a port in SEND_INIT after a core reset may or may
+        // not count as sequence errors, so those checks leave SEQ_ERRORS out.
+        task expect_quiet(input int p, input int link_ups, input string what, input logic strict = 1'b1);
+            expect_count(p, K_CRC_ERRORS, 0, what);
+            if (strict)
+                expect_count(p, K_SEQ_ERRORS, 0, what);
+            expect_count(p, K_NAKS_SENT, 0, what);
+            expect_count(p, K_NAKS_RECEIVED, 0, what);
+            expect_count(p, K_REPLAYS, 0, what);
+            expect_count(p, K_LINK_UPS, link_ups, what);
+        endtask
+
+        task expect_ecc_counts(input int corrected [8], input int uncorrectable [8], input string what);
+            logic [31:0] data;
+            for (int b = 0; b < 8; b++) begin
+                reg_read(R_ECC_COUNTS + 12'(4 * b), data);
+                if (data != {16'(uncorrectable[b]), 16'(corrected[b])})
+                    bench_error($sformatf("%s: bank %0d ECC count 0x%08h, expected %0d corrected and %0d uncorrectable",
+                                          what, b, data, corrected[b], uncorrectable[b]));
+            end
+        endtask
+
+        task set_skew(input int p, input int l0, input int l1, input int l2, input int l3);
+            fe_lane_skew[p][0] = l0;
+            fe_lane_skew[p][1] = l1;
+            fe_lane_skew[p][2] = l2;
+            fe_lane_skew[p][3] = l3;
+        endtask
+
+        // Closing read of a hot counter from one port
+        task hot_close(input int slot, input int epoch, input int p);
+            hot_finish(slot);
+            queue_expect(p, OP_READ, hot_counter[slot], 64'd0, hot_final_value(slot, epoch), ST_OK);
+            drain(2000);
+            model_value[hot_counter[slot]] = hot_final_value(slot, epoch);
+            model_known[hot_counter[slot]] = 1'b1;
+            model_flaw[hot_counter[slot]]  = 2'd0;
+        endtask
+
+        // --------------------------------------------------------------------
+        // Workload: every port at full rate over every bank
+        // --------------------------------------------------------------------
+
+        task test_workload();
+            real rate;
+            bring_up(1'b1);
+            clear_port_counts(7'b1011111);
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(300);
+            measure_rate(2500, 2.0, rate);
+            $display("FIGURE tile_rate_pct %0.2f", rate);
+            if (rate < 95.0)
+                bench_error($sformatf("tile rate %0.2f%% of 2.0 responses a cycle", rate));
+            stop_traffic();
+            drain(3000);
+            readback(8000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 0, "workload");
+        endtask
+
+        // --------------------------------------------------------------------
+        // Latency, receive clocks 200 ppm fast, no contention
+        // --------------------------------------------------------------------
+
+        task test_latency();
+            real worst;
+            for (int p = 0; p < PORTS; p++) begin
+                rx_ppm[p] = 200.0;
+                rx_phase_ns[p] = 0.137;
+            end
+            bring_up(1'b1);
+            for (int p = 0; p < PORTS; p++) begin
+                traffic(4'(1 << p), 1, 8'(8'b11 << (2 * p)), 50, 25);
+                gen_spacing[p] = 19 + 2 * p;
+                fe_measure_latency[p] = 1'b1;
+            end
+            cycles(3000);
+            stop_traffic();
+            drain(2000);
+            worst = 0.0;
+            for (int p = 0; p < PORTS; p++) begin
+                $display("port %0d latency: %0d requests, mean %0.2f, worst %0.2f cycles",
+                         p, fe_latency_count[p], fe_latency_sum[p] / (fe_latency_count[p] > 0 ? fe_latency_count[p] : 1),
+                         fe_latency_max[p]);
+                if (fe_latency_max[p] > worst)
+                    worst = fe_latency_max[p];
+                if (fe_latency_count[p] < 40)
+                    bench_error($sformatf("port %0d: only %0d latency samples", p, fe_latency_count[p]));
+            end
+            $display("FIGURE latency_cycles %0.2f", worst);
+            if (worst > 30.0)
+                bench_error($sformatf("latency %0.2f cycles above the limit of 30", worst));
+        endtask
+
+        // --------------------------------------------------------------------
+        // Bank rates, hot counters and starvation
+        // --------------------------------------------------------------------
+
+        task test_bank_rates();
+            real         rate;
+            real         start_ns;
+            logic [11:0] counter;
+            logic [56:0] value;
+            logic [1:0]  status;
+            bring_up(1'b1);
+
+            // reads of distinct counters in bank 0 from every port
+            traffic(4'hF, 1, 8'h01, 100, 0);
+            cycles(150);
+            measure_rate(600, 1.0, rate);
+            $display("FIGURE bank_read_pct %0.2f", rate);
+            if (rate < 95.0)
+                bench_error($sformatf("bank_read_pct: %0.2f%% of one read a cycle", rate));
+            stop_traffic();
+            drain(2000);
+
+            // reads of one counter from every port
+            for (int p = 0; p < PORTS; p++)
+                gen_counter[p] = common_counter(1, 3);
+            traffic(4'hF, 4, 8'h02, 100, 0);
+            cycles(150);
+            measure_rate(600, 1.0, rate);
+            $display("FIGURE bank_read_one_pct %0.2f", rate);
+            if (rate < 95.0)
+                bench_error($sformatf("reads of one counter at %0.2f%% of one a cycle", rate));
+            stop_traffic();
+            drain(2000);
+
+            // INCs of distinct counters in bank 2
+            traffic(4'hF, 2, 8'h04, 0, 0);
+            for (int p = 0; p < PORTS; p++)
+                gen_bank[p] = 2;
+            cycles(150);
+            measure_rate(600, 0.5, rate);
+            $display("FIGURE bank_inc_pct %0.2f", rate);
+            if (rate < 95.0)
+                bench_error($sformatf("bank_inc_pct: %0.2f%% of one INC every two cycles", rate));
+            stop_traffic();
+            drain(2000);
+
+            // back-to-back INCs of one counter from every port
+            hot_start(0, common_counter(3, 5), 0);
+            traffic(4'hF, 3, 8'h08, 0, 0);
+            for (int p = 0; p < PORTS; p++)
+                gen_hot_slot[p] = 0;
+            cycles(150);
+            measure_rate(600, 1.0, rate);
+            $display("FIGURE forward_inc_pct %0.2f", rate);
+            if (rate < 95.0)
+                bench_error($sformatf("forward_inc_pct: %0.2f%% of one INC a cycle", rate));
+            stop_traffic();
+            drain(2000);
+            hot_close(0, 0, 1);
+
+            // ports 0 to 2 forward INCs to one counter while port 3 reads
+            // another counter of the same bank
+            hot_start(1, common_counter(4, 7), 0);
+            traffic(4'b0111, 3, 8'h10, 0, 0);
+            for (int p = 0; p < 3; p++)
+                gen_hot_slot[p] = 1;
+            gen_counter[3] = common_counter(4, 9);
+            traffic(4'b1000, 4, 8'h10, 100, 0);
+            gen_spacing[3] = 16;
+            fe_measure_latency[3] = 1'b1;
+            cycles(300);
+            counter = common_counter(4, 11);
+            start_ns = $realtime;
+            init_read(counter, value, status);
+            $display("FIGURE init_under_load_ns %0.1f", $realtime - start_ns);
+            if (value != 0 || status != ST_OK)
+                bench_error($sformatf("initialization read under load gave status %0d value 0x%0h", status, value));
+            cycles(800);
+            $display("FIGURE starved_read_cycles %0.2f", fe_latency_max[3]);
+            if (fe_latency_count[3] < 20 || fe_latency_max[3] > 60.0)
+                bench_error($sformatf("port 3 reads beside forwarded INCs: %0d answered, worst %0.1f cycles",
+                                      fe_latency_count[3], fe_latency_max[3]));
+
+            // and then reads the forwarded counter itself
+            fe_latency_count[3] = 0;
+            fe_latency_sum[3]   = 0.0;
+            fe_latency_max[3]   = 0.0;
+            gen_hot_slot[3] = 1;
+            traffic(4'b1000, 3, 8'h10, 100, 0);
+            cycles(800);
+            stop_traffic();
+            drain(2000);
+            $display("FIGURE hot_read_cycles %0.2f", fe_latency_max[3]);
+            if (fe_latency_count[3] < 20 || fe_latency_max[3] > 60.0)
+                bench_error($sformatf("port 3 reads of a counter under forwarded INCs: %0d answered, worst %0.1f cycles",
+                                      fe_latency_count[3], fe_latency_max[3]));
+            fe_measure_latency[3] = 1'b0;
+            gen_spacing[3] = 0;
+            hot_close(1, 0, 2);
+        endtask
+
+        // --------------------------------------------------------------------
+        // 200 ppm offsets with 4 beats of lane skew, realignment on IDLE frames
+        // --------------------------------------------------------------------
+
+        task test_ppm(input real ppm);
+            int realigns [PORTS];
+            for (int p = 0; p < PORTS; p++) begin
+                rx_ppm[p] = ppm;
+                rx_phase_ns[p] = 0.137;
+                fe_idle_interval[p] = 1024;
+            end
+            set_skew(0, 0, 4, 2, 1);
+            set_skew(1, 4, 0, 3, 0);
+            set_skew(2, 1, 2, 4, 0);
+            set_skew(3, 0, 0, 0, 4);
+            bring_up(1'b1);
+            clear_port_counts(7'b1011111);
+
+            // three IDLE intervals and more at full rate
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(3 * 2048 + 600);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 0, $sformatf("%0.0f ppm", ppm));
+
+            // Lane 2 late by 2 and then 4 beats, receive reset while the far
+            // end sends nothing but IDLE frames
+            if (ppm > 0.0) begin
+                for (int late = 2; late <= 4; late += 2) begin
+                    for (int p = 0; p < PORTS; p++) begin
+                        port_count(p, K_REALIGNS, realigns[p]);
+                        fe_idle_only[p] = 1'b1;
+                        fe_naks_allowed[p] = 1'b1;
+                    end
+                    cycles(40);
+                    for (int p = 0; p < PORTS; p++) begin
+                        rx_negedge(p);
+                        pin_rx_rst_n[p] = 1'b0;
+                    end
+                    cycles(8);
+                    for (int p = 0; p < PORTS; p++)
+                        set_skew(p, 0, 0, late, 0);
+                    cycles(8);
+                    for (int p = 0; p < PORTS; p++) begin
+                        rx_negedge(p);
+                        pin_rx_rst_n[p] = 1'b1;
+                    end
+                    cycles(250);
+                    for (int p = 0; p < PORTS; p++)
+                        fe_idle_only[p] = 1'b0;
+                    traffic(4'hF, 1, 8'hFF, 40, 20);
+                    cycles(300);
+                    stop_traffic();
+                    drain(3000);
+                    for (int p = 0; p < PORTS; p++)
+                        expect_count_range(p, K_REALIGNS, realigns[p] + 1, realigns[p] + 2,
+                                           $sformatf("realignment with lane 2 late by %0d", late));
+                end
+            end
+        endtask
+
+        // --------------------------------------------------------------------
+        // Link errors in both directions
+        // --------------------------------------------------------------------
+
+        task test_link_errors();
+            int crc_before [PORTS];
+            int naks_sent_before [PORTS];
+            int naks_received_before [PORTS];
+            int drops_before [PORTS];
+            int realigns [PORTS];
+            int replays_before [PORTS];
+            int value;
+
+            bring_up(1'b1);
+
+            // A shorter replay timeout, written with the links disabled
+            phase("replay timeout");
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b1;
+            set_control(32'h0);
+            reg_write(R_REPLAY_TIMEOUT, 32'd300);
+            reg_expect(R_REPLAY_TIMEOUT, 32'd300, "replay timeout");
+            set_control(32'hF);
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_restart_allowed[p] = 1'b0;
+                fe_naks_allowed[p] = 1'b1;
+            end
+            clear_port_counts(7'b0001111);
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+
+            // CRC errors toward the port, which also lose the acknowledges they carry
+            phase("CRC errors");
+            for (int p = 0; p < PORTS; p++) begin
+                crc_before[p] = fe_crc_injected[p];
+                naks_received_before[p] = fe_naks_received[p];
+                naks_sent_before[p] = fe_naks_sent[p];
+                fe_corrupt_every[p] = 29;
+            end
+            cycles(800);
+            for (int p = 0; p < PORTS; p++)
+                fe_corrupt_every[p] = 0;
+            cycles(200);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_count(p, K_CRC_ERRORS, fe_crc_injected[p] - crc_before[p], "CRC errors");
+                expect_count(p, K_NAKS_SENT, fe_naks_received[p] - naks_received_before[p], "NAKs after CRC errors");
+                expect_count(p, K_NAKS_RECEIVED, fe_naks_sent[p] - naks_sent_before[p], "NAKs after CRC errors");
+                if (fe_crc_injected[p] - crc_before[p] < 4)
+                    bench_error($sformatf("port %0d: only %0d CRC errors injected", p, fe_crc_injected[p] - crc_before[p]));
+            end
+            clear_port_counts(7'b0000111);
+
+            // sequence gaps
+            phase("sequence gaps");
+            for (int p = 0; p < PORTS; p++) begin
+                drops_before[p] = fe_drops_injected[p];
+                naks_received_before[p] = fe_naks_received[p];
+            end
+            for (int i = 0; i < 8; i++) begin
+                for (int p = 0; p < PORTS; p++)
+                    fe_drop_next[p] = 1 + (i + p) % 2;
+                cycles(100);
+            end
+            cycles(200);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_SEQ_ERRORS, value);
+                if (value < 8)
+                    bench_error($sformatf("port %0d: %0d sequence errors after 8 gaps", p, value));
+                expect_count(p, K_NAKS_SENT, fe_naks_received[p] - naks_received_before[p], "NAKs after gaps");
+                expect_count(p, K_CRC_ERRORS, 0, "gaps");
+            end
+            clear_port_counts(7'b0011000);
+
+            // lost responses, acknowledges and credits on the way back
+            phase("frames lost on the way back");
+            for (int p = 0; p < PORTS; p++) begin
+                naks_sent_before[p] = fe_naks_sent[p];
+                fe_lose_every[p] = 31;
+            end
+            cycles(600);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_lose_every[p] = 0;
+                fe_lose_credit_frames[p] = 1'b1;
+            end
+            cycles(500);
+            for (int p = 0; p < PORTS; p++)
+                fe_lose_credit_frames[p] = 1'b0;
+            cycles(200);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_count(p, K_NAKS_RECEIVED, fe_naks_sent[p] - naks_sent_before[p], "NAKs from the far end");
+                port_count(p, K_REPLAYS, value);
+                if (value < 1)
+                    bench_error($sformatf("port %0d: no replay after %0d lost frames", p, fe_rx_lost[p]));
+            end
+            clear_port_counts(7'b0010000);
+
+            // Acknowledges held back: the window fills and replays 64 frames
+            // on the timeout, and IDLE frames keep their spacing meanwhile
+            phase("acknowledges held back");
+            for (int p = 0; p < PORTS; p++)
+                fe_hold_ack[p] = 1'b1;
+            cycles(800);
+            for (int p = 0; p < PORTS; p++)
+                fe_hold_ack[p] = 1'b0;
+            cycles(200);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REPLAYS, value);
+                if (value < 1)
+                    bench_error($sformatf("port %0d: no replay on timeout", p));
+                if (fe_max_idle_gap[p] > 1023)
+                    bench_error($sformatf("port %0d: %0d frames between IDLE frames", p, fe_max_idle_gap[p]));
+            end
+            clear_port_counts(7'b0000101);
+
+            // a frame of an unlisted type with a good CRC counts as a CRC error
+            phase("unlisted type");
+            for (int p = 0; p < PORTS; p++) begin
+                naks_received_before[p] = fe_naks_received[p];
+                fe_bad_type_next[p] = 1;
+            end
+            cycles(200);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_count(p, K_CRC_ERRORS, 1, "unlisted type");
+                expect_count(p, K_NAKS_SENT, fe_naks_received[p] - naks_received_before[p], "unlisted type");
+            end
+            clear_port_counts(7'b0000001);
+
+            // four CRC errors in a row start one alignment search, which ends
+            // at the next IDLE; the far end replays on its own timeout
+            phase("four CRC errors in a row");
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REALIGNS, realigns[p]);
+                fe_replay_timeout[p] = 100;
+                fe_ignore_credits[p] = 1'b1;
+                fe_corrupt_next[p] = 4;
+            end
+            for (int i = 0; i < 100; i++) begin
+                cycles(2);
+                for (int p = 0; p < PORTS; p++)
+                    if (fe_corrupt_next[p] == 0)
+                        fe_ignore_credits[p] = 1'b0;
+            end
+            cycles(800);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_ignore_credits[p] = 1'b0;
+                expect_count(p, K_CRC_ERRORS, 4, "four CRC errors in a row");
+                expect_count(p, K_REALIGNS, realigns[p] + 1, "four CRC errors in a row");
+            end
+            clear_port_counts(7'b0000010);
+
+            // a far end that overruns its credits on a busy bank fills the
+            // queue, and the requests dropped there are replayed
+            phase("credits overrun");
+            traffic(4'hF, 1, 8'h01, 100, 0);
+            for (int p = 0; p < PORTS; p++)
+                fe_ignore_credits[p] = 1'b1;
+            cycles(300);
+            for (int p = 0; p < PORTS; p++)
+                fe_ignore_credits[p] = 1'b0;
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(400);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_SEQ_ERRORS, value);
+                if (value < 1)
+                    bench_error($sformatf("port %0d: no request dropped with credits overrun", p));
+            end
+            clear_port_counts(7'b0010000);
+
+            // nothing comes back for a while: both ends replay on timeout
+            phase("blackout");
+            for (int p = 0; p < PORTS; p++) begin
+                replays_before[p] = fe_replays[p];
+                fe_lose_every[p] = 1;
+            end
+            cycles(400);
+            for (int p = 0; p < PORTS; p++)
+                fe_lose_every[p] = 0;
+            cycles(500);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REPLAYS, value);
+                if (value < 1 || fe_replays[p] == replays_before[p])
+                    bench_error($sformatf("port %0d: replays after a blackout: %0d at the port, %0d at the far end",
+                                          p, value, fe_replays[p] - replays_before[p]));
+            end
+
+            stop_traffic();
+            drain(4000);
+            for (int p = 0; p < PORTS; p++)
+                fe_naks_allowed[p] = 1'b0;
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // ECC single and double errors, also under forwarding
+        // --------------------------------------------------------------------
+
+        task test_ecc();
+            int          corrected [8];
+            int          uncorrectable [8];
+            int          single_bits [6];
+            int          double_bits [3][2];
+            logic [11:0] counter;
+            logic [56:0] value;
+            int          bank;
+            int          p;
+            logic [31:0] data;
+
+            single_bits = '{0, 1, 5, 32, 33, 63};
+            double_bits = '{'{0, 1}, '{2, 40}, '{33, 63}};
+            for (int b = 0; b < 8; b++) begin
+                corrected[b] = 0;
+                uncorrectable[b] = 0;
+            end
+            bring_up(1'b1);
+            clear_ecc_counts();
+
+            // single errors: read twice, then INC writes clean check bits
+            foreach (single_bits[i]) begin
+                p = i % PORTS;
+                bank = i % 8;
+                counter = owned_counter(p, bank, 40 + i);
+                value = {$urandom(), $urandom()};
+                init_write(counter, value, {8'd0, 1'b1, 6'(single_bits[i])});
+                queue_request(p, OP_READ, {4'd0, counter}, 0);
+                drain(1000);
+                init_check(counter, $sformatf("single error at bit %0d", single_bits[i]));
+                queue_request(p, OP_INC, {4'd0, counter}, {$urandom(), $urandom()});
+                queue_request(p, OP_READ, {4'd0, counter}, 0);
+                drain(1000);
+                corrected[bank] += 3;
+            end
+
+            // double errors: every access UNCORRECTABLE, INC writes nothing
+            foreach (double_bits[i]) begin
+                p = (i + 1) % PORTS;
+                bank = (i + 3) % 8;
+                counter = owned_counter(p, bank, 60 + i);
+                value = {$urandom(), $urandom()};
+                init_write(counter, value, {1'b1, 6'(double_bits[i][1]), 1'b0, 1'b1, 6'(double_bits[i][0])});
+                queue_request(p, OP_READ, {4'd0, counter}, 0);
+                queue_request(p, OP_INC, {4'd0, counter}, 64'd5);
+                queue_request(p, OP_READ, {4'd0, counter}, 0);
+                drain(1000);
+                init_check(counter, $sformatf("double error at bits %0d and %0d", double_bits[i][0], double_bits[i][1]));
+                uncorrectable[bank] += 4;
+                init_write(counter, value, 15'd0);
+                queue_request(p, OP_READ, {4'd0, counter}, 0);
+                drain(1000);
+            end
+            expect_ecc_counts(corrected, uncorrectable, "ECC counts");
+            reg_write(R_ECC_COUNTS + 12'd4, 32'd1);
+            reg_expect(R_ECC_COUNTS + 12'd4, 32'd0, "ECC count cleared by a write");
+
+            // a double error planted under back-to-back INCs stays
+            clear_ecc_counts();
+            counter = common_counter(5, 2);
+            hot_start(0, counter, 0);
+            traffic(4'hF, 3, 8'h20, 15, 0);
+            for (int q = 0; q < PORTS; q++)
+                gen_hot_slot[q] = 0;
+            cycles(200);
+            init_write(counter, 57'd2 << HOT_EPOCH_LSB, {1'b1, 6'd20, 1'b0, 1'b1, 6'd7});
+            hot_poisoned[0] = 1'b1;
+            cycles(300);
+            stop_traffic();
+            drain(2000);
+            hot_finish(0);
+            if (hot_uncorrected[0] < 8)
+                bench_error($sformatf("only %0d UNCORRECTABLE responses after the double error", hot_uncorrected[0]));
+            model_known[counter] = 1'b1;
+            model_flaw[counter]  = 2'd2;
+            init_check(counter, "double error under forwarding");
+            queue_request(0, OP_READ, {4'd0, counter}, 0);
+            queue_request(1, OP_INC, {4'd0, counter}, 64'd1);
+            drain(1000);
+            reg_read(R_ECC_COUNTS + 12'd20, data);
+            if (data[15:0] != 0 || data[31:16] < 3 || data[31:16] > hot_uncorrected[0] + 3)
+                bench_error($sformatf("bank 5 ECC count 0x%08h after %0d UNCORRECTABLE responses", data, hot_uncorrected[0]));
+            init_write(counter, 57'd0, 15'd0);
+
+            // a single error planted under back-to-back INCs is corrected once
+            clear_ecc_counts();
+            counter = common_counter(6, 4);
+            hot_start(1, counter, 0);
+            hot_add_epoch(1, 3);
+            traffic(4'hF, 3, 8'h40, 0, 0);
+            for (int q = 0; q < PORTS; q++)
+                gen_hot_slot[q] = 1;
+            cycles(200);
+            init_write(counter, 57'd3 << HOT_EPOCH_LSB, {8'd0, 1'b1, 6'd9});
+            cycles(300);
+            stop_traffic();
+            drain(2000);
+            if (hot_corrected[1] != 1)
+                bench_error($sformatf("%0d CORRECTED responses after one single error under forwarding", hot_corrected[1]));
+            hot_close(1, 3, 3);
+            reg_read(R_ECC_COUNTS + 12'd24, data);
+            if (data != 32'd1)
+                bench_error($sformatf("bank 6 ECC count 0x%08h, expected 1 corrected", data));
+
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Each reset alone in mid-traffic
+        // --------------------------------------------------------------------
+
+        task test_resets();
+            int          realigns;
+            logic [31:0] data;
+            logic        error;
+            real         release_ns;
+
+            bring_up(1'b1);
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(300);
+
+            // bus reset alone, then an access in its first cycle after
+            reg_write(R_INIT_DATA_LO, 32'h1234_5678);
+            hclk_posedge();
+            pin_hresetn = 1'b0;
+            hcycles(2);
+            for (int i = 0; i < 4; i++) begin
+                hcycles(1);
+                if (!pin_hreadyout)
+                    bench_error("hreadyout low during the bus reset");
+            end
+            pin_hresetn = 1'b1;
+            ahb_access(1'b0, R_INIT_DATA_LO, 3'd2, 32'd0, data, error);
+            if (error || data != 32'h1234_5678)
+                bench_error($sformatf("first access after the bus reset: ERROR %0d, data 0x%08h", error, data));
+            reg_expect(R_CONTROL, 32'hF, "control after the bus reset");
+            cycles(200);
+
+            // each receive reset alone
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REALIGNS, realigns);
+                fe_naks_allowed[p] = 1'b1;
+                rx_negedge(p);
+                pin_rx_rst_n[p] = 1'b0;
+                repeat (6) rx_posedge(p);
+                rx_negedge(p);
+                pin_rx_rst_n[p] = 1'b1;
+                cycles(600);
+                fe_naks_allowed[p] = 1'b0;
+                expect_count_range(p, K_REALIGNS, realigns + 1, realigns + 2, $sformatf("receive reset of port %0d", p));
+            end
+
+            // core reset arriving during a register write
+            reg_write(R_INIT_DATA_LO, 32'h0);
+            fork
+                begin
+                    ahb_access(1'b1, R_INIT_DATA_LO, 3'd2, 32'hCAFE_0001, data, error);
+                    if (!error)
+                        bench_error("write in flight at the core reset not answered ERROR");
+                end
+                begin
+                    wait (ahb_data_phase);
+                    core_reset_assert();
+                end
+            join
+            ahb_access(1'b0, R_ID, 3'd2, 32'd0, data, error);
+            if (!error)
+                bench_error("read during the core reset not answered ERROR");
+            ahb_access(1'b1, R_INIT_DATA_LO, 3'd2, 32'h5555_5555, data, error);
+            if (!error)
+                bench_error("write during the core reset not answered ERROR");
+            cycles(10);
+            core_reset_release();
+            release_ns = $realtime;
+
+            // first cycle after the release: may still be ERROR, must finish
+            ahb_access(1'b0, R_ID, 3'd2, 32'd0, data, error);
+            if (!error && data != ID_VALUE)
+                bench_error($sformatf("first read after the core reset gave 0x%08h", data));
+            while ($realtime - release_ns < 4.0 * cclk_period_ns + 4.0 * hclk_period_ns)
+                hcycles(1);
+            reg_expect(R_INIT_DATA_LO, 32'h0, "writes during the core reset");
+            reg_expect(R_CONTROL, 32'hF, "control after the core reset");
+            reg_expect(R_REPLAY_TIMEOUT, 32'h400, "replay timeout after the core reset");
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            cycles(600);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "after the core reset", 1'b0);
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Registers, initialization, clear-all against traffic, counts
+        // --------------------------------------------------------------------
+
+        task test_registers();
+            logic [31:0] data;
+            logic [11:0] counter;
+            logic [56:0] value;
+            logic        error;
+            real         start_ns;
+
+            bring_up(1'b0);
+
+            // reset values
+            reg_expect(R_CONTROL, 32'hF, "reset value");
+            reg_expect(R_REPLAY_TIMEOUT, 32'h400, "reset value");
+            reg_expect(R_STATUS, 32'h0, "reset value");
+            reg_expect(R_INIT_INDEX, 32'h0, "reset value");
+            reg_expect(R_INIT_DATA_LO, 32'h0, "reset value");
+            reg_expect(R_INIT_DATA_HI, 32'h0, "reset value");
+            reg_expect(R_INIT_STATUS, 32'h0, "reset value");
+            reg_expect(R_ECC_FLIP, 32'h0, "reset value");
+            for (int p = 0; p < PORTS; p++)
+                for (int k = 0; k < 7; k++)
+                    if (k != K_REALIGNS)
+                        expect_count(p, k, k == K_LINK_UPS ? 1 : 0, "reset value");
+            for (int b = 0; b < 8; b++)
+                reg_expect(R_ECC_COUNTS + 12'(4 * b), 32'h0, "reset value");
+
+            // field widths
+            reg_write(R_INIT_INDEX, 32'hFFFF_FFFF);
+            reg_expect(R_INIT_INDEX, 32'h0000_0FFF, "field width");
+            reg_write(R_INIT_DATA_LO, 32'hFFFF_FFFF);
+            reg_expect(R_INIT_DATA_LO, 32'hFFFF_FFFF, "field width");
+            reg_write(R_INIT_DATA_HI, 32'hFFFF_FFFF);
+            reg_expect(R_INIT_DATA_HI, 32'h01FF_FFFF, "field width");
+            reg_write(R_ECC_FLIP, 32'hFFFF_FFFF);
+            reg_expect(R_ECC_FLIP, 32'h0000_7F7F, "field width");
+            reg_write(R_ECC_FLIP, 32'h0);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b1;
+            set_control(32'h0);
+            reg_write(R_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+            reg_expect(R_REPLAY_TIMEOUT, 32'h0000_FFFF, "field width");
+            reg_write(R_REPLAY_TIMEOUT, 32'h400);
+            set_control(32'hFFFF_FFFF);
+            reg_expect(R_CONTROL, 32'hF, "field width");
+            wait_links_up(4'hF, 3000);
+
+            // link enable of one port
+            set_control(32'hB);
+            cycles(200);
+            if (fe_state[2] == LS_RUN)
+                bench_error("port 2 link still up with its enable at 0");
+            set_control(32'hF);
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            expect_count(2, K_LINK_UPS, 3, "link enable");
+            expect_count(0, K_LINK_UPS, 2, "link enable");
+
+            // ERROR answers, with no effect
+            reg_write(R_INIT_DATA_LO, 32'h0BAD_F00D);
+            expect_error(1'b0, R_ID, 3'd0, "byte read");
+            expect_error(1'b0, R_ID, 3'd1, "halfword read");
+            expect_error(1'b1, R_INIT_DATA_LO, 3'd1, "halfword write");
+            expect_error(1'b1, R_INIT_DATA_LO, 3'd3, "doubleword write");
+            expect_error(1'b0, 12'h015, 3'd2, "unaligned read");
+            expect_error(1'b1, 12'h016, 3'd2, "unaligned write");
+            reg_expect(R_INIT_DATA_LO, 32'h0BAD_F00D, "refused writes");
+            expect_error(1'b0, 12'h028, 3'd2, "unmapped");
+            expect_error(1'b0, 12'h0FC, 3'd2, "unmapped");
+            expect_error(1'b0, 12'h11C, 3'd2, "unmapped port count");
+            expect_error(1'b0, 12'h180, 3'd2, "unmapped port count");
+            expect_error(1'b0, 12'h220, 3'd2, "unmapped ECC count");
+            expect_error(1'b1, 12'h300, 3'd2, "unmapped");
+            expect_error(1'b0, 12'hFFC, 3'd2, "unmapped");
+            expect_error(1'b1, R_ID, 3'd2, "write to ID");
+            expect_error(1'b1, R_STATUS, 3'd2, "write to STATUS");
+            expect_error(1'b1, R_INIT_STATUS, 3'd2, "write to INIT_STATUS");
+            expect_error(1'b0, R_INIT_CMD, 3'd2, "read of INIT_CMD");
+            reg_expect(R_ID, ID_VALUE, "identification after a refused write");
+
+            // clear-all, and a command while busy
+            reg_write(R_INIT_CMD, 32'd3);
+            reg_read(R_STATUS, data);
+            if (!data[8])
+                bench_error("STATUS busy not set during clear-all");
+            expect_error(1'b1, R_INIT_CMD, 3'd2, "command while busy");
+            wait_init_done(20000);
+            model_clear_all();
+
+            // initialization writes and reads against port reads
+            for (int i = 0; i < 8; i++) begin
+                counter = owned_counter(i % PORTS, i % 8, i);
+                value = {$urandom(), $urandom()};
+                init_write(counter, value, 15'd0);
+                reg_read(R_INIT_STATUS, data);
+                if (data != 32'd0)
+                    bench_error($sformatf("INIT_STATUS 0x%08h after a WRITE", data));
+                queue_request(i % PORTS, OP_READ, {4'd0, counter}, 0);
+                queue_request(i % PORTS, OP_INC, {4'd0, counter}, {$urandom(), $urandom()});
+            end
+            drain(2000);
+            for (int i = 0; i < 8; i++)
+                init_check(owned_counter(i % PORTS, i % 8, i), "initialization read after INC");
+
+            // initialization reads and writes beside traffic on the same banks
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            for (int i = 0; i < 4; i++) begin
+                counter = common_counter(i, 12 + i % 4);
+                init_write(counter, {$urandom(), $urandom()}, 15'd0);
+                init_check(counter, "initialization beside traffic");
+            end
+            stop_traffic();
+            drain(3000);
+
+            // clear-all against INCs and READs to a hot counter
+            counter = common_counter(7, 1);
+            init_write(counter, 57'd5 << HOT_EPOCH_LSB, 15'd0);
+            hot_start(0, counter, 5);
+            hot_add_epoch(0, 0);
+            traffic(4'hF, 3, 8'h80, 20, 0);
+            for (int p = 0; p < PORTS; p++)
+                gen_hot_slot[p] = 0;
+            cycles(200);
+            start_ns = $realtime;
+            clear_all(40000);
+            $display("FIGURE clear_all_loaded_ns %0.0f", $realtime - start_ns);
+            model_clear_all();
+            cycles(200);
+            stop_traffic();
+            drain(2000);
+            hot_close(0, 0, 0);
+            readback(8000);
+
+            // error counts: CRC errors on port 1, then cleared by a write
+            clear_counts();
+            fe_naks_allowed[1] = 1'b1;
+            traffic(4'b0010, 1, 8'hFF, 40, 20);
+            fe_corrupt_next[1] = 3;
+            cycles(300);
+            fe_corrupt_next[1] = 0;
+            cycles(150);
+            stop_traffic();
+            drain(2000);
+            expect_count(1, K_CRC_ERRORS, fe_crc_injected[1], "CRC errors on port 1");
+            expect_count(1, K_NAKS_SENT, fe_naks_received[1], "NAKs of port 1");
+            reg_write(port_count_addr(1, K_CRC_ERRORS), 32'h1234);
+            expect_count(1, K_CRC_ERRORS, 0, "count cleared by a write");
+            for (int p = 0; p < PORTS; p++)
+                if (p != 1)
+                    expect_count(p, K_CRC_ERRORS, 0, "other ports");
+            fe_naks_allowed[1] = 1'b0;
+
+            // accesses during a core reset
+            core_reset_assert();
+            cycles(2);
+            ahb_access(1'b0, R_CONTROL, 3'd2, 32'd0, data, error);
+            if (!error)
+                bench_error("read during the core reset not answered ERROR");
+            ahb_access(1'b1, R_INIT_INDEX, 3'd2, 32'h0000_0123, data, error);
+            if (!error)
+                bench_error("write during the core reset not answered ERROR");
+            core_reset_release();
+            hcycles(4);
+            reg_expect(R_INIT_INDEX, 32'h0, "write during the core reset");
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_restart_allowed[p] = 1'b0;
+                expect_quiet(p, 1, "after the core reset", 1'b0);
+            end
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(300);
+            stop_traffic();
+            drain(2000);
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Order: a younger request issues first at a free bank
+        // --------------------------------------------------------------------
+
+        task test_order();
+            logic [11:0] counter;
+            bring_up(1'b1);
+
+            // ports 1 to 3 keep bank 3 busy, so port 0's requests to bank 3
+            // wait for slots while its requests to bank 5 go ahead
+            traffic(4'b1110, 1, 8'h08, 100, 0);
+            cycles(100);
+            for (int i = 0; i < 300; i++) begin
+                counter = owned_counter(0, (i % 3 == 0) ? 5 : 3, $urandom_range(123));
+                queue_request(0, random_op(0), {4'd0, counter}, {$urandom(), $urandom()});
+            end
+            // and an address error among them
+            queue_request(0, OP_READ, 16'h1203, 0);
+            queue_request(0, OP_INC, 16'hF000 | 16'(owned_counter(0, 5, 3)), 64'd9);
+            for (int i = 0; i < 60; i++) begin
+                counter = owned_counter(0, (i % 2 == 0) ? 5 : 3, $urandom_range(123));
+                queue_request(0, random_op(0), {4'd0, counter}, {$urandom(), $urandom()});
+            end
+            drain_ports(4'b0001, 10000);
+            stop_traffic();
+            drain(2000);
+            if (fe_status_count[0][ST_ADDRERR] != 2)
+                bench_error($sformatf("%0d ADDRESS_ERROR responses, expected 2", fe_status_count[0][ST_ADDRERR]));
+
+            // all ports, one bank in four
+            traffic(4'hF, 1, 8'h91, 30, 30);
+            cycles(600);
+            stop_traffic();
+            drain(3000);
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Link initialization: link delay, start order, far-end reset
+        // --------------------------------------------------------------------
+
+        task test_link_init();
+            logic [11:0] counter [PORTS];
+            int          ups [PORTS];
+
+            // ports 0 and 1 with 24 cycles of link delay each way; far ends 0
+            // and 2 start before the core reset ends, 1 and 3 well after
+            fe_link_delay[0] = 24;
+            fe_link_delay[1] = 24;
+            model_reset();
+            fe_enable[0] = 1'b1;
+            fe_enable[2] = 1'b1;
+            cycles(12);
+            hclk_posedge();
+            pin_hresetn = 1'b1;
+            for (int p = 0; p < PORTS; p++) begin
+                rx_negedge(p);
+                pin_rx_rst_n[p] = 1'b1;
+            end
+            cycles(100);
+            core_reset_release();
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            cycles(200);
+            fe_enable[1] = 1'b1;
+            fe_enable[3] = 1'b1;
+            wait_links_up(4'hF, 3000);
+            clear_all(20000);
+            model_clear_all();
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(500);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_link_ups[p] != 1)
+                    bench_error($sformatf("port %0d: link came up %0d times", p, fe_link_ups[p]));
+                expect_quiet(p, 1, "link delay and start order");
+            end
+
+            // far-end reset of ports 0 and 2 with requests queued in the port
+            for (int p = 0; p < PORTS; p++) begin
+                counter[p] = owned_counter(p, 6, 77);
+                queue_request(p, OP_WRITE, {4'd0, counter[p]}, {$urandom(), $urandom()});
+            end
+            drain(1000);
+            traffic(4'b1010, 1, 8'h08, 100, 0);
+            traffic(4'b0101, 1, 8'h08, 30, 30);
+            cycles(200);
+            fe_reset_request[0] = 1'b1;
+            fe_reset_request[2] = 1'b1;
+            cycles(4);
+            queue_request(0, OP_READ, {4'd0, counter[0]}, 0);
+            queue_request(2, OP_READ, {4'd0, counter[2]}, 0);
+            wait_links_up(4'hF, 3000);
+            cycles(400);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_LINK_UPS, ups[p]);
+                if (ups[p] != ((p % 2 == 0) ? 2 : 1))
+                    bench_error($sformatf("port %0d: %0d link-ups after the far-end reset", p, ups[p]));
+                expect_count(p, K_NAKS_SENT, 0, "far-end reset");
+                expect_count(p, K_SEQ_ERRORS, 0, "far-end reset");
+            end
+
+            // the same after a core reset with the link delay
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b1;
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(150);
+            core_reset_assert();
+            cycles(10);
+            core_reset_release();
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            cycles(400);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "after a core reset with link delay", 1'b0);
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Run selection
+        // --------------------------------------------------------------------
+
+        task run(string name);
+            case (name)
+                "workload":    test_workload();
+                "latency":     test_latency();
+                "bank_rates":  test_bank_rates();
+                "ppm_fast":    test_ppm(200.0);
+                "ppm_slow":    test_ppm(-200.0);
+                "link_errors": test_link_errors();
+                "ecc":         test_ecc();
+                "resets":      test_resets();
+                "registers":   test_registers();
+                "order":       test_order();
+                "link_init":   test_link_init();
+                default:       bench_error($sformatf("unknown test %s", name));
+            endcase
+        endtask
+
+    endclass
+
+endpackage
