@@ -36,23 +36,6 @@ name    = ["hrdata*", "hreadyout", "hresp"]
 load_ff = 4
 
 [[timing.port]]
-name     = "rx*_data*"
-modes    = ["shift"]
-input_ns = [0.060, 0.375]
-against  = "pin"
-
-[[timing.port]]
-name      = "tx*_data*"
-modes     = ["shift"]
-output_ns = [-0.050, 0.400]
-
-[[timing.port]]
-name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
 name     = "scan_in*"
 input_ns = [0.0, 0.500]
 
