@@ -5,9 +5,9 @@ Gipping-SMI design review
 1 Findings
 ==========
 
-The plan was reviewed by engineers who had no part in it, working from the
-statement of work and the plan alone. Each finding names a case that fails,
-and the plan was corrected before design work started. The following table
+The plan was reviewed against the statement of work before design work
+started, and again where the protocol models found a case that fails. Each
+finding names a case that fails, and the plan was corrected. The following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
 name of the rule, assertion or property.
@@ -85,7 +85,7 @@ name of the rule, assertion or property.
      - 16-entry buffers, at least one IDLE in every 1,024 frames, an IDLE
        drop that moves all four read pointers past both beats in one cycle,
        and a stated lane skew tolerance of 4 beats.
-     - ``+test=ppm_skew``
+     - ``+test=ppm_fast``, ``+test=ppm_slow``
    * - R8
      - The latency of 25 cycles was a best case. The crossing phase, the wait
        for a transmit frame slot and the buffer fill at +200 ppm add 4 cycles
@@ -103,7 +103,7 @@ name of the rule, assertion or property.
        domain. The bus side reaches them by a request and acknowledge
        handshake and answers ERROR while the cclk logic is in reset.
      - ``+test=resets`` (``hresetn`` alone and ``crst_n`` alone during bus
-       accesses); ``+test=regs``
+       accesses); ``+test=registers``
    * - R10
      - Slots, pipeline registers and response queues come to about 7,700
        flops. With a reset or enable gate on each, the top reaches about
@@ -146,7 +146,7 @@ name of the rule, assertion or property.
      - In FLUSH the port discards queued requests, drops the responses of
        issued ones, and completes the exchange only when queue and reorder
        buffer are empty.
-     - ``+test=resets``; ``model/link.m`` assertions "response without a
+     - ``+test=link_init``; ``model/link.m`` assertions "response without a
        request", "response answers another request" and "request beyond the
        credits"
    * - C2
@@ -157,8 +157,8 @@ name of the rule, assertion or property.
      - The seen bit of LINK_INIT, and a restart in RUN only on seen = 0.
        The Murphi model added a quiet time after reset (Gipping-SMI
        protocol models, section 4.1).
-     - ``+test=resets``; ``model/link.m`` assertion "flush without a reset of
-       the other end"
+     - ``+test=link_init``; ``model/link.m`` assertion "flush without a reset
+       of the other end"
    * - C3
      - Ports 0 to 2 send INC to counter A of one bank at full rate, so every
        SRAM cycle is a forwarded write and port 3's READ of counter B never
@@ -175,7 +175,8 @@ name of the rule, assertion or property.
      - serious
      - Lane markers carry the frame count modulo 8 on every lane, lanes align
        on equal counts, and 4 consecutive CRC errors start a new search.
-     - ``+test=ppm_skew``
+     - ``+test=ppm_fast``, ``+test=ppm_slow`` (lane 2 late by 2 and 4 beats
+       with an rxclk reset on identical IDLE frames)
    * - C5
      - Several ports READ one counter back to back. If a READ in flight held
        back its counter, reads would run at one in six cycles.
@@ -191,3 +192,33 @@ name of the rule, assertion or property.
        in every state, replay included, ahead of waiting responses.
      - ``+test=link_errors`` (gap between IDLE frames after a 64-frame
        replay)
+   * - M1
+     - A LINK_INIT with seen = 1 and the first RSP of the old link are still
+       on the wire when the far end is reset. The far end takes the leftover
+       LINK_INIT, then the RSP as a valid frame, and accepts the old response
+       as the answer to its first new request.
+     - serious
+     - After a reset, and after ``cfg_enable`` rises, a station ignores
+       received LINK_INIT frames for ``REPLAY_TIMEOUT`` cycles, which must
+       exceed the link's round trip.
+     - ``model/link.m`` assertion "response without a request";
+       ``+test=link_init``
+   * - M2
+     - The far end sends an IDLE during the exchange to keep its idle rule.
+       The port in SEEN_INIT takes it as a valid frame, enters RUN, and then
+       flushes on the next LINK_INIT with seen = 0.
+     - moderate
+     - LINK_INIT counts for the idle rule at both ends, and neither end sends
+       IDLE in SEND_INIT or SEEN_INIT.
+     - ``model/link.m`` assertion "flush without a reset of the other end"
+   * - M3
+     - Requests to one counter wait behind older WRITEs and unforwarded INCs
+       to it, six cycles each, so a waiting request is not issued within six
+       cycles (17 with two requesters in the model).
+     - moderate
+     - No change to the scheduler, since arrival order keeps every requester
+       live. The specification states the bound of 35 cycles for the five
+       requesters of a bank.
+     - ``model/bank_pipeline.m`` assertion "a request waits too long";
+       ``+test=bank_rates`` (figures ``hot_read_cycles`` and
+       ``starved_read_cycles``)
