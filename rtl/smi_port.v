@@ -4,7 +4,7 @@
 // ============================================================================
 
 module smi_port #(
-    parameter QUEUE_DEPTH = 16,
+    parameter QUEUE_DEPTH = 12,
     parameter SLOT_DEPTH  = 2
 ) (
     input  wire        cclk,

@@ -13,7 +13,7 @@ package smi_tb_pkg;
 
     localparam int PORTS       = 4;
     localparam int COUNTERS    = 4096;
-    localparam int QUEUE_DEPTH = 16;
+    localparam int QUEUE_DEPTH = 12;
     localparam int WINDOW      = 64;
 
     localparam logic [7:0] T_IDLE      = 8'h00;
