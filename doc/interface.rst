@@ -406,7 +406,9 @@ stores the value in INIT_DATA_LO and INIT_DATA_HI and its status in
 INIT_STATUS. WRITE stores the value of INIT_DATA_LO and INIT_DATA_HI, with the
 codeword bits that ECC_FLIP enables inverted. Both flip enables are cleared
 when the WRITE starts.
-CLEAR_ALL writes zero with clean check bits to all 4,096 counters. STATUS bit 8
+CLEAR_ALL writes zero with clean check bits to all 4,096 counters. The banks
+clear in parallel, one counter a cycle each, so on an otherwise idle tile
+STATUS bit 8 falls within 1.0 us of the write of INIT_CMD. STATUS bit 8
 is 1 from the write of INIT_CMD until the command has completed. A write of
 INIT_CMD while it is 1 is answered ERROR. Initialization requests share each
 bank with the ports as a fifth requester (section 5.2).
