@@ -159,3 +159,4 @@ ci-floorplan:
 	scripts/ci_step.sh floorplan-check-case $(MAKE) --no-print-directory test-check-floorplan
 
 -include flow/gipping_smi.mk
+-include flow/smi_port.mk

@@ -46,6 +46,16 @@ foreach inst [$block getInsts] {
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set rows  [expr {int(ceil($core_side / $row_height))}]
 set sites [expr {int(ceil($core_side / $site_width))}]
+
+# The SRAM stands flush with the north edge of the core, and its pins lie on
+# the M4 track pitch (0.048 um) counted from its origin. Rows are added until
+# that origin falls on an M4 track, since off it the router finds no access
+# to any pin.
+set sram_pitch  [expr {round(0.048 * $units)}]
+set sram_height_dbu [[$db findMaster fakeram7_128x64] getHeight]
+while {(round(($core_margin + $rows * $row_height) * $units) - $sram_height_dbu) % $sram_pitch} {
+    incr rows
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
     $cell_area $macro_area $rows $sites]
 
