@@ -27,7 +27,7 @@ module tx_crc (
 
     // Input bits that feed one CRC bit
     function [111:0] crc_mask;
-        input integer crc_bit;
+        input [3:0]   crc_bit;
         integer       bit_index;
         reg   [15:0]  zero_crc;
         reg   [15:0]  unit_crc;
