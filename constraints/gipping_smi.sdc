@@ -21,6 +21,12 @@ set_load 4 $bus_outputs
 set_load 3 [get_ports scan_out*]
 
 source /opt/signoff/sdc.tcl
+
+# Raw resets are asynchronous in functional mode, where a maximum delay
+# bounds them below. In shift mode the test bypass hands them straight to the
+# registers, so they are timed as inputs of their clock with a fifth of the
+# shift period.
+set reset_budget 2000
 set core_clock [at_mean_arrival cclk]
 set bus_clock  [at_mean_arrival hclk]
 
@@ -33,7 +39,8 @@ foreach port {0 1 2 3} {
     set receive_clock($port) [at_mean_arrival rxclk$port]
     set_input_delay -clock rxclk$port -max 375 [get_ports rx${port}_data*]
     set_input_delay -clock rxclk$port -min 60  [get_ports rx${port}_data*]
-    set_input_delay {*}$receive_clock($port) 0 [get_ports rx${port}_rst_n]
+    set_input_delay {*}$receive_clock($port) -max $reset_budget [get_ports rx${port}_rst_n]
+    set_input_delay {*}$receive_clock($port) -min 0 [get_ports rx${port}_rst_n]
 }
 
 # ----------------------------------------------------------------------------
@@ -43,7 +50,8 @@ set transmit [get_ports {tx0_data* tx1_data* tx2_data* tx3_data*}]
 set_output_delay {*}$core_clock -max 400 $transmit
 set_output_delay {*}$core_clock -min -50 $transmit
 
-set_input_delay {*}$core_clock 0 [get_ports crst_n]
+set_input_delay {*}$core_clock -max $reset_budget [get_ports crst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports crst_n]
 
 # ----------------------------------------------------------------------------
 # hclk: AHB-Lite
@@ -54,7 +62,8 @@ set_input_delay  {*}$bus_clock -min 0    $bus_inputs
 set_output_delay {*}$bus_clock -max 2000 $bus_outputs
 set_output_delay {*}$bus_clock -min 0    $bus_outputs
 
-set_input_delay {*}$bus_clock 0 [get_ports hresetn]
+set_input_delay {*}$bus_clock -max $reset_budget [get_ports hresetn]
+set_input_delay {*}$bus_clock -min 0 [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
 # Test controls and scan chains

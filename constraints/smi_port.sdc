@@ -19,6 +19,12 @@ set_load 6 [get_ports tx_data*]
 set_load 3 [get_ports {req_valid req_bank* req_index* req_op* req_data* req_tag* stat_* scan_out*}]
 
 source /opt/signoff/sdc.tcl
+
+# Raw resets are asynchronous in functional mode, where a maximum delay
+# bounds them below. In shift mode the test bypass hands them straight to the
+# registers, so they are timed as inputs of their clock with a fifth of the
+# shift period.
+set reset_budget 2000
 set core_clock    [at_mean_arrival cclk]
 set receive_clock [at_mean_arrival rxclk]
 
@@ -29,7 +35,8 @@ set receive_clock [at_mean_arrival rxclk]
 set_input_delay -clock rxclk -max 375 [get_ports rx_data*]
 set_input_delay -clock rxclk -min 60  [get_ports rx_data*]
 
-set_input_delay {*}$receive_clock 0 [get_ports rx_rst_n]
+set_input_delay {*}$receive_clock -max $reset_budget [get_ports rx_rst_n]
+set_input_delay {*}$receive_clock -min 0 [get_ports rx_rst_n]
 
 # ----------------------------------------------------------------------------
 # cclk: SerDes transmit
@@ -50,7 +57,8 @@ set_input_delay  {*}$core_clock -min 30  $core_inputs
 set_output_delay {*}$core_clock -max 700 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
 
-set_input_delay {*}$core_clock 0 [get_ports crst_n]
+set_input_delay {*}$core_clock -max $reset_budget [get_ports crst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports crst_n]
 
 # ----------------------------------------------------------------------------
 # Test controls and scan chains

@@ -51,7 +51,7 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name     = ["crst_n", "hresetn", "rx*_rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
 
 # Macros
 [[macro]]

@@ -17,9 +17,9 @@ signoff: views
 # Function checks of each level
 .PHONY: ci-function
 ci-function:
-	@for level in $(LEVELS); do \
-	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || exit 1; \
-	done
+	@status=0; for level in $(LEVELS); do \
+	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || status=1; \
+	done; exit $$status
 
 # Constraints and taps before routing
 .PHONY: ci-early

@@ -59,12 +59,17 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name     = ["crst_n", "rx_rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
 
 # Macros
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+# The bench runs the partition where it stands in the tile
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
 
 # Scan
 [[inserted]]
@@ -72,6 +77,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "counters are 57 bits, so the request payload above bit 56 is driven 0"
 
 # Crossings
 [[crossing]]
