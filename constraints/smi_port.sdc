@@ -21,10 +21,14 @@ set_load 3 [get_ports {req_valid req_bank* req_index* req_op* req_data* req_tag*
 source /opt/signoff/sdc.tcl
 
 # Raw resets are asynchronous in functional mode, where a maximum delay
-# bounds them below. In shift mode the test bypass hands them straight to the
-# registers, so they are timed as inputs of their clock with a fifth of the
-# shift period.
-set reset_budget 2000
+# from the pin bounds them below and an input delay would only eat into it.
+# In shift mode the test bypass hands them straight to the registers, so they
+# are timed as inputs of their clock with a fifth of the shift period.
+if {$smi_mode eq "shift"} {
+    set reset_budget 2000
+} else {
+    set reset_budget 0
+}
 set core_clock    [at_mean_arrival cclk]
 set receive_clock [at_mean_arrival rxclk]
 

@@ -5,7 +5,7 @@
 
 LEVELS      := smi_port gipping_smi
 export CI_OUT := $(BUILD)/ci
-CI_CHECKS   ?= lock,design,bench,mutants
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 # Whole sign-off, one level after the other, partition first
