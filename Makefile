@@ -14,3 +14,4 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include signoff/signoff.mk
+-include scripts/checks.mk

@@ -75,6 +75,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a register slave answers every transfer alike, so only htrans[1] (NONSEQ or SEQ against IDLE or BUSY) is read"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
