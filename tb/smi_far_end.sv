@@ -209,6 +209,8 @@ package smi_far_end_pkg;
                     latency_slot.push_back(ring_write);
                 end
                 tx_next = tx_next + 16'd1;
+                if (int'(8'(tx_next[7:0] - credits)) > fe_credit_use_max[port])
+                    fe_credit_use_max[port] = int'(8'(tx_next[7:0] - credits));
                 fe_req_count[port]++;
                 frames_since_request = 0;
                 sequenced = 1'b1;
@@ -311,6 +313,7 @@ package smi_far_end_pkg;
         logic [2:0]   rx_marker_count;
         logic         rx_marker_valid;
         logic [7:0]   rx_credit_seen;
+        logic         init_zero_seen;
 
         function void clear_receive();
             for (int i = 0; i < 64; i++) begin
@@ -329,6 +332,7 @@ package smi_far_end_pkg;
             rx_marker_count  = '0;
             rx_marker_valid  = 1'b0;
             rx_credit_seen   = '0;
+            init_zero_seen   = 1'b0;
         endfunction
 
         function void frame_error(string text);
@@ -428,6 +432,24 @@ package smi_far_end_pkg;
             end
             if ((ftype == T_IDLE || ftype == T_ACK) && seq != 16'd0)
                 frame_error($sformatf("sequence field 0x%04h in type 0x%02h", seq, ftype));
+
+            // After a core reset or an enable fall the port sends LINK_INIT
+            // alone, with seen = 0 until it has taken one of ours
+            if (fe_init_check[port] == 1 && ftype == T_LINK_INIT && !frame[104]) begin
+                fe_init_check[port] = 2;
+                init_zero_seen = 1'b1;
+            end else if (fe_init_check[port] == 2) begin
+                if (ftype != T_LINK_INIT) begin
+                    frame_error($sformatf("type 0x%02h before the LINK_INIT exchange", ftype));
+                end else if (!frame[104]) begin
+                    init_zero_seen = 1'b1;
+                end else begin
+                    if (!init_zero_seen)
+                        frame_error("LINK_INIT with seen = 1 before any with seen = 0");
+                    fe_init_check[port] = 0;
+                    fe_init_exchanges[port]++;
+                end
+            end
 
             // Faults injected on the way back
             if (link_state == LS_RUN && ftype != T_LINK_INIT) begin
@@ -530,6 +552,8 @@ package smi_far_end_pkg;
                 rx_locked = 1'b0;
                 rx_marker_valid = 1'b0;
                 rx_since_idle = 0;
+                fe_init_check[port] = 2;
+                init_zero_seen = 1'b0;
             end else if (!rx_locked) begin
                 // Frame phase from the first IDLE or LINK_INIT with a good CRC
                 if (crc_good({previous_beat, beat}) && previous_beat[63:57] == 7'd0

@@ -203,6 +203,7 @@ package smi_tb_pkg;
     int          fe_bad_type_next [PORTS];   // frames of an unlisted type, good CRC
     logic        fe_ignore_credits [PORTS];
     logic        fe_measure_latency [PORTS];
+    int          fe_init_check    [PORTS];   // 0 off, 1 armed by an enable fall, 2 LINK_INIT only
 
     // counts
     longint      fe_rsp_count      [PORTS];
@@ -225,6 +226,8 @@ package smi_tb_pkg;
     real         fe_latency_sum    [PORTS];
     int          fe_latency_count  [PORTS];
     real         fe_last_rsp_ns    [PORTS];
+    int          fe_credit_use_max [PORTS];
+    int          fe_init_exchanges [PORTS];
 
     localparam logic [1:0] LS_SEND_INIT = 2'd0;
     localparam logic [1:0] LS_SEEN_INIT = 2'd1;
@@ -265,6 +268,7 @@ package smi_tb_pkg;
         fe_bad_type_next[p]   = 0;
         fe_ignore_credits[p]  = 1'b0;
         fe_measure_latency[p] = 1'b0;
+        fe_init_check[p]      = 0;
         fe_rsp_count[p]       = 0;
         fe_req_count[p]       = 0;
         fe_frames_rx[p]       = 0;
@@ -286,6 +290,8 @@ package smi_tb_pkg;
         fe_latency_sum[p]     = 0.0;
         fe_latency_count[p]   = 0;
         fe_last_rsp_ns[p]     = 0.0;
+        fe_credit_use_max[p]  = 0;
+        fe_init_exchanges[p]  = 0;
     endfunction
 
 endpackage

@@ -15,6 +15,7 @@ package smi_tb_runs_pkg;
     class smi_tb_runs;
 
         logic [3:0] control_now = 4'hF;
+        int         init_marks [PORTS];
 
         // Clock edges are counted by the clock generators, and the sequences
         // wait on the counts.
@@ -243,10 +244,12 @@ package smi_tb_runs_pkg;
 
         // Link enable; a port whose enable falls restarts its link
         task set_control(input logic [31:0] value);
+            init_marks = fe_init_exchanges;
             for (int p = 0; p < PORTS; p++)
                 if (!value[p] && control_now[p]) begin
                     fe_restart_allowed[p] = 1'b1;
                     fe_restart_pending[p] = 1'b1;
+                    fe_init_check[p]      = 1;
                 end
             reg_write(R_CONTROL, value);
             control_now = value[3:0];
@@ -348,9 +351,35 @@ package smi_tb_runs_pkg;
                                       what, counter, status, value, expected_status, expected_value));
         endtask
 
-        task clear_all(input int limit_ns);
+        // On an idle tile STATUS bit 8 must fall within 1.0 us of the
+        // command. The bound is taken from the end of the INIT_CMD write, and
+        // only a STATUS read that starts after it must find bit 8 low.
+        localparam real CLEAR_ALL_LIMIT_NS = 1000.0;
+
+        task wait_clear_done(input real issued_ns, input int limit_ns, input logic idle_tile);
+            logic [31:0] data;
+            real         start_ns;
+            logic        late;
+            late = 1'b0;
+            do begin
+                start_ns = $realtime;
+                reg_read(R_STATUS, data);
+                if (data[8] && start_ns - issued_ns >= CLEAR_ALL_LIMIT_NS)
+                    late = 1'b1;
+            end while (data[8] && $realtime - issued_ns < limit_ns);
+            if (data[8])
+                bench_error($sformatf("clear-all still busy after %0d ns", limit_ns));
+            if (idle_tile) begin
+                $display("FIGURE clear_all_ns %0.0f", $realtime - issued_ns);
+                if (late)
+                    bench_error($sformatf("clear-all on an idle tile busy %0.0f ns after the command, limit %0.0f ns",
+                                          start_ns - issued_ns, CLEAR_ALL_LIMIT_NS));
+            end
+        endtask
+
+        task clear_all(input int limit_ns, input logic idle_tile = 1'b0);
             reg_write(R_INIT_CMD, 32'd3);
-            wait_init_done(limit_ns);
+            wait_clear_done($realtime, limit_ns, idle_tile);
         endtask
 
         // --------------------------------------------------------------------
@@ -358,6 +387,7 @@ package smi_tb_runs_pkg;
         // --------------------------------------------------------------------
 
         task core_reset_assert();
+            init_marks = fe_init_exchanges;
             for (int p = 0; p < PORTS; p++) begin
                 fe_dut_in_reset[p]    = 1'b1;
                 fe_restart_allowed[p] = 1'b1;
@@ -393,10 +423,19 @@ package smi_tb_runs_pkg;
             for (int p = 0; p < PORTS; p++)
                 fe_restart_allowed[p] = 1'b0;
             reg_expect(R_ID, ID_VALUE, "identification");
+            expect_init_exchanges(4'hF, '{0, 0, 0, 0}, "bring-up");
             if (do_clear) begin
-                clear_all(20000);
+                clear_all(20000, 1'b1);
                 model_clear_all();
             end
+        endtask
+
+        // Every port sent LINK_INIT alone up to its exchange since the marks
+        task expect_init_exchanges(input logic [3:0] mask, input int marks [PORTS], input string what);
+            for (int p = 0; p < PORTS; p++)
+                if (mask[p] && (fe_init_exchanges[p] <= marks[p] || fe_init_check[p] != 0))
+                    bench_error($sformatf("%s: port %0d LINK_INIT exchange not seen by the far end (%0d checked, check state %0d)",
+                                          what, p, fe_init_exchanges[p] - marks[p], fe_init_check[p]));
         endtask
 
         // --------------------------------------------------------------------
@@ -454,13 +493,20 @@ package smi_tb_runs_pkg;
         // Counts of a port that saw no fault
         // Requests that reach a port in SEND_INIT after a core reset may or may
         // not count as sequence errors, so those checks leave SEQ_ERRORS out.
-        task expect_quiet(input int p, input int link_ups, input string what, input logic strict = 1'b1);
+        // A negative realigns leaves REALIGNS unchecked. A search in the
+        // middle of traffic can stop at payload words that look like lane
+        // markers and end in a second search, so only searches on IDLE and
+        // LINK_INIT frames have an exact count.
+        task expect_quiet(input int p, input int link_ups, input string what, input logic strict = 1'b1,
+                          input int realigns = -1);
             expect_count(p, K_CRC_ERRORS, 0, what);
             if (strict)
                 expect_count(p, K_SEQ_ERRORS, 0, what);
             expect_count(p, K_NAKS_SENT, 0, what);
             expect_count(p, K_NAKS_RECEIVED, 0, what);
             expect_count(p, K_REPLAYS, 0, what);
+            if (realigns >= 0)
+                expect_count(p, K_REALIGNS, realigns, what);
             expect_count(p, K_LINK_UPS, link_ups, what);
         endtask
 
@@ -509,7 +555,7 @@ package smi_tb_runs_pkg;
             drain(3000);
             readback(8000);
             for (int p = 0; p < PORTS; p++)
-                expect_quiet(p, 0, "workload");
+                expect_quiet(p, 0, "workload", 1'b1, 1);
         endtask
 
         // --------------------------------------------------------------------
@@ -544,6 +590,8 @@ package smi_tb_runs_pkg;
             $display("FIGURE latency_cycles %0.2f", worst);
             if (worst > 30.0)
                 bench_error($sformatf("latency %0.2f cycles above the limit of 30", worst));
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "latency", 1'b1, 1);
         endtask
 
         // --------------------------------------------------------------------
@@ -645,6 +693,74 @@ package smi_tb_runs_pkg;
             fe_measure_latency[3] = 1'b0;
             gen_spacing[3] = 0;
             hot_close(1, 0, 2);
+
+            bank_walk();
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "bank rates", 1'b1, 1);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Address walk and initialization beside INCs
+        // --------------------------------------------------------------------
+
+        // Indexes 0x000 and 0x1FF with each of the 9 index bits inverted,
+        // in every bank, so that every SRAM address bit of both halves
+        // and the three bank bits tell two counters apart
+        function void address_walk(ref logic [11:0] walk [$]);
+            walk.delete();
+            for (int b = 0; b < 8; b++) begin
+                walk.push_back({b[2:0], 9'h000});
+                walk.push_back({b[2:0], 9'h1FF});
+                for (int k = 0; k < 9; k++) begin
+                    walk.push_back({b[2:0], 9'(1 << k)});
+                    walk.push_back({b[2:0], 9'h1FF ^ 9'(1 << k)});
+                end
+            end
+        endfunction
+
+        task bank_walk();
+            logic [11:0] walk [$];
+            logic [11:0] quiet_counters [$];
+            logic [11:0] counter;
+            int          picked;
+
+            // every walk counter written with a value that holds its own
+            // address, then all of them read back
+            address_walk(walk);
+            foreach (walk[i])
+                queue_request(i % PORTS, OP_WRITE, {4'd0, walk[i]}, {$urandom(), 20'(i), walk[i]});
+            drain(3000);
+            foreach (walk[i])
+                queue_request((i + 1) % PORTS, OP_READ, {4'd0, walk[i]}, 64'd0);
+            drain(3000);
+
+            // Initialization READs and WRITEs in a bank that every port keeps
+            // busy with back-to-back INCs to one counter, so that a write
+            // slot is taken in nearly every cycle. The READs go to walk
+            // counters of both SRAMs, which no port touches meanwhile.
+            for (int b = 0; b < 8; b++) begin
+                hot_start(0, common_counter(b, 6), 0);
+                traffic(4'hF, 3, 8'(1 << b), 0, 0);
+                for (int p = 0; p < PORTS; p++)
+                    gen_hot_slot[p] = 0;
+                quiet_counters.delete();
+                foreach (walk[i])
+                    if (walk[i][11:9] == b)
+                        quiet_counters.push_back(walk[i]);
+                cycles(50);
+                for (int j = 0; j < 4; j++) begin
+                    picked = (3 * b + 5 * j) % quiet_counters.size();
+                    init_check(quiet_counters[picked], $sformatf("initialization READ beside INCs in bank %0d", b));
+                end
+                counter = quiet_counters[(2 * b + 1) % quiet_counters.size()];
+                init_write(counter, {$urandom(), $urandom()}, 15'd0);
+                init_check(counter, $sformatf("initialization WRITE beside INCs in bank %0d", b));
+                stop_traffic();
+                drain(2000);
+                hot_close(0, 0, 2);
+            end
+
+            readback(8000);
         endtask
 
         // --------------------------------------------------------------------
@@ -653,6 +769,8 @@ package smi_tb_runs_pkg;
 
         task test_ppm(input real ppm);
             int realigns [PORTS];
+            int skews [6][4];
+            skews = '{'{0, 0, 2, 0}, '{0, 0, 4, 0}, '{0, 0, 0, 3}, '{3, 0, 0, 0}, '{0, 2, 0, 4}, '{1, 4, 0, 2}};
             for (int p = 0; p < PORTS; p++) begin
                 rx_ppm[p] = ppm;
                 rx_phase_ns[p] = 0.137;
@@ -671,12 +789,14 @@ package smi_tb_runs_pkg;
             stop_traffic();
             drain(3000);
             for (int p = 0; p < PORTS; p++)
-                expect_quiet(p, 0, $sformatf("%0.0f ppm", ppm));
+                expect_quiet(p, 0, $sformatf("%0.0f ppm", ppm), 1'b1, 1);
 
-            // Lane 2 late by 2 and then 4 beats, receive reset while the far
-            // end sends nothing but IDLE frames
+            // Receive resets while the far end sends nothing but IDLE frames,
+            // each into a new lane skew and released a little later on every
+            // port, so that the searches end and the IDLE drops start at
+            // other buffer positions each time
             if (ppm > 0.0) begin
-                for (int late = 2; late <= 4; late += 2) begin
+                for (int i = 0; i < 6; i++) begin
                     for (int p = 0; p < PORTS; p++) begin
                         port_count(p, K_REALIGNS, realigns[p]);
                         fe_idle_only[p] = 1'b1;
@@ -689,10 +809,10 @@ package smi_tb_runs_pkg;
                     end
                     cycles(8);
                     for (int p = 0; p < PORTS; p++)
-                        set_skew(p, 0, 0, late, 0);
-                    cycles(8);
+                        set_skew(p, skews[i][0], skews[i][1], skews[i][2], skews[i][3]);
+                    cycles(8 + i);
                     for (int p = 0; p < PORTS; p++) begin
-                        rx_negedge(p);
+                        repeat (p + 1) rx_negedge(p);
                         pin_rx_rst_n[p] = 1'b1;
                     end
                     cycles(250);
@@ -703,9 +823,12 @@ package smi_tb_runs_pkg;
                     stop_traffic();
                     drain(3000);
                     for (int p = 0; p < PORTS; p++)
-                        expect_count_range(p, K_REALIGNS, realigns[p] + 1, realigns[p] + 2,
-                                           $sformatf("realignment with lane 2 late by %0d", late));
+                        expect_count(p, K_REALIGNS, realigns[p] + 1,
+                                     $sformatf("receive reset into lane skew %0d/%0d/%0d/%0d",
+                                               skews[i][0], skews[i][1], skews[i][2], skews[i][3]));
                 end
+                for (int p = 0; p < PORTS; p++)
+                    fe_naks_allowed[p] = 1'b0;
             end
         endtask
 
@@ -733,6 +856,7 @@ package smi_tb_runs_pkg;
             reg_expect(R_REPLAY_TIMEOUT, 32'd300, "replay timeout");
             set_control(32'hF);
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, init_marks, "link enable after the timeout change");
             for (int p = 0; p < PORTS; p++) begin
                 fe_restart_allowed[p] = 1'b0;
                 fe_naks_allowed[p] = 1'b1;
@@ -1010,6 +1134,8 @@ package smi_tb_runs_pkg;
                 bench_error($sformatf("bank 6 ECC count 0x%08h, expected 1 corrected", data));
 
             readback(8000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "ecc", 1'b1, 1);
         endtask
 
         // --------------------------------------------------------------------
@@ -1090,6 +1216,7 @@ package smi_tb_runs_pkg;
             reg_expect(R_CONTROL, 32'hF, "control after the core reset");
             reg_expect(R_REPLAY_TIMEOUT, 32'h400, "replay timeout after the core reset");
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, init_marks, "core reset");
             for (int p = 0; p < PORTS; p++)
                 fe_restart_allowed[p] = 1'b0;
             cycles(600);
@@ -1124,8 +1251,7 @@ package smi_tb_runs_pkg;
             reg_expect(R_ECC_FLIP, 32'h0, "reset value");
             for (int p = 0; p < PORTS; p++)
                 for (int k = 0; k < 7; k++)
-                    if (k != K_REALIGNS)
-                        expect_count(p, k, k == K_LINK_UPS ? 1 : 0, "reset value");
+                    expect_count(p, k, (k == K_LINK_UPS || k == K_REALIGNS) ? 1 : 0, "reset value and one alignment");
             for (int b = 0; b < 8; b++)
                 reg_expect(R_ECC_COUNTS + 12'(4 * b), 32'h0, "reset value");
 
@@ -1148,6 +1274,7 @@ package smi_tb_runs_pkg;
             set_control(32'hFFFF_FFFF);
             reg_expect(R_CONTROL, 32'hF, "field width");
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, init_marks, "link enable");
 
             // link enable of one port
             set_control(32'hB);
@@ -1156,6 +1283,7 @@ package smi_tb_runs_pkg;
                 bench_error("port 2 link still up with its enable at 0");
             set_control(32'hF);
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'b0100, init_marks, "link enable of port 2");
             for (int p = 0; p < PORTS; p++)
                 fe_restart_allowed[p] = 1'b0;
             expect_count(2, K_LINK_UPS, 3, "link enable");
@@ -1185,11 +1313,12 @@ package smi_tb_runs_pkg;
 
             // clear-all, and a command while busy
             reg_write(R_INIT_CMD, 32'd3);
+            start_ns = $realtime;
             reg_read(R_STATUS, data);
             if (!data[8])
                 bench_error("STATUS busy not set during clear-all");
             expect_error(1'b1, R_INIT_CMD, 3'd2, "command while busy");
-            wait_init_done(20000);
+            wait_clear_done(start_ns, 20000, 1'b1);
             model_clear_all();
 
             // initialization writes and reads against port reads
@@ -1268,6 +1397,7 @@ package smi_tb_runs_pkg;
             hcycles(4);
             reg_expect(R_INIT_INDEX, 32'h0, "write during the core reset");
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, init_marks, "core reset");
             for (int p = 0; p < PORTS; p++) begin
                 fe_restart_allowed[p] = 1'b0;
                 expect_quiet(p, 1, "after the core reset", 1'b0);
@@ -1287,24 +1417,34 @@ package smi_tb_runs_pkg;
             logic [11:0] counter;
             bring_up(1'b1);
 
-            // ports 1 to 3 keep bank 3 busy, so port 0's requests to bank 3
-            // wait for slots while its requests to bank 5 go ahead
-            traffic(4'b1110, 1, 8'h08, 100, 0);
-            cycles(100);
-            for (int i = 0; i < 300; i++) begin
-                counter = owned_counter(0, (i % 3 == 0) ? 5 : 3, $urandom_range(123));
-                queue_request(0, random_op(0), {4'd0, counter}, {$urandom(), $urandom()});
+            // Each port in turn sends a third of its requests to bank 5 and
+            // the rest to bank 3, which the other ports keep busy. Its
+            // requests to bank 3 wait for slots while those to bank 5 go
+            // ahead, so its responses return up to a queue's depth out of
+            // order and its tag ring wraps several times.
+            for (int m = 0; m < PORTS; m++) begin
+                traffic(4'hF & ~4'(1 << m), 1, 8'h08, 100, 0);
+                cycles(100);
+                for (int i = 0; i < 240; i++) begin
+                    counter = owned_counter(m, (i % 3 == 0) ? 5 : 3, $urandom_range(123));
+                    queue_request(m, random_op(m), {4'd0, counter}, {$urandom(), $urandom()});
+                end
+                if (m == 0) begin
+                    // and address errors among them
+                    queue_request(0, OP_READ, 16'h1203, 0);
+                    queue_request(0, OP_INC, 16'hF000 | 16'(owned_counter(0, 5, 3)), 64'd9);
+                    for (int i = 0; i < 60; i++) begin
+                        counter = owned_counter(0, (i % 2 == 0) ? 5 : 3, $urandom_range(123));
+                        queue_request(0, random_op(0), {4'd0, counter}, {$urandom(), $urandom()});
+                    end
+                end
+                drain_ports(4'(1 << m), 10000);
+                stop_traffic();
+                drain(2000);
+                if (fe_credit_use_max[m] != QUEUE_DEPTH)
+                    bench_error($sformatf("port %0d: at most %0d requests held in its queue, expected QUEUE_DEPTH (%0d)",
+                                          m, fe_credit_use_max[m], QUEUE_DEPTH));
             end
-            // and an address error among them
-            queue_request(0, OP_READ, 16'h1203, 0);
-            queue_request(0, OP_INC, 16'hF000 | 16'(owned_counter(0, 5, 3)), 64'd9);
-            for (int i = 0; i < 60; i++) begin
-                counter = owned_counter(0, (i % 2 == 0) ? 5 : 3, $urandom_range(123));
-                queue_request(0, random_op(0), {4'd0, counter}, {$urandom(), $urandom()});
-            end
-            drain_ports(4'b0001, 10000);
-            stop_traffic();
-            drain(2000);
             if (fe_status_count[0][ST_ADDRERR] != 2)
                 bench_error($sformatf("%0d ADDRESS_ERROR responses, expected 2", fe_status_count[0][ST_ADDRERR]));
 
@@ -1314,6 +1454,8 @@ package smi_tb_runs_pkg;
             stop_traffic();
             drain(3000);
             readback(8000);
+            for (int p = 0; p < PORTS; p++)
+                expect_quiet(p, 1, "order", 1'b1, 1);
         endtask
 
         // --------------------------------------------------------------------
@@ -1346,6 +1488,7 @@ package smi_tb_runs_pkg;
             fe_enable[1] = 1'b1;
             fe_enable[3] = 1'b1;
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, '{0, 0, 0, 0}, "start order");
             clear_all(20000);
             model_clear_all();
             traffic(4'hF, 1, 8'hFF, 40, 20);
@@ -1355,7 +1498,7 @@ package smi_tb_runs_pkg;
             for (int p = 0; p < PORTS; p++) begin
                 if (fe_link_ups[p] != 1)
                     bench_error($sformatf("port %0d: link came up %0d times", p, fe_link_ups[p]));
-                expect_quiet(p, 1, "link delay and start order");
+                expect_quiet(p, 1, "link delay and start order", 1'b1, 1);
             end
 
             // far-end reset of ports 0 and 2 with requests queued in the port
@@ -1393,6 +1536,7 @@ package smi_tb_runs_pkg;
             cycles(10);
             core_reset_release();
             wait_links_up(4'hF, 3000);
+            expect_init_exchanges(4'hF, init_marks, "core reset with link delay");
             for (int p = 0; p < PORTS; p++)
                 fe_restart_allowed[p] = 1'b0;
             cycles(400);
