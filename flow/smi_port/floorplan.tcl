@@ -56,6 +56,10 @@ set sram_height_dbu [[$db findMaster fakeram7_128x64] getHeight]
 while {(round(($core_margin + $rows * $row_height) * $units) - $sram_height_dbu) % $sram_pitch} {
     incr rows
 }
+
+# Narrow the core again for the added rows, to keep the starting utilization
+set core_width [expr {($cell_area + $macro_area) / $utilization / ($rows * $row_height)}]
+set sites [expr {int(ceil($core_width / $site_width))}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
     $cell_area $macro_area $rows $sites]
 
