@@ -38,11 +38,17 @@ set bus_clock  [at_mean_arrival hclk]
 # rxclk0 to rxclk3: SerDes receive
 # ----------------------------------------------------------------------------
 # Receive data is timed from its rxclk at the pin, where the SerDes launches
-# it. Each receive reset is timed on its own clock.
+# it. In shift mode it only needs a bound, taken from the mean arrival like
+# every other port. Each receive reset is timed on its own clock.
 foreach port {0 1 2 3} {
     set receive_clock($port) [at_mean_arrival rxclk$port]
-    set_input_delay -clock rxclk$port -max 375 [get_ports rx${port}_data*]
-    set_input_delay -clock rxclk$port -min 60  [get_ports rx${port}_data*]
+    if {$smi_mode eq "shift"} {
+        set receive_reference $receive_clock($port)
+    } else {
+        set receive_reference [list -clock rxclk$port]
+    }
+    set_input_delay {*}$receive_reference -max 375 [get_ports rx${port}_data*]
+    set_input_delay {*}$receive_reference -min 60  [get_ports rx${port}_data*]
     set_input_delay {*}$receive_clock($port) -max $reset_budget [get_ports rx${port}_rst_n]
     set_input_delay {*}$receive_clock($port) -min 0 [get_ports rx${port}_rst_n]
 }
@@ -103,12 +109,13 @@ foreach port {0 1 2 3} {
 }
 lappend scan_clocks cclk 48 78 hclk 79 79
 
-# Scan outputs carry data only in shift mode. In functional mode they keep a
-# whole period, so the chains of the far partitions need no repeaters.
+# Scan outputs carry data only in shift mode. In functional mode they keep
+# nearly a whole period, so the chains of the far partitions need no
+# repeaters.
 if {$smi_mode eq "shift"} {
     set scan_out_budget 500
 } else {
-    set scan_out_budget 0
+    set scan_out_budget 100
 }
 foreach {clock first last} $scan_clocks {
     set reference [at_mean_arrival $clock]

@@ -160,3 +160,13 @@ ci-floorplan:
 
 -include flow/gipping_smi.mk
 -include flow/smi_port.mk
+
+# ----------------------------------------------------------------------------
+# Pictures committed under runs/
+# ----------------------------------------------------------------------------
+.PHONY: runs-pictures
+runs-pictures:
+	PICTURE_STEM=$(BUILD)/smi_port/final PICTURE_MACROS="fakeram7_128x64" PICTURE_OUT=runs/smi_port_routed.png \
+	    $(PICTURE) flow/common/picture.tcl > $(BUILD)/smi_port/runs_picture.log 2>&1
+	PICTURE_STEM=$(BUILD)/gipping_smi/placed PORT_VIEWS=$(BUILD)/smi_port/views PICTURE_OUT=runs/gipping_smi_placed.png \
+	    $(PICTURE) flow/top_image.tcl > $(BUILD)/gipping_smi/runs_picture.log 2>&1

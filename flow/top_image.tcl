@@ -18,8 +18,15 @@ read_lef $port_views/$port_master.lef
 read_def $stem.def
 
 # The supply nets would cover everything else
-save_image -width 1600 \
+# Committed pictures are drawn smaller, into runs/
+set width 1600
+set image $stem.png
+if {[info exists ::env(PICTURE_OUT)]} {
+    set width 800
+    set image $::env(PICTURE_OUT)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
-    $stem.png
+    $image

@@ -45,6 +45,27 @@ modes     = ["shift"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name     = "rx*_data*"
+modes    = ["shift"]
+input_ns = [0.060, 0.375]
+
+[[timing.port]]
+name      = "tx*_data*"
+modes     = ["shift"]
+output_ns = [-0.050, 0.400]
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name     = ["scan_en", "test_mode"]
 input_ns = [0.0, 0.200]
 

@@ -15,4 +15,11 @@ foreach macro $::env(PICTURE_MACROS) {
 }
 read_def $stem.def
 
-save_image -width 1600 $stem.png
+# Committed pictures are drawn smaller, into runs/
+set width 1600
+set image $stem.png
+if {[info exists ::env(PICTURE_OUT)]} {
+    set width 800
+    set image $::env(PICTURE_OUT)
+}
+save_image -width $width $image
