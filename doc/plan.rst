@@ -30,10 +30,11 @@ Level            Instances Contents                            Cells    SRAMs
                            response crossbar, register block            ``fakeram_256x64``
 ================ ========= =================================== ======== ===================
 
-The parameter ``QUEUE_DEPTH`` (16) sets the request queue and the reorder
-buffer of each port. It may be set from 12 to 24 after trial synthesis, so
-that the tile comes nearest 98,000 placed cells, and every size derived in
-section 2 holds over that range. ``SLOT_DEPTH`` (2) sets the request slots of
+The parameter ``QUEUE_DEPTH`` sets the request queue and the reorder buffer
+of each port. It may be set from 12 to 24, and every size derived in section
+2 holds over that range. The first synthesis at 16 gave 13,456 cells a
+partition and 48,993 at the top, so the tile came nearest 98,000 placed cells
+at the smallest depth, and ``QUEUE_DEPTH`` is 12 (section 8.3). ``SLOT_DEPTH`` (2) sets the request slots of
 each port at each bank. Both keep their defaults, because ``smi_port`` is
 instantiated without parameter overrides.
 
@@ -728,18 +729,32 @@ utilization, both levels                      54%
 ============================================= ==========================
 
 The following table gives the measured figures, with the run that made each.
+The synthesis counts include buffers, ties and clock gates, and the top's
+excludes the partitions. The die of each level follows from 54% starting
+utilization, so the top's width is set by utilization and not by the SRAM row.
 
-============================================= ============== =================
+============================================= ============== ==========================
 Item                                          Measured       Run
-============================================= ============== =================
-partition standard cells after synthesis      not measured
-top standard cells after synthesis            not measured
-partition outline                             not measured
-die                                           not measured
-width set by                                  not measured
-utilization, partition                        not measured
-utilization, top                              not measured
-============================================= ============== =================
+============================================= ============== ==========================
+partition standard cells after synthesis      12,003         ``make synth-smi_port``
+partition flops (cclk, rxclk)                 3,977, 1,210   ``make synth-smi_port``
+top standard cells after synthesis            50,542         ``make synth-gipping_smi``
+top flops (cclk, hclk)                        16,454, 101    ``make synth-gipping_smi``
+partition outline                             75.11 x 78.84 um  ``make floorplan-smi_port``
+die                                           354.78 x 178.47 um ``make floorplan-gipping_smi``
+channels between partitions                   10.85 um       ``make check-utilization``
+utilization, partition                        53.96%         ``make check-utilization``
+utilization, top                              53.99%         ``make check-utilization``
+top standard cells after placement            75,113         ``make place-gipping_smi``
+============================================= ============== ==========================
+
+All figures are from the RTL of commit b2c1f58 with ``QUEUE_DEPTH`` 12,
+except the top's placed cell count, which is from the RTL with
+``QUEUE_DEPTH`` 16 (the top's own logic does not depend on it). The tile thus
+places about 4 x 13,000 + 75,000 = 127,000 cells, against the planned 98,000.
+The difference lies at the top, where about 34,000 buffers and inverters drive
+the crossbar wires across the die, and in its slot queues and response queues
+(9,600 flops in all).
 
 9 Power grid and IR drop
 ========================
