@@ -188,6 +188,14 @@ acknowledge has advanced it for ``REPLAY_TIMEOUT`` cycles, the transmitter
 replays from the oldest unacknowledged frame. A replayed frame carries the
 current acknowledge and credit count and a new CRC.
 
+After a NAK that names a frame of the window, the first beat of that frame's
+replay leaves the transmit pins at most 30 cycles after the first beat of the
+NAK arrives at the receive pins on the latest lane. The replay timeout is
+counted from the first beat of the frame that made the window non-empty, or
+of the last acknowledge that advanced it, and restarts at each replay. The
+first replayed frame then leaves the transmit pins between ``REPLAY_TIMEOUT``
+and ``REPLAY_TIMEOUT`` + 8 cycles after that point.
+
 The far end must follow the same rules with its own window of at most 64
 request frames, and must send at least one IDLE or LINK_INIT frame in every
 1,024 frames.
@@ -278,6 +286,11 @@ following order of priority:
 6. ACK, if the acknowledge or credit count differs from the values that the
    last frame other than IDLE and LINK_INIT carried;
 7. IDLE.
+
+Whenever the link enters SEND_INIT or SEEN_INIT, the values that rule 6
+compares with return to an acknowledge of 0 and a credit count of 0. Frames
+sent between the fall of ``cfg_enable`` and the first LINK_INIT may carry an
+acknowledge of 0, which the far end ignores by section 4.1.
 
 5 Operations and banks
 ======================

@@ -39,8 +39,8 @@ module gipping_smi_tb;
     logic [63:0] tx_data [PORTS];
     logic        scan_en;
     logic        test_mode;
-    logic [71:0] scan_in;
-    logic [71:0] scan_out;
+    logic [79:0] scan_in;
+    logic [79:0] scan_out;
 
     gipping_smi dut (
         .cclk       (cclk),

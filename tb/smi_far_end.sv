@@ -31,6 +31,16 @@ package smi_far_end_pkg;
         logic        injected_since_accept;
         logic        base_moved;
         request_t    window [WINDOW];
+
+        // Responses as the port sent them, before any loss on the way back
+        logic [15:0] rsp_top;          // next response never seen
+        logic [15:0] replay_pos;
+        logic        in_replay;
+        logic        replay_paused;
+        logic [15:0] last_fields;      // ack and credit of the last frame other than IDLE
+        logic        last_fields_valid;
+        logic [15:0] nak_target;
+        real         nak_pin_ns;
         request_t    outstanding [$];
 
         real         cclk_rise_ns;
@@ -61,6 +71,13 @@ package smi_far_end_pkg;
             rx_waiting    = 1'b0;
             nak_due       = 1'b0;
             injected_since_accept = 1'b0;
+            rsp_top       = '0;
+            replay_pos    = '0;
+            in_replay     = 1'b0;
+            replay_paused = 1'b0;
+            last_fields_valid = 1'b0;
+            fe_nak_open[port] = 1'b0;
+            fe_fault_open[port] = 1'b0;
             fe_state[port] = state;
         endfunction
 
@@ -82,6 +99,14 @@ package smi_far_end_pkg;
             nak_due       = 1'b0;
             injected_since_accept = 1'b0;
             base_moved    = 1'b0;
+            rsp_top       = '0;
+            replay_pos    = '0;
+            in_replay     = 1'b0;
+            replay_paused = 1'b0;
+            last_fields   = '0;
+            last_fields_valid = 1'b0;
+            nak_target    = '0;
+            nak_pin_ns    = 0.0;
             cclk_rise_ns  = 0.0;
             rxclk_rise_ns = 0.0;
             for (int i = 0; i < WINDOW; i++)
@@ -156,6 +181,8 @@ package smi_far_end_pkg;
             if (fe_drop_next[port] > 0) begin
                 fe_drop_next[port]--;
                 fe_drops_injected[port]++;
+                fe_fault_seq[port]  = frame[119:104];
+                fe_fault_open[port] = 1'b1;
                 return idle_frame(T_IDLE, 1'b0);
             end
             sequenced_sent++;
@@ -163,6 +190,8 @@ package smi_far_end_pkg;
                 if (fe_corrupt_next[port] > 0)
                     fe_corrupt_next[port]--;
                 fe_crc_injected[port]++;
+                fe_fault_seq[port]  = frame[119:104];
+                fe_fault_open[port] = 1'b1;
                 return frame ^ (128'd1 << 20);
             end
             return frame;
@@ -172,7 +201,9 @@ package smi_far_end_pkg;
             logic [127:0] frame;
             request_t     req;
             logic         sequenced;
+            logic         overrun;
             sequenced = 1'b0;
+            overrun   = fe_overrun_next[port] && !credit_open();
 
             if (frames_since_idle >= fe_idle_interval[port] - 1) begin
                 frame = idle_frame(T_IDLE, 1'b0);
@@ -189,17 +220,31 @@ package smi_far_end_pkg;
                 nak_due = 1'b0;
                 fe_naks_sent[port]++;
                 frame = make_frame(T_NAK, rx_expected, ack_now(), 16'h0000, 64'd0);
+
+                // A NAK naming a response already seen must bring its replay
+                if (fe_strict[port] && rx_expected != rsp_top) begin
+                    fe_nak_open[port] = 1'b1;
+                    nak_target = rx_expected;
+                    nak_pin_ns = $realtime + real'(fe_link_delay[port]) * cclk_period_ns;
+                end
             end else if (replay_active) begin
                 frame = request_frame(window[replay_seq[5:0]], replay_seq);
                 replay_seq = replay_seq + 16'd1;
                 if (replay_seq == tx_next)
                     replay_active = 1'b0;
                 sequenced = 1'b1;
-            end else if (credit_open() && 16'(tx_next - tx_base) < 16'(WINDOW)
+            end else if ((credit_open() || overrun) && 16'(tx_next - tx_base) < 16'(WINDOW)
                          && frames_since_request >= gen_spacing[port]
                          && (send_queue[port].size() > 0 || generate_request(port, req))) begin
                 if (send_queue[port].size() > 0)
                     req = send_queue[port].pop_front();
+
+                // The overrun request must meet a full queue and be dropped
+                if (overrun) begin
+                    fe_overrun_next[port] = 1'b0;
+                    fe_fault_seq[port]    = tx_next;
+                    fe_fault_open[port]   = 1'b1;
+                end
                 window[tx_next[5:0]] = req;
                 outstanding.push_back(req);
                 fe_outstanding[port] = outstanding.size();
@@ -314,6 +359,7 @@ package smi_far_end_pkg;
         logic         rx_marker_valid;
         logic [7:0]   rx_credit_seen;
         logic         init_zero_seen;
+        int           rx_delay_now;
 
         function void clear_receive();
             for (int i = 0; i < 64; i++) begin
@@ -333,6 +379,7 @@ package smi_far_end_pkg;
             rx_marker_valid  = 1'b0;
             rx_credit_seen   = '0;
             init_zero_seen   = 1'b0;
+            rx_delay_now     = 0;
         endfunction
 
         function void frame_error(string text);
@@ -346,7 +393,7 @@ package smi_far_end_pkg;
                 if (count != 0)
                     base_moved = 1'b1;
                 tx_base = tx_base + 16'(count);
-            end else begin
+            end else if (!fe_restart_pending[port]) begin
                 frame_error($sformatf("acknowledge 0x%02h outside the window 0x%04h to 0x%04h", ack, tx_base, tx_next));
             end
         endfunction
@@ -389,13 +436,87 @@ package smi_far_end_pkg;
             injected_since_accept = 1'b1;
         endfunction
 
+        // Transmit rules of the port, checked on every frame it sent: an ACK
+        // only with a new acknowledge or credit count, no IDLE while one is
+        // due, and in strict mode the order and start of every replay.
+        function void watch_frame(logic [127:0] frame, int since_idle);
+            logic [7:0]  ftype;
+            logic [15:0] seq;
+            logic [15:0] ahead;
+            real         pin_ns;
+            real         latency;
+            ftype  = frame[127:120];
+            seq    = frame[119:104];
+            pin_ns = first_beat_ns - real'(fe_link_delay[port]) * cclk_period_ns;
+
+            if (ftype == T_ACK) begin
+                fe_ack_frames[port]++;
+                if (last_fields_valid && frame[103:88] == last_fields)
+                    frame_error($sformatf("ACK with the acknowledge and credit count of the frame before (0x%04h)", last_fields));
+            end
+            if (ftype == T_IDLE && last_fields_valid && frame[103:88] != last_fields && since_idle < 1023)
+                frame_error($sformatf("IDLE while an ACK is due (0x%04h after 0x%04h)", frame[103:88], last_fields));
+            if (ftype != T_IDLE) begin
+                last_fields = frame[103:88];
+                last_fields_valid = 1'b1;
+            end
+
+            if (!fe_strict[port]) begin
+                if (ftype == T_RSP && 16'(seq - rsp_top) < 16'd32768)
+                    rsp_top = seq + 16'd1;
+                in_replay = 1'b0;
+                return;
+            end
+            if (ftype != T_RSP) begin
+                if (in_replay && ftype != T_NAK && !(ftype == T_IDLE && since_idle >= 1023))
+                    replay_paused = 1'b1;
+                return;
+            end
+
+            ahead = seq - rsp_top;
+            if (ahead == 16'd0) begin
+                if (in_replay)
+                    frame_error($sformatf("new response 0x%04h before the replay reached 0x%04h", seq, 16'(rsp_top - 1)));
+                in_replay = 1'b0;
+                replay_paused = 1'b0;
+                rsp_top = rsp_top + 16'd1;
+                fe_new_rsp_ns[port].push_back(pin_ns);
+            end else if (ahead < 16'd32768) begin
+                frame_error($sformatf("new response 0x%04h skips 0x%04h", seq, rsp_top));
+                rsp_top = seq + 16'd1;
+            end else begin
+                if (!in_replay || seq != 16'(replay_pos + 1)) begin
+                    if (in_replay && 16'(seq - replay_pos) < 16'd32768)
+                        frame_error($sformatf("replay skips from 0x%04h to 0x%04h", replay_pos, seq));
+                    fe_replays_seen[port]++;
+                    fe_replay_start_ns[port].push_back(pin_ns);
+                    if (fe_nak_open[port] && seq == nak_target) begin
+                        latency = (pin_ns - nak_pin_ns) / cclk_period_ns;
+                        if (latency > fe_nak_latency_max[port])
+                            fe_nak_latency_max[port] = latency;
+                        if (latency > NAK_REPLAY_LIMIT)
+                            frame_error($sformatf("replay from 0x%04h starts %0.1f cycles after the NAK, limit %0d",
+                                                  seq, latency, NAK_REPLAY_LIMIT));
+                        fe_nak_open[port] = 1'b0;
+                    end
+                end else if (replay_paused) begin
+                    frame_error($sformatf("replay paused before 0x%04h", seq));
+                end
+                in_replay = (seq != 16'(rsp_top - 1));
+                replay_paused = 1'b0;
+                replay_pos = seq;
+            end
+        endfunction
+
         function void process_frame(logic [127:0] frame);
             logic [7:0]  ftype;
             logic [15:0] seq;
             logic [15:0] ahead;
             logic [2:0]  count;
+            int          since_idle;
 
             fe_frames_rx[port]++;
+            since_idle = rx_since_idle;
             ftype = frame[127:120];
             seq   = frame[119:104];
 
@@ -451,7 +572,17 @@ package smi_far_end_pkg;
                 end
             end
 
+            if ((link_state == LS_RUN || link_state == LS_SEEN_INIT) && ftype != T_LINK_INIT)
+                watch_frame(frame, since_idle);
+
             // Faults injected on the way back
+            if (link_state == LS_RUN && ftype == T_RSP && fe_lose_expected[port] > 0
+                && seq == rx_expected && !rx_waiting) begin
+                fe_lose_expected[port]--;
+                rx_credit_seen = frame[95:88];
+                lose_frame();
+                return;
+            end
             if (link_state == LS_RUN && ftype != T_LINK_INIT) begin
                 if ((fe_lose_every[port] > 0 && fe_frames_rx[port] % fe_lose_every[port] == 0)
                     || (fe_lose_credit_frames[port] && frame[95:88] != rx_credit_seen && frame[88])) begin
@@ -518,6 +649,13 @@ package smi_far_end_pkg;
                     fe_naks_received[port]++;
                     if (!fe_naks_allowed[port])
                         frame_error($sformatf("NAK 0x%04h with no fault injected", seq));
+                    if (fe_strict[port]) begin
+                        if (!fe_fault_open[port])
+                            frame_error($sformatf("NAK 0x%04h with no fault open", seq));
+                        else if (seq != fe_fault_seq[port])
+                            frame_error($sformatf("NAK names 0x%04h, expected 0x%04h", seq, fe_fault_seq[port]));
+                        fe_fault_open[port] = 1'b0;
+                    end
                     if (16'(seq - tx_base) <= 16'(tx_next - tx_base)) begin
                         if (seq != tx_base)
                             base_moved = 1'b1;
@@ -540,6 +678,14 @@ package smi_far_end_pkg;
             logic [63:0] beat;
             logic        in_reset;
             logic [2:0]  count;
+
+            // A new link delay breaks the beat stream, so the frame phase is
+            // found again
+            if (fe_link_delay[port] != rx_delay_now) begin
+                rx_delay_now    = fe_link_delay[port];
+                rx_locked       = 1'b0;
+                rx_marker_valid = 1'b0;
+            end
 
             // The link delay applies to the reset window as well
             tx_ring[tx_ring_write & 63]    = tx_data;

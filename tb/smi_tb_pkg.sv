@@ -16,6 +16,10 @@ package smi_tb_pkg;
     localparam int QUEUE_DEPTH = 12;
     localparam int WINDOW      = 64;
 
+    // Replay after a NAK, from its first beat at the receive pins to the
+    // first beat of the replay at the transmit pins, in cycles
+    localparam int NAK_REPLAY_LIMIT = 30;
+
     localparam logic [7:0] T_IDLE      = 8'h00;
     localparam logic [7:0] T_LINK_INIT = 8'h01;
     localparam logic [7:0] T_READ      = 8'h10;
@@ -204,6 +208,9 @@ package smi_tb_pkg;
     logic        fe_ignore_credits [PORTS];
     logic        fe_measure_latency [PORTS];
     int          fe_init_check    [PORTS];   // 0 off, 1 armed by an enable fall, 2 LINK_INIT only
+    logic        fe_strict        [PORTS];   // NAK target, replay order and NAK latency checked
+    int          fe_lose_expected [PORTS];   // expected responses to lose, one after each accept
+    logic        fe_overrun_next  [PORTS];   // send one request beyond the credits
 
     // counts
     longint      fe_rsp_count      [PORTS];
@@ -228,6 +235,14 @@ package smi_tb_pkg;
     real         fe_last_rsp_ns    [PORTS];
     int          fe_credit_use_max [PORTS];
     int          fe_init_exchanges [PORTS];
+    logic [15:0] fe_fault_seq      [PORTS];   // frame dropped or corrupted toward the port
+    logic        fe_fault_open     [PORTS];   // no NAK has named it yet
+    int          fe_ack_frames     [PORTS];
+    int          fe_replays_seen   [PORTS];   // replay starts seen in the responses
+    real         fe_replay_start_ns [PORTS][$];
+    real         fe_new_rsp_ns     [PORTS][$];
+    logic        fe_nak_open       [PORTS];   // a NAK whose replay has not arrived
+    real         fe_nak_latency_max [PORTS];
 
     localparam logic [1:0] LS_SEND_INIT = 2'd0;
     localparam logic [1:0] LS_SEEN_INIT = 2'd1;
@@ -269,6 +284,9 @@ package smi_tb_pkg;
         fe_ignore_credits[p]  = 1'b0;
         fe_measure_latency[p] = 1'b0;
         fe_init_check[p]      = 0;
+        fe_strict[p]          = 1'b0;
+        fe_lose_expected[p]   = 0;
+        fe_overrun_next[p]    = 1'b0;
         fe_rsp_count[p]       = 0;
         fe_req_count[p]       = 0;
         fe_frames_rx[p]       = 0;
@@ -292,6 +310,14 @@ package smi_tb_pkg;
         fe_last_rsp_ns[p]     = 0.0;
         fe_credit_use_max[p]  = 0;
         fe_init_exchanges[p]  = 0;
+        fe_fault_seq[p]       = '0;
+        fe_fault_open[p]      = 1'b0;
+        fe_ack_frames[p]      = 0;
+        fe_replays_seen[p]    = 0;
+        fe_replay_start_ns[p].delete();
+        fe_new_rsp_ns[p].delete();
+        fe_nak_open[p]        = 1'b0;
+        fe_nak_latency_max[p] = 0.0;
     endfunction
 
 endpackage

@@ -836,6 +836,22 @@ package smi_tb_runs_pkg;
         // Link errors in both directions
         // --------------------------------------------------------------------
 
+        // Error events toward every port, alternately a CRC error and a
+        // dropped request, spaced so that each is recovered before the next
+        task error_events(input int count);
+            for (int event_index = 0; event_index < count; event_index++) begin
+                for (int p = 0; p < PORTS; p++)
+                    if (event_index % 2 == 0)
+                        fe_corrupt_next[p] = 1;
+                    else
+                        fe_drop_next[p] = 1;
+                cycles(150);
+                for (int p = 0; p < PORTS; p++)
+                    if (fe_fault_open[p] || fe_corrupt_next[p] != 0 || fe_drop_next[p] != 0)
+                        bench_error($sformatf("port %0d: no NAK for error event %0d", p, event_index));
+            end
+        endtask
+
         task test_link_errors();
             int crc_before [PORTS];
             int naks_sent_before [PORTS];
@@ -863,6 +879,25 @@ package smi_tb_runs_pkg;
             end
             clear_port_counts(7'b0001111);
             traffic(4'hF, 1, 8'hFF, 40, 20);
+
+            // Single CRC errors and gaps, each recovered before the next: one
+            // NAK naming the frame for every event
+            phase("single errors");
+            for (int p = 0; p < PORTS; p++) begin
+                crc_before[p] = fe_crc_injected[p];
+                naks_received_before[p] = fe_naks_received[p];
+                fe_strict[p] = 1'b1;
+            end
+            error_events(6);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_strict[p] = 1'b0;
+                expect_count(p, K_CRC_ERRORS, 3, "single errors");
+                expect_count(p, K_NAKS_SENT, 6, "single errors");
+                expect_count_range(p, K_SEQ_ERRORS, 3, 1000, "single errors");
+                if (fe_naks_received[p] - naks_received_before[p] != 6)
+                    bench_error($sformatf("port %0d: %0d NAKs for 6 single errors", p, fe_naks_received[p] - naks_received_before[p]));
+            end
+            clear_port_counts(7'b0000111);
 
             // CRC errors toward the port, which also lose the acknowledges they carry
             phase("CRC errors");
@@ -1020,8 +1055,17 @@ package smi_tb_runs_pkg;
 
             stop_traffic();
             drain(4000);
-            for (int p = 0; p < PORTS; p++)
+            for (int p = 0; p < PORTS; p++) begin
                 fe_naks_allowed[p] = 1'b0;
+                fe_replay_timeout[p] = 100000;
+            end
+
+            // Recovery in both frame phases, with a link delay of p and then
+            // p + 1 beats
+            relink(0);
+            recovery_round("frame phase A");
+            relink(1);
+            recovery_round("frame phase B");
             readback(8000);
         endtask
 
@@ -1546,6 +1590,191 @@ package smi_tb_runs_pkg;
                 expect_quiet(p, 1, "after a core reset with link delay", 1'b0);
             readback(8000);
         endtask
+
+        // --------------------------------------------------------------------
+        // Link recovery: NAK per error, replay order and start, ACK frames
+        // --------------------------------------------------------------------
+
+        localparam int REPLAY_LIMIT  = 600;
+        localparam int TIMEOUT_SLACK = 8;
+
+        // Link delay of delay_base + p beats each way, so that the ports see
+        // both frame phases between receive and transmit. The links are
+        // disabled while the delay and the replay timeout change.
+        task relink(input int delay_base);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b1;
+            set_control(32'h0);
+            cycles(40);
+            for (int p = 0; p < PORTS; p++)
+                fe_link_delay[p] = delay_base + p;
+            reg_write(R_REPLAY_TIMEOUT, REPLAY_LIMIT);
+            set_control(32'hF);
+            wait_links_up(4'hF, REPLAY_LIMIT + 3000);
+            expect_init_exchanges(4'hF, init_marks, "link enable with a new link delay");
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            cycles(20);
+            clear_port_counts(7'h7F);
+        endtask
+
+        task recovery_round(input string name);
+            int naks_before [PORTS];
+            int replays_before [PORTS];
+            int requests_before [PORTS];
+            int acks_before [PORTS];
+            int new_mark [PORTS];
+            int start_mark [PORTS];
+            int starts;
+            real first_ns;
+            real start_ns;
+
+            // clean traffic: no NAK and no replay
+            phase({name, ": clean traffic"});
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            cycles(300);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_quiet(p, 0, {name, ": clean traffic"}, 1'b1, 0);
+                fe_strict[p] = 1'b1;
+                fe_naks_allowed[p] = 1'b1;
+            end
+
+            // one NAK naming the expected request for every error event
+            phase({name, ": single errors"});
+            for (int p = 0; p < PORTS; p++)
+                naks_before[p] = fe_naks_received[p];
+            error_events(4);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_count(p, K_CRC_ERRORS, 2, {name, ": single errors"});
+                expect_count(p, K_NAKS_SENT, 4, {name, ": single errors"});
+                expect_count_range(p, K_SEQ_ERRORS, 2, 1000, {name, ": single errors"});
+                expect_count(p, K_REPLAYS, 0, {name, ": single errors"});
+                if (fe_naks_received[p] - naks_before[p] != 4)
+                    bench_error($sformatf("%s: port %0d sent %0d NAKs for 4 error events", name, p, fe_naks_received[p] - naks_before[p]));
+            end
+            clear_port_counts(7'h7F);
+
+            // responses lost on the way back: the port replays from the NAK's
+            // target at once and in order, also when a second NAK comes
+            // during the replay
+            phase({name, ": NAK replays"});
+            for (int p = 0; p < PORTS; p++) begin
+                naks_before[p] = fe_naks_sent[p];
+                replays_before[p] = fe_replays_seen[p];
+            end
+            for (int event_index = 0; event_index < 4; event_index++) begin
+                for (int p = 0; p < PORTS; p++)
+                    fe_lose_expected[p] = 1 + event_index % 2;
+                cycles(200);
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_lose_expected[p] != 0 || fe_nak_open[p])
+                    bench_error($sformatf("%s: port %0d replay after a NAK not seen", name, p));
+                if (fe_naks_sent[p] - naks_before[p] != 6 || fe_replays_seen[p] - replays_before[p] != 6)
+                    bench_error($sformatf("%s: port %0d: %0d NAKs sent and %0d replays seen, expected 6 each",
+                                          name, p, fe_naks_sent[p] - naks_before[p], fe_replays_seen[p] - replays_before[p]));
+                expect_count(p, K_NAKS_RECEIVED, 6, {name, ": NAK replays"});
+                expect_count(p, K_REPLAYS, 6, {name, ": NAK replays"});
+                expect_count(p, K_NAKS_SENT, 0, {name, ": NAK replays"});
+                $display("FIGURE nak_replay_cycles_port%0d %0.1f", p, fe_nak_latency_max[p]);
+            end
+            clear_port_counts(7'h7F);
+
+            // Full queue: with acknowledges held the window fills, the
+            // reorder buffer and queue behind it fill, and one request beyond
+            // the credits is dropped. The acknowledges come back in that
+            // request's frame, so the replayed copy finds room.
+            phase({name, ": full queue"});
+            stop_traffic();
+            drain(4000);
+            cycles(100);
+            for (int p = 0; p < PORTS; p++) begin
+                naks_before[p] = fe_naks_received[p];
+                requests_before[p] = fe_req_count[p];
+                fe_hold_ack[p] = 1'b1;
+                gen_mode[p] = 1;
+                gen_bank_mask[p] = 8'hFF;
+                gen_remaining[p] = -1;
+            end
+            cycles(400);
+            for (int p = 0; p < PORTS; p++)
+                requests_before[p] = fe_req_count[p];
+            cycles(100);
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_req_count[p] != requests_before[p])
+                    bench_error($sformatf("%s: port %0d credits still open with the window full", name, p));
+                gen_remaining[p] = 1;
+                fe_overrun_next[p] = 1'b1;
+                fe_hold_ack[p] = 1'b0;
+            end
+            cycles(300);
+            drain(4000);
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_overrun_next[p] || fe_fault_open[p])
+                    bench_error($sformatf("%s: port %0d request beyond the credits not NAKed", name, p));
+                if (fe_naks_received[p] - naks_before[p] != 1)
+                    bench_error($sformatf("%s: port %0d sent %0d NAKs for one full-queue drop", name, p, fe_naks_received[p] - naks_before[p]));
+                expect_count(p, K_SEQ_ERRORS, 1, {name, ": full queue"});
+                expect_count(p, K_NAKS_SENT, 1, {name, ": full queue"});
+                expect_count(p, K_CRC_ERRORS, 0, {name, ": full queue"});
+                expect_count(p, K_REPLAYS, 0, {name, ": full queue"});
+            end
+            clear_port_counts(7'h7F);
+
+            // replay timeout: acknowledges held with three responses in the
+            // window give a replay every REPLAY_TIMEOUT cycles, none earlier
+            phase({name, ": replay timeout"});
+            cycles(100);
+            for (int p = 0; p < PORTS; p++) begin
+                new_mark[p] = fe_new_rsp_ns[p].size();
+                start_mark[p] = fe_replay_start_ns[p].size();
+                fe_hold_ack[p] = 1'b1;
+                gen_mode[p] = 1;
+                gen_remaining[p] = 3;
+            end
+            cycles(2 * REPLAY_LIMIT + 150);
+            for (int p = 0; p < PORTS; p++)
+                fe_hold_ack[p] = 1'b0;
+            cycles(100);
+            for (int p = 0; p < PORTS; p++) begin
+                starts = fe_replay_start_ns[p].size() - start_mark[p];
+                if (fe_new_rsp_ns[p].size() - new_mark[p] != 3 || starts != 2) begin
+                    bench_error($sformatf("%s: port %0d: %0d new responses and %0d replays, expected 3 and 2",
+                                          name, p, fe_new_rsp_ns[p].size() - new_mark[p], starts));
+                end else begin
+                    first_ns = fe_new_rsp_ns[p][new_mark[p]];
+                    for (int r = 0; r < 2; r++) begin
+                        start_ns = fe_replay_start_ns[p][start_mark[p] + r];
+                        check_timeout(p, (start_ns - first_ns) / cclk_period_ns, name);
+                        first_ns = start_ns;
+                    end
+                end
+                expect_count(p, K_REPLAYS, 2, {name, ": replay timeout"});
+                expect_count(p, K_NAKS_SENT, 0, {name, ": replay timeout"});
+                expect_count(p, K_NAKS_RECEIVED, 0, {name, ": replay timeout"});
+            end
+            clear_port_counts(7'h7F);
+
+            // an idle link carries IDLE frames, not ACKs
+            phase({name, ": idle link"});
+            drain(2000);
+            cycles(100);
+            for (int p = 0; p < PORTS; p++)
+                acks_before[p] = fe_ack_frames[p];
+            cycles(400);
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_ack_frames[p] != acks_before[p])
+                    bench_error($sformatf("%s: port %0d sent %0d ACK frames on an idle link", name, p, fe_ack_frames[p] - acks_before[p]));
+                fe_strict[p] = 1'b0;
+                fe_naks_allowed[p] = 1'b0;
+            end
+        endtask
+
+        function void check_timeout(int p, real waited, string name);
+            if (waited < real'(REPLAY_LIMIT) - 0.5 || waited > real'(REPLAY_LIMIT + TIMEOUT_SLACK))
+                bench_error($sformatf("%s: port %0d replay %0.1f cycles after the last acknowledge progress, expected %0d to %0d",
+                                      name, p, waited, REPLAY_LIMIT, REPLAY_LIMIT + TIMEOUT_SLACK));
+        endfunction
 
         // --------------------------------------------------------------------
         // Run selection
