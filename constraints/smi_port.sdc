@@ -22,10 +22,11 @@ source /opt/signoff/sdc.tcl
 
 # Raw resets are asynchronous in functional mode, where a maximum delay
 # from the pin bounds them below and an input delay would only eat into it.
-# In shift mode the test bypass hands them straight to the registers, so they
-# are timed as inputs of their clock with a fifth of the shift period.
+# In shift mode test mode holds the synchronized resets released, and the raw
+# resets reach only the first synchronizer stage. They are timed there as
+# inputs of their clock, with a budget inside the synchronizer input bound.
 if {$smi_mode eq "shift"} {
-    set reset_budget 2000
+    set reset_budget 400
 } else {
     set reset_budget 0
 }

@@ -212,7 +212,10 @@ the port searches for alignment. Each lane stops at the first lane marker that
 it reads. When every lane has stopped and all four markers carry the same
 count, the lanes are aligned and frame assembly starts with the next beat 0.
 A lane whose marker count is older than the others' reads on to its next
-marker. Frames are ignored during the search, and a search counts as one
+marker. A count b is newer than a count a when (b - a) mod 8 is 1 to 3. Where
+two lanes hold counts exactly 4 apart, the lane with more unread words is the
+older one. A search never aligns lanes on markers of different frames, and it
+counts as one realignment however many markers it takes. Frames are ignored during the search, and a search counts as one
 realignment event.
 
 When the lanes are aligned, the port reads one beat from every lane each cycle.
@@ -530,7 +533,9 @@ The port holds two request slots at each bank (``SLOT_DEPTH``). It issues a
 request to bank b only while it holds a slot credit for b, and it gets the
 credit back by a pulse on ``req_credit[b]``. It issues nothing while
 ``QUEUE_DEPTH`` of its issued requests have not been released in order.
-Responses may arrive in any order, at most one a cycle.
+Responses may arrive in any order, at most one a cycle. A port that sends
+READs back to back to a bank that no other requester uses issues one request
+every two cycles.
 
 8 Latency and rate
 ==================

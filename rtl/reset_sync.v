@@ -20,7 +20,8 @@ module reset_sync (
         stable <= meta;
     end
 
-    // Test mode hands the reset to the pin so that ATPG controls it
-    assign rst_out_n = test_mode ? rst_in_n : stable;
+    // Test mode holds the reset released, so that the scan chains alone set
+    // the state and the raw reset reaches nothing but the first stage
+    assign rst_out_n = stable | test_mode;
 
 endmodule

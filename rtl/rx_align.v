@@ -63,6 +63,9 @@ module rx_align (
 
     wire        all_stopped;
     wire        counts_equal;
+    wire        misaligned;
+    wire [19:0] lane_fill;
+    reg         spread_ok;
     wire        lost;
     wire        restart;
     wire        drop;
@@ -78,7 +81,12 @@ module rx_align (
     // look for the next one. The search then starts again from the write
     // pointers, still as the same realignment event.
     assign lost    = (mode != HOLD) & ~settling & ~settling_late & (|lane_lost);
-    assign restart = rx_running & ((mode == HOLD) | realign_request | lost);
+
+    // Equal counts on lanes more than 8 words apart belong to frames 8 apart,
+    // since true lane skew is at most 4 beats. Such a match starts the search
+    // again instead of aligning, still as the same realignment event.
+    assign misaligned = (mode == SEARCH) & all_stopped & counts_equal & ~spread_ok;
+    assign restart    = rx_running & ((mode == HOLD) | realign_request | lost | misaligned);
 
     // beat0_filler marks type 0x00 (IDLE) or 0x01 (LINK_INIT) in lane 3
     assign drop       = (mode == ALIGNED) & ~phase & beat0_filler & (&visible_three);
@@ -105,7 +113,7 @@ module rx_align (
             end else if (restart) begin
                 mode <= SEARCH;
             end else if (mode == SEARCH) begin
-                if (all_stopped & counts_equal) begin
+                if (all_stopped & counts_equal & spread_ok) begin
                     mode    <= ALIGNED;
                     phase   <= 1'b1;
                     discard <= 1'b1;
@@ -315,9 +323,33 @@ module rx_align (
             assign visible_one[lane]          = vis_one;
             assign visible_three[lane]        = vis_three;
             assign lane_lost[lane]            = (fill > FILL_LIMIT);
+            assign lane_fill[5*lane +: 5]     = fill;
             assign lane_select[16*lane +: 16] = select;
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Lane spread
+    // ------------------------------------------------------------------------
+
+    integer first;
+    integer second;
+    reg     spread_wide;
+
+    always @(*) begin
+        spread_wide = 1'b0;
+        for (first = 0; first < 4; first = first + 1) begin
+            for (second = 0; second < 4; second = second + 1) begin
+                if ({1'b0, lane_fill[5*first +: 5]} > {1'b0, lane_fill[5*second +: 5]} + 6'd8) begin
+                    spread_wide = 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        spread_ok <= ~spread_wide;
+    end
 
     // ------------------------------------------------------------------------
     // Frame assembly

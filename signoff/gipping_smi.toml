@@ -7,10 +7,14 @@ include  = "signoff/gipping_smi.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The build folder, so that a run can judge another build
+[vars]
+build = "build"
+
 [files]
-synth = "build/gipping_smi/synth.v"
-def   = "build/gipping_smi/final.def"
-gds   = "build/gipping_smi/final.gds"
+synth = "$build/gipping_smi/synth.v"
+def   = "$build/gipping_smi/final.def"
+gds   = "$build/gipping_smi/final.gds"
 
 # Modes
 [[mode]]
@@ -72,7 +76,7 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name     = ["crst_n", "hresetn", "rx*_rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.4]
 
 # Macros
 [[macro]]
@@ -85,9 +89,9 @@ model = ["rtl/models/fakeram7_128x64.v"]
 
 [[macro]]
 name  = "smi_port"
-lef   = "build/smi_port/views/smi_port.lef"
-gds   = "build/smi_port/final.gds"
-lib   = { slow = "build/smi_port/views/smi_port_SS.lib", typical = "build/smi_port/views/smi_port_TT.lib", fast = "build/smi_port/views/smi_port_FF.lib" }
+lef   = "$build/smi_port/views/smi_port.lef"
+gds   = "$build/smi_port/final.gds"
+lib   = { slow = "$build/smi_port/views/smi_port_SS.lib", typical = "$build/smi_port/views/smi_port_TT.lib", fast = "$build/smi_port/views/smi_port_FF.lib" }
 
 # Scan
 [[inserted]]

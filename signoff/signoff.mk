@@ -11,8 +11,8 @@ SIGNOFF_JOBS ?= 8
 # Whole sign-off, one level after the other, partition first
 .PHONY: signoff
 signoff: views
-	signoff run signoff/smi_port.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/gipping_smi.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/smi_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/gipping_smi.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 # Function checks of each level
 .PHONY: ci-function

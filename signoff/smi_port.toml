@@ -6,10 +6,14 @@
 include = "signoff/smi_port.limits.toml"
 design  = "designs/smi_port.json"
 
+# The build folder, so that a run can judge another build
+[vars]
+build = "build"
+
 [files]
-synth = "build/smi_port/synth.v"
-def   = "build/smi_port/final.def"
-gds   = "build/smi_port/final.gds"
+synth = "$build/smi_port/synth.v"
+def   = "$build/smi_port/final.def"
+gds   = "$build/smi_port/final.gds"
 
 # Modes
 [[mode]]
@@ -59,7 +63,7 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name     = ["crst_n", "rx_rst_n"]
 modes    = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.4]
 
 # Macros
 [[macro]]

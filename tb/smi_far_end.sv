@@ -125,6 +125,7 @@ package smi_far_end_pkg;
         logic [63:0]  second_beat;
         int           frame_count;
         int           frames_since_idle;
+        int           idle_spacing;
         int           frames_since_request;
         int           frames_since_advance;
         int           sequenced_sent;
@@ -141,6 +142,7 @@ package smi_far_end_pkg;
             second_beat = '0;
             frame_count = 0;
             frames_since_idle    = 0;
+            idle_spacing         = 1024;
             frames_since_request = 0;
             frames_since_advance = 0;
             sequenced_sent       = 0;
@@ -205,7 +207,10 @@ package smi_far_end_pkg;
             sequenced = 1'b0;
             overrun   = fe_overrun_next[port] && !credit_open();
 
-            if (frames_since_idle >= fe_idle_interval[port] - 1) begin
+            if (fe_idle_random[port] == 0)
+                idle_spacing = fe_idle_interval[port];
+
+            if (frames_since_idle >= idle_spacing - 1 && link_state != LS_SEND_INIT && link_state != LS_SEEN_INIT) begin
                 frame = idle_frame(T_IDLE, 1'b0);
             end else if (link_state == LS_SEND_INIT || link_state == LS_SEEN_INIT) begin
                 frame = idle_frame(T_LINK_INIT, link_state == LS_SEEN_INIT);
@@ -265,14 +270,24 @@ package smi_far_end_pkg;
                 frame = idle_frame(T_IDLE, 1'b0);
             end
 
-            if (frame[127:120] == T_IDLE || frame[127:120] == T_LINK_INIT)
+            if (frame[127:120] == T_IDLE || frame[127:120] == T_LINK_INIT) begin
                 frames_since_idle = 0;
-            else begin
+                if (fe_idle_random[port] > 0)
+                    idle_spacing = $urandom_range(fe_idle_random[port], 1);
+            end else begin
                 frames_since_idle++;
                 ack_sent = frame[103:96];
             end
             if (sequenced)
                 frame = inject(frame);
+
+            // Any frame, IDLE included, can be corrupted outside the lane
+            // marker words, so that CRC errors can follow each other
+            if (fe_corrupt_frames[port] > 0) begin
+                fe_corrupt_frames[port]--;
+                fe_crc_injected[port]++;
+                frame = frame ^ (128'd1 << 100);
+            end
             return frame;
         endfunction
 

@@ -189,6 +189,7 @@ package smi_tb_pkg;
     logic        fe_enable        [PORTS];
     logic        fe_reset_request [PORTS];
     int          fe_idle_interval [PORTS];
+    int          fe_idle_random   [PORTS];   // IDLE spacing drawn from 1 to this, 0 off
     int          fe_link_delay    [PORTS];
     int          fe_lane_skew     [PORTS][4];
     int          fe_replay_timeout [PORTS];
@@ -201,6 +202,7 @@ package smi_tb_pkg;
     int          fe_corrupt_next  [PORTS];   // sequenced frames to corrupt toward the port
     int          fe_drop_next     [PORTS];   // sequenced frames to drop toward the port
     int          fe_corrupt_every [PORTS];   // every Nth sequenced frame toward the port
+    int          fe_corrupt_frames [PORTS];  // frames of any type to corrupt toward the port
     int          fe_lose_every    [PORTS];   // every Nth frame from the port is lost
     logic        fe_lose_credit_frames [PORTS];
     int          fe_nak_now       [PORTS];
@@ -264,6 +266,7 @@ package smi_tb_pkg;
         fe_enable[p]        = 1'b0;
         fe_reset_request[p] = 1'b0;
         fe_idle_interval[p] = 1024;
+        fe_idle_random[p]   = 0;
         fe_link_delay[p]    = 0;
         for (int l = 0; l < 4; l++)
             fe_lane_skew[p][l] = 0;
@@ -277,6 +280,7 @@ package smi_tb_pkg;
         fe_corrupt_next[p]    = 0;
         fe_drop_next[p]       = 0;
         fe_corrupt_every[p]   = 0;
+        fe_corrupt_frames[p]  = 0;
         fe_lose_every[p]      = 0;
         fe_lose_credit_frames[p] = 1'b0;
         fe_nak_now[p]         = 0;

@@ -695,8 +695,61 @@ package smi_tb_runs_pkg;
             hot_close(1, 0, 2);
 
             bank_walk();
+            slot_credits();
             for (int p = 0; p < PORTS; p++)
                 expect_quiet(p, 1, "bank rates", 1'b1, 1);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Bank slot credits
+        // --------------------------------------------------------------------
+
+        // Every port streams READs to a bank of its own, so that each reaches
+        // one request every two cycles only while both of its slot credits
+        // for that bank keep circulating. Round r puts port p on bank r + p.
+        task own_bank_rates(input string what);
+            longint start [PORTS];
+            real    rate;
+            for (int r = 0; r < 8; r++) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    traffic(4'(1 << p), 1, 8'(1 << ((r + p) % 8)), 100, 0);
+                end
+                cycles(60);
+                for (int p = 0; p < PORTS; p++)
+                    start[p] = fe_rsp_count[p];
+                cycles(200);
+                for (int p = 0; p < PORTS; p++) begin
+                    rate = 100.0 * real'(fe_rsp_count[p] - start[p]) / 100.0;
+                    if (rate < 99.0)
+                        bench_error($sformatf("%s: port %0d alone on bank %0d at %0.2f%% of one READ every two cycles",
+                                              what, p, (r + p) % 8, rate));
+                end
+                stop_traffic();
+                drain(1000);
+            end
+        endtask
+
+        // A port that spreads its requests over a bank that the other ports
+        // keep busy and one that they leave idle gets its busy-bank credits
+        // back at varying times, so that a credit return and an issue to the
+        // same bank often fall in one cycle. Every credit must survive that,
+        // which the full-rate rounds after it show.
+        task slot_credits();
+            phase("slot credits, one port on each bank");
+            own_bank_rates("slot credits");
+            phase("slot credits, busy and idle banks");
+            for (int r = 0; r < 8; r++) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    if (p == r % PORTS)
+                        traffic(4'(1 << p), 1, 8'(1 << r) | 8'(1 << ((r + 1) % 8)), 100, 0);
+                    else
+                        traffic(4'(1 << p), 1, 8'(1 << r), 100, 0);
+                end
+                cycles(200);
+                stop_traffic();
+                drain(1000);
+            end
+            own_bank_rates("slot credits after busy banks");
         endtask
 
         // --------------------------------------------------------------------
@@ -829,6 +882,114 @@ package smi_tb_runs_pkg;
                 end
                 for (int p = 0; p < PORTS; p++)
                     fe_naks_allowed[p] = 1'b0;
+            end
+            lane_searches(ppm > 0.0 ? 1 : 0);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Lane searches among frequent IDLE frames
+        // --------------------------------------------------------------------
+
+        // Lane skews of 0 to 4 beats, three bits a lane. The combinations
+        // with lanes 0 and 3 at the two extremes come first, then the other
+        // ones with a spread of 4, then the rest.
+        function void search_skews(ref logic [11:0] list [$]);
+            logic [11:0] extreme [$];
+            logic [11:0] wide [$];
+            logic [11:0] narrow [$];
+            int          low;
+            int          high;
+            int          skew [4];
+            for (int code = 0; code < 625; code++) begin
+                low  = 4;
+                high = 0;
+                for (int l = 0; l < 4; l++) begin
+                    skew[l] = (code / (5 ** l)) % 5;
+                    low  = skew[l] < low ? skew[l] : low;
+                    high = skew[l] > high ? skew[l] : high;
+                end
+                if (low != 0)
+                    continue;
+                if ((skew[0] == 0 && skew[3] == 4) || (skew[0] == 4 && skew[3] == 0))
+                    extreme.push_back({3'(skew[3]), 3'(skew[2]), 3'(skew[1]), 3'(skew[0])});
+                else if (high == 4)
+                    wide.push_back({3'(skew[3]), 3'(skew[2]), 3'(skew[1]), 3'(skew[0])});
+                else
+                    narrow.push_back({3'(skew[3]), 3'(skew[2]), 3'(skew[1]), 3'(skew[0])});
+            end
+            list = {extreme, wide, narrow};
+        endfunction
+
+        // Each round sets a new skew on every port under a receive reset,
+        // and then corrupts four frames in a row, while requests flow and
+        // IDLE frames come every 1 to 4 frames. Every search must end in
+        // exactly one realignment with no CRC error after it, and the link
+        // must recover and answer every request.
+        localparam int SEARCH_ROUNDS = 16;
+        localparam int SEARCH_BLOCK  = 8;
+
+        task lane_searches(input int half);
+            logic [11:0] list [$];
+            logic [11:0] skew;
+            int          realigns [PORTS];
+            int          crc_errors [PORTS];
+            int          index;
+            string       skews;
+
+            phase("lane searches among frequent IDLE frames");
+            search_skews(list);
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REALIGNS, realigns[p]);
+                port_count(p, K_CRC_ERRORS, crc_errors[p]);
+                fe_idle_random[p]    = 4;
+                fe_naks_allowed[p]   = 1'b1;
+                fe_replay_timeout[p] = 40;
+            end
+            traffic(4'hF, 1, 8'hFF, 40, 20);
+            skews = "";
+
+            for (int r = 0; r < SEARCH_ROUNDS; r++) begin
+                cycles(20);
+                for (int p = 0; p < PORTS; p++) begin
+                    rx_negedge(p);
+                    pin_rx_rst_n[p] = 1'b0;
+                end
+                cycles(6);
+                for (int p = 0; p < PORTS; p++) begin
+                    index = (half * SEARCH_ROUNDS * PORTS + r * PORTS + p) % list.size();
+                    skew  = list[index];
+                    set_skew(p, skew[2:0], skew[5:3], skew[8:6], skew[11:9]);
+                    skews = {skews, $sformatf(" %0d%0d%0d%0d", skew[2:0], skew[5:3], skew[8:6], skew[11:9])};
+                end
+                cycles(4 + r % 5);
+                for (int p = 0; p < PORTS; p++) begin
+                    repeat (p + 1) rx_negedge(p);
+                    pin_rx_rst_n[p] = 1'b1;
+                end
+                cycles(120);
+                for (int p = 0; p < PORTS; p++)
+                    fe_corrupt_frames[p] = 4;
+                cycles(170);
+
+                if ((r + 1) % SEARCH_BLOCK == 0) begin
+                    for (int p = 0; p < PORTS; p++) begin
+                        expect_count(p, K_REALIGNS, realigns[p] + 2 * SEARCH_BLOCK,
+                                     $sformatf("searches with lane skews (port order)%s", skews));
+                        expect_count(p, K_CRC_ERRORS, crc_errors[p] + 4 * SEARCH_BLOCK,
+                                     $sformatf("searches with lane skews (port order)%s", skews));
+                        port_count(p, K_REALIGNS, realigns[p]);
+                        port_count(p, K_CRC_ERRORS, crc_errors[p]);
+                    end
+                    skews = "";
+                end
+            end
+
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++) begin
+                fe_idle_random[p]    = 0;
+                fe_naks_allowed[p]   = 1'b0;
+                fe_replay_timeout[p] = 600;
             end
         endtask
 
