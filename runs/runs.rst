@@ -23,6 +23,9 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 5   smi_port     depth 16        routed     +23.5 ps  0          +9.2 ps 0        0     --           route_smi_port_first.rst
 6   smi_port     depth 12        routed     +21.0 ps  0          +10.1   0        0     2,658 um2    route_smi_port_first.rst
                                                                  ps                     (synthesis)
+7   smi_port     60d3086         sign-off   +24.3 ps  0          +10.1   0        0     3,000.6 um2  signoff_smi_port.rst
+                                                                 ps
+8   gipping_smi  before 60d3086  routed     -146.8 ps -6,900 ps  +2.7 ps 0        0     --           route_gipping_smi_first.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 2 Verification runs
@@ -33,6 +36,9 @@ The following table lists the verification runs that decided something.
 ============================ ============================================ ==============================
 Run                          Result                                       Record
 ============================ ============================================ ==============================
+Partition sign-off, first    24 checks pass; crossings, slack, mutants    signoff_smi_port.rst
+                             and record fail
+Partition sign-off, second   26 checks pass; mutants open (25 of 30)      signoff_smi_port.rst
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -44,8 +50,12 @@ Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutant
 The following items are open. The project's own misses also stand in
 ``signoff/pending``.
 
-- The top level has not been routed in the committed flow, so neither level
-  has had a whole sign-off run, and the tile is not signed off.
+- The tile is not signed off. The partition's whole sign-off run is OPEN on
+  the mutant bar alone (25 of 30 caught against 26). The top level has been
+  routed once and has had no whole sign-off run; its first routing misses
+  setup by 146.8 ps at the slow corner, mostly on the raw reset's bound
+  across the die, scan inputs to the far partition and a cloned clock gate's
+  enable (route_gipping_smi_first.rst).
 - The top places about 75,000 cells, of which about 34,000 are buffers and
   inverters on the long crossbar wires, against the plan's 18,000. With four
   partitions of about 12,500 cells the tile comes to about 125,000 placed

@@ -28,6 +28,7 @@ package smi_far_end_pkg;
         logic [15:0] rx_expected;
         logic        rx_waiting;
         logic        nak_due;
+        int          nak_hold;
         logic        injected_since_accept;
         logic        base_moved;
         request_t    window [WINDOW];
@@ -70,6 +71,7 @@ package smi_far_end_pkg;
             rx_expected   = '0;
             rx_waiting    = 1'b0;
             nak_due       = 1'b0;
+            nak_hold      = 0;
             injected_since_accept = 1'b0;
             rsp_top       = '0;
             replay_pos    = '0;
@@ -97,6 +99,7 @@ package smi_far_end_pkg;
             rx_expected   = '0;
             rx_waiting    = 1'b0;
             nak_due       = 1'b0;
+            nak_hold      = 0;
             injected_since_accept = 1'b0;
             base_moved    = 1'b0;
             rsp_top       = '0;
@@ -209,6 +212,8 @@ package smi_far_end_pkg;
 
             if (fe_idle_random[port] == 0)
                 idle_spacing = fe_idle_interval[port];
+            if (nak_hold > 0)
+                nak_hold--;
 
             if (frames_since_idle >= idle_spacing - 1 && link_state != LS_SEND_INIT && link_state != LS_SEEN_INIT) begin
                 frame = idle_frame(T_IDLE, 1'b0);
@@ -219,7 +224,7 @@ package smi_far_end_pkg;
             end else if (fe_bad_type_next[port] > 0) begin
                 fe_bad_type_next[port]--;
                 frame = make_frame(8'h42, 16'd0, ack_now(), 16'h0000, 64'd0);
-            end else if (nak_due || fe_nak_now[port] > 0) begin
+            end else if ((nak_due && nak_hold == 0) || fe_nak_now[port] > 0) begin
                 if (fe_nak_now[port] > 0)
                     fe_nak_now[port]--;
                 nak_due = 1'b0;
@@ -447,6 +452,8 @@ package smi_far_end_pkg;
             if (link_state == LS_RUN && !rx_waiting) begin
                 nak_due    = 1'b1;
                 rx_waiting = 1'b1;
+                nak_hold   = fe_nak_delay[port];
+                fe_nak_delay[port] = 0;
             end
             injected_since_accept = 1'b1;
         endfunction

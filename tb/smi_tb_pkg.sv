@@ -213,6 +213,7 @@ package smi_tb_pkg;
     logic        fe_strict        [PORTS];   // NAK target, replay order and NAK latency checked
     int          fe_lose_expected [PORTS];   // expected responses to lose, one after each accept
     logic        fe_overrun_next  [PORTS];   // send one request beyond the credits
+    int          fe_nak_delay     [PORTS];   // frames to hold back the next NAK after a loss
 
     // counts
     longint      fe_rsp_count      [PORTS];
@@ -291,6 +292,7 @@ package smi_tb_pkg;
         fe_strict[p]          = 1'b0;
         fe_lose_expected[p]   = 0;
         fe_overrun_next[p]    = 1'b0;
+        fe_nak_delay[p]       = 0;
         fe_rsp_count[p]       = 0;
         fe_req_count[p]       = 0;
         fe_frames_rx[p]       = 0;

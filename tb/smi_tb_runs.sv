@@ -924,8 +924,11 @@ package smi_tb_runs_pkg;
         // and then corrupts four frames in a row, while requests flow and
         // IDLE frames come every 1 to 4 frames. Every search must end in
         // exactly one realignment with no CRC error after it, and the link
-        // must recover and answer every request.
-        localparam int SEARCH_ROUNDS = 16;
+        // must recover and answer every request. Each run first takes its
+        // own block of 64 combinations beyond the first 64 of the list, and
+        // then its own half of the first 64.
+        localparam int SEARCH_ROUNDS = 24;
+        localparam int SEARCH_FIRST  = 16;
         localparam int SEARCH_BLOCK  = 8;
 
         task lane_searches(input int half);
@@ -956,7 +959,11 @@ package smi_tb_runs_pkg;
                 end
                 cycles(6);
                 for (int p = 0; p < PORTS; p++) begin
-                    index = (half * SEARCH_ROUNDS * PORTS + r * PORTS + p) % list.size();
+                    if (r < SEARCH_FIRST)
+                        index = (half + 1) * SEARCH_FIRST * PORTS + r * PORTS + p;
+                    else
+                        index = half * (SEARCH_FIRST / 2) * PORTS + (r - SEARCH_FIRST) * PORTS + p;
+                    index = index % list.size();
                     skew  = list[index];
                     set_skew(p, skew[2:0], skew[5:3], skew[8:6], skew[11:9]);
                     skews = {skews, $sformatf(" %0d%0d%0d%0d", skew[2:0], skew[5:3], skew[8:6], skew[11:9])};
@@ -1838,6 +1845,34 @@ package smi_tb_runs_pkg;
                 expect_count(p, K_REPLAYS, 6, {name, ": NAK replays"});
                 expect_count(p, K_NAKS_SENT, 0, {name, ": NAK replays"});
                 $display("FIGURE nak_replay_cycles_port%0d %0.1f", p, fe_nak_latency_max[p]);
+            end
+            clear_port_counts(7'h7F);
+
+            // NAKs during long replays: the first NAK of each event is held
+            // back for 24 frames, so that its replay is longer than a round
+            // trip. Every replayed response that is accepted is followed by
+            // the loss of the next one, so the later NAKs come while the
+            // replay is still going out with new responses waiting behind it.
+            phase({name, ": NAKs during replays"});
+            for (int p = 0; p < PORTS; p++) begin
+                naks_before[p] = fe_naks_sent[p];
+                replays_before[p] = fe_replays_seen[p];
+            end
+            for (int event_index = 0; event_index < 2; event_index++) begin
+                for (int p = 0; p < PORTS; p++) begin
+                    fe_nak_delay[p] = 24;
+                    fe_lose_expected[p] = 4;
+                end
+                cycles(250);
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_lose_expected[p] != 0 || fe_nak_open[p])
+                    bench_error($sformatf("%s: port %0d replay after a NAK during a replay not seen", name, p));
+                if (fe_naks_sent[p] - naks_before[p] != 8 || fe_replays_seen[p] - replays_before[p] != 8)
+                    bench_error($sformatf("%s: port %0d: %0d NAKs sent and %0d replays seen during replays, expected 8 each",
+                                          name, p, fe_naks_sent[p] - naks_before[p], fe_replays_seen[p] - replays_before[p]));
+                expect_count(p, K_NAKS_RECEIVED, 8, {name, ": NAKs during replays"});
+                expect_count(p, K_NAKS_SENT, 0, {name, ": NAKs during replays"});
             end
             clear_port_counts(7'h7F);
 
