@@ -49,3 +49,47 @@ $(TOP_DIR)/global.odb: $(TOP_DIR)/global.inputs
 $(TOP_DIR)/place.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	$(call top_stage,place,placed)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+TOP_LATE  := $(TOP_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl flow/top_report.tcl flow/top_checks.tcl \
+             $(TOP_VIEWS)/smi_port_FF.lib
+PORT_GDS  := $(BUILD)/smi_port/final.gds
+
+.PHONY: cts-gipping_smi route-gipping_smi finish-gipping_smi
+cts-gipping_smi: $(TOP_DIR)/cts.odb
+route-gipping_smi: $(TOP_DIR)/route.odb
+finish-gipping_smi: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/cts.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/place.odb $(TOP_PORT) $(TOP_LATE) $(wildcard $(TOP_SDC)) flow/top_cts.tcl)
+
+$(TOP_DIR)/route.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/cts.odb $(TOP_PORT) $(TOP_LATE) $(wildcard $(TOP_SDC)) flow/top_route.tcl)
+
+$(TOP_DIR)/final.inputs: FORCE
+	@$(call stamp,$(TOP_DIR)/route.odb $(TOP_PORT) $(TOP_LATE) $(wildcard $(TOP_SDC)) flow/top_finish.tcl \
+	    flow/top_merge_gds.py $(PORT_GDS))
+
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/cts.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
+	$(call top_stage,cts,cts)
+
+$(TOP_DIR)/route.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
+	$(call top_stage,route,routed)
+
+# The GDS holds the kit's cells and the routed partition, each by its own
+# layout, and the SRAMs as empty cells.
+$(TOP_DIR)/final.odb: FLOW_THREADS = $(TOP_THREADS)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
+	$(call top_stage,finish,final)
+	klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$(TOP_DIR)/final.gds \
+	    -rd macros="$(gipping_smi_MACROS)" -rd port_lef=$(TOP_VIEWS)/smi_port.lef -rd port_gds=$(PORT_GDS) \
+	    -r flow/top_merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || \
+	    { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }

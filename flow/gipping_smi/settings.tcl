@@ -80,3 +80,64 @@ set sync_first_stages {*.meta*}
 set place_density 0.62
 set slew_margin   20
 set cap_margin    20
+
+# ----------------------------------------------------------------------------
+# Clock trunk and trees
+# ----------------------------------------------------------------------------
+# The cclk trunk is a binary tree of hand-placed buffers in the strip above
+# the partitions. Its leaves split the core into columns of equal width, and
+# each leaf drives one or more tap nets, on which the tree builder works.
+set trunk_levels      3
+set trunk_lift        3.0
+set trunk_span        100.0
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set tap_buffer        BUFx12f_ASAP7_75t_SL
+set tap_sinks         1200
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root        BUFx12f_ASAP7_75t_SL
+set tree_max_skew     30
+set delay_buffer      BUFx2_ASAP7_75t_SL
+set sram_clock_pin    clk
+set sram_leaf_choices 8
+set port_clock_pin    cclk
+# A tap whose registers' mean arrival is this much earlier than the latest
+# tap's gets delay buffers ahead of it.
+set trim_limit        7.0
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set raw_resets        {crst_n hresetn rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}
+set setup_margin      10
+set hold_margin       5
+set hold_buffer_share 30
+
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+set route_bottom      M2
+set route_top         M7
+set layer_adjustment  {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set antenna_margin    10
+set fill_cells        {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                       FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+set route_time_limit  5400
+
+# Clock nets route first and give way last, each held to this multiple of
+# its bounding box's half perimeter plus the allowance.
+set clock_route_stretch   1.5
+set clock_route_allowance 10.0
+
+# Detailed routing starts only above these slacks of the clock groups on
+# global routes. They catch a tree or a repair gone wrong. Misses above
+# them are left to the repair on extracted routes.
+set route_setup_floor -500
+set route_hold_floor  -200
+
+# ----------------------------------------------------------------------------
+# Repair on extracted routes
+# ----------------------------------------------------------------------------
+set routed_rounds     2
+set routed_time_limit 2400
+
