@@ -745,13 +745,13 @@ die                                           354.78 x 178.47 um ``make floorpla
 channels between partitions                   10.85 um       ``make check-utilization``
 utilization, partition                        53.96%         ``make check-utilization``
 utilization, top                              53.99%         ``make check-utilization``
-top standard cells after placement            75,113         ``make place-gipping_smi``
+top standard cells after placement            76,032         ``make place-gipping_smi``
 ============================================= ============== ==========================
 
-All figures are from the RTL of commit b2c1f58 with ``QUEUE_DEPTH`` 12,
-except the top's placed cell count, which is from the RTL with
-``QUEUE_DEPTH`` 16 (the top's own logic does not depend on it). The tile thus
-places about 4 x 13,000 + 75,000 = 127,000 cells, against the planned 98,000.
+The synthesis and floorplan figures are from the RTL of commit b2c1f58 with
+``QUEUE_DEPTH`` 12, and the top's placed count from that of commit 60d3086.
+The tile thus places about 4 x 13,000 + 76,000 = 128,000 cells, against the
+planned 98,000.
 The difference lies at the top, where about 34,000 buffers and inverters drive
 the crossbar wires across the die, and in its slot queues and response queues
 (9,600 flops in all).

@@ -39,6 +39,7 @@ Run                          Result                                       Record
 Partition sign-off, first    24 checks pass; crossings, slack, mutants    signoff_smi_port.rst
                              and record fail
 Partition sign-off, second   26 checks pass; mutants open (25 of 30)      signoff_smi_port.rst
+Partition sign-off, third    SIGNOFF PASS, 28 checks                      signoff_smi_port.rst
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -50,8 +51,8 @@ Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutant
 The following items are open. The project's own misses also stand in
 ``signoff/pending``.
 
-- The tile is not signed off. The partition's whole sign-off run is OPEN on
-  the mutant bar alone (25 of 30 caught against 26). The top level has been
+- The tile is not signed off. The partition passes its whole sign-off run
+  (SIGNOFF PASS, RTL of commit 60d3086). The top level has been
   routed once and has had no whole sign-off run; its first routing misses
   setup by 146.8 ps at the slow corner, mostly on the raw reset's bound
   across the die, scan inputs to the far partition and a cloned clock gate's

@@ -60,3 +60,12 @@ reset synchronizer's test term.
 Antenna rules do not exist in the kit. The DRC deck ran on 36 of the die's
 64 windows, as the command does for a die of this size, and 12,846 markers in
 ten rules that stock blocks also break were not judged.
+
+5 Third run
+===========
+
+After the bench's new phases (NAKs during replays, more lane skews), the
+partition's mutant check catches 28 of 30 mutants over all modules and 18 of
+20 in control logic, and its pending row was removed. The third whole run, on
+the same routed partition (RTL of commit 60d3086), ends in ``SIGNOFF PASS
+smi_port: 28 passed``, with the figures within 2% of ``runs/signoff.csv``.
