@@ -32,7 +32,7 @@ commit `60d3086` unless the run named says otherwise.
 | Top setup at SS, placed | no worse than -53 ps | +52.1 ps | `make place-gipping_smi` |
 | Top starting utilization, channels | 54%, at most 12 um | 53.92%, 10.85 um | `make check-utilization` |
 | Top setup at SS / hold at FF, first routing | 0 ps | -146.8 / +2.7 ps | runs/route_gipping_smi_first.rst (RTL of b2c1f58) |
-| Tile CCLK insertion / skew at SS, first routing | 600 / 100 ps | 470 / 72 ps (flow report) | runs/route_gipping_smi_first.rst |
+| Tile CCLK insertion / skew at SS, first routing | 600 / 100 ps | 470.1 / 101.6 ps | `make check-clocks` (RTL of b2c1f58) |
 | Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 / 29 of 30, 18 / 19 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.1%, 98.8% | `signoff --only coverage` |
 
