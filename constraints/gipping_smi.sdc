@@ -110,17 +110,20 @@ foreach port {0 1 2 3} {
 }
 lappend scan_clocks cclk 48 78 hclk 79 79
 
-# Scan outputs carry data only in shift mode. In functional mode they keep
-# nearly a whole period, so the chains of the far partitions need no
+# Scan inputs and outputs carry data only in shift mode. In functional mode
+# the tester holds the inputs and the outputs are unread, so both keep
+# nearly a whole period, and the chains of the far partitions need no
 # repeaters.
 if {$smi_mode eq "shift"} {
+    set scan_in_budget  500
     set scan_out_budget 500
 } else {
+    set scan_in_budget  0
     set scan_out_budget 100
 }
 foreach {clock first last} $scan_clocks {
     set reference [at_mean_arrival $clock]
-    set_input_delay  {*}$reference -max 500 [scan_bits scan_in $first $last]
+    set_input_delay  {*}$reference -max $scan_in_budget [scan_bits scan_in $first $last]
     set_input_delay  {*}$reference -min 0   [scan_bits scan_in $first $last]
     set_output_delay {*}$reference -max $scan_out_budget [scan_bits scan_out $first $last]
     set_output_delay {*}$reference -min 0   [scan_bits scan_out $first $last]

@@ -41,7 +41,13 @@ load_ff = 4
 
 [[timing.port]]
 name     = "scan_in*"
+modes    = ["shift"]
 input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name      = "scan_out*"
