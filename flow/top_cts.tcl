@@ -77,9 +77,12 @@ proc center_of {inst} {
 # The partitions block every layer below M7, so a gate whose registers lie
 # both in the strip and in a channel between partitions, or in two
 # channels, has its tree routed round a partition, far longer than the tree
-# builder reckons. Such a gate gets a copy for each region but the one that
-# holds most of its registers, with the same clock, enable and test enable,
-# placed among the registers that it takes over.
+# builder reckons. The placer also slices the request slots by bit across
+# the strip, and a slot gate's tree then spans the die and came 100 to
+# 170 ps late on global routes. A gate therefore gets a copy for each
+# region and trunk column that holds its registers, but the one that holds
+# most of them, with the same clock, enable and test enable, placed among
+# the registers that it takes over.
 set port_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $port_master} {
@@ -90,13 +93,15 @@ foreach inst [$block getInsts] {
 }
 set port_boxes [lsort -real -index 0 $port_boxes]
 
-# Region of a point: the strip above the partitions, or the channel
-# beside or under the partition nearest in x
+# Region of a point: a trunk column of the strip above the partitions, or
+# the channel beside or under the partition nearest in x
 proc region_of {x y} {
-    global port_boxes
+    global port_boxes core units trunk_levels
     set top [lindex $port_boxes 0 2]
     if {$y >= $top} {
-        return strip
+        set columns [expr {1 << $trunk_levels}]
+        set column [expr {int(($x - [$core xMin] / double($units)) / ([$core dx] / double($units)) * $columns)}]
+        return strip[expr {min($columns - 1, max(0, $column))}]
     }
     set channel 0
     foreach box $port_boxes {

@@ -176,6 +176,37 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
+# SerDes buffer rows
+# ----------------------------------------------------------------------------
+# The rows under each partition are kept for its SerDes port buffers. Logic
+# that the placer had put there drew long wires along the die edge, and
+# global routing overflowed in the narrow band under the partitions.
+foreach inst $ports {
+    set box [$inst getBBox]
+    set region [odb::dbRegion_create $block serdes_[$inst getName]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] [expr {round($core_y0 * $units)}] [$box xMax] [$box yMin]
+}
+
+# ----------------------------------------------------------------------------
+# Channels beside the partitions
+# ----------------------------------------------------------------------------
+# Logic spread into a channel reaches the strip only through the channel's
+# mouth, where 820 nets met some 660 tracks. Soft blockages keep global
+# placement out of the channels and leave them to repair and clock buffers.
+set channel_x0 $core_x0
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ports] {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $units)}] \
+        [expr {round($core_y0 * $units)}] [$box xMin] [$box yMax]]
+    $blockage setSoft
+    set channel_x0 [expr {[$box xMax] / double($units)}]
+}
+set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $units)}] \
+    [expr {round($core_y0 * $units)}] [expr {round($core_x1 * $units)}] [[[lindex $ports 0] getBBox] yMax]]
+$blockage setSoft
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Each SerDes port sits on the die edge right under the partition pin that
@@ -281,8 +312,12 @@ set_dont_use $dont_use
 # ----------------------------------------------------------------------------
 # Bank regions
 # ----------------------------------------------------------------------------
-# Each bank's read-modify-write registers, with the SRAM input registers and
-# the read capture, are held in the strip right under the bank's pair. The
+# Each bank's read-modify-write and scheduler registers, with the SRAM input
+# registers and the read capture, are held in the strip right under the
+# bank's pair, so that the issue path from the scheduler to the first
+# pipeline stage stays inside the bank's column. The request slots are left
+# free: held in the banks' columns, their wires to every bank overflowed
+# the strip on global routes. The
 # regions are inclusive, so other cells may share them, and they are made
 # after the swap because it makes the flops anew.
 set bank_regions 0
@@ -294,7 +329,9 @@ for {set bank 0} {$bank < [llength $srams] / 2} {incr bank} {
         [expr {round($x0 * $units)}] [expr {round(($band_y0 - $bank_depth) * $units)}] \
         [expr {round(($x0 + $pair_w) * $units)}] [expr {round($band_y0 * $units)}]
     foreach inst [$block getInsts] {
-        if {[string match "u_bank$bank.u_rmw.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        set name [string map {\\ {}} [$inst getName]]
+        if {([string match "u_bank$bank.u_rmw.*" $name] || [string match "u_bank$bank.u_sched.*" $name]) &&
+            ![[$inst getMaster] isBlock]} {
             $region addInst $inst
             incr bank_regions
         }

@@ -30,6 +30,24 @@ unset_dont_use [get_lib_cells */SDFH*]
 # Sign-off asks for a buffer at every port. scan_en is held by case
 # analysis in the functional constraints, and still needs its buffer tree.
 buffer_ports
+
+# SerDes port buffers take the rows under their partition
+set block [ord::get_db_block]
+set serdes_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx|tx)(\d)_} [$bterm getName] -> direction port]} {
+        continue
+    }
+    set region [$block findRegion serdes_u_port$port]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            $region addInst $inst
+            incr serdes_buffers
+        }
+    }
+}
+puts "place: $serdes_buffers SerDes port buffers held under their partition"
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup
