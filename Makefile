@@ -7,7 +7,7 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all
-all: views
+all: handoff
 
 include tools/tools.mk
 include flow/flow.mk

@@ -144,26 +144,56 @@ hand-off views, together with the chain order that the layout writes to
 5 Hand-off views
 ================
 
-Running ``make`` in a clean checkout builds the views of both levels,
-``smi_port`` and ``gipping_smi``. The chip needs those of ``gipping_smi``,
-which contain the four partitions. Those of ``smi_port`` are for flat timing
-and for checks that look inside the tile. The following table gives the
-views of one level. Files are under ``build/<level>/``, with ``<level>``
-standing for the level's name.
 
-================= ============================ ====================================
-View              File                         Content
-================= ============================ ====================================
-GDS               ``final.gds``                layout, partitions and SRAMs merged
-LEF               ``views/<level>.lef``        outline, pins, obstructions
-Liberty, slow     ``views/<level>_SS.lib``     timing model at the slow corner
-Liberty, typical  ``views/<level>_TT.lib``     timing model at the typical corner
-Liberty, fast     ``views/<level>_FF.lib``     timing model at the fast corner
-netlist           ``views/<level>.v``          layout netlist with scan chains
-SPEF              ``views/<level>.spef``       extracted parasitics
-SDC, functional   ``views/<level>.func.sdc``   constraints of the functional mode
-SDC, shift        ``views/<level>.shift.sdc``  constraints of the shift mode
-================= ============================ ====================================
+Running ``make`` (or ``make handoff``) in a clean checkout builds both
+levels to their routed layout and views, and gathers the views into
+``build/handoff/<level>/``, one folder for each level, under names that
+carry the level's name. The chip needs those of ``gipping_smi``, which
+contain the four partitions. Those of ``smi_port`` are for flat timing and
+for checks that look inside the tile. The gathering stops with a message
+that names each missing file, and also when the views are older than the
+routed layout or any other of their inputs. ``make handoff-smi_port`` and
+``make handoff-gipping_smi`` build and gather one level.
+
+The following table gives the files of one folder.
+
+=============================== ===============================================
+File                            Content
+=============================== ===============================================
+``<level>.gds``                 The routed layout, with the standard cells'
+                                own layout merged in (in ``gipping_smi`` also
+                                the partitions') and the SRAMs as empty cells.
+``<level>.lef``                 The abstract with the outline, pins and
+                                obstructions.
+``<level>_<corner>.lib``        The timing model at one corner (``SS``, ``TT``
+                                or ``FF``), each written in a run that holds
+                                that corner alone.
+``<level>.v``                   The routed netlist with the scan chains
+                                stitched, in which ``gipping_smi`` instantiates
+                                ``smi_port`` from the other folder.
+``<level>_<corner>.spef``       The extracted parasitics of the level's own
+                                nets at one corner.
+``<level>.func.sdc``            The constraints of the functional mode, with
+                                the files they source from ``constraints/``
+                                inlined.
+``<level>.shift.sdc``           The constraints of the shift mode, with the
+                                files they source from ``constraints/``
+                                inlined.
+``README.txt``                  The note on the sign-off helper below.
+``MANIFEST.txt``                The commit of the checkout, marked ``-dirty``
+                                when it had changes, and the MD5 sum of every
+                                other file.
+=============================== ===============================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+are the same. The timing models are written from the functional constraints
+without their ``set_driving_cell`` lines, so that the chip's own drivers are
+counted once. The SDC files keep these lines for the tile's own timing.
+
+The SDC files keep the line ``source /opt/signoff/sdc.tcl``. That file
+belongs to the sign-off command and defines ``at_mean_arrival``, which sets
+the port budgets against the layout's mean clock arrival. It is therefore
+not inlined, and the chip's flow must provide it at that path.
 
 The SRAM timing views of the ASAP7 kit are typical only, so timing that rests
 on them is an estimate at the slow and fast corners. Every SRAM pin is

@@ -160,6 +160,7 @@ ci-floorplan:
 
 -include flow/gipping_smi.mk
 -include flow/smi_port.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Pictures committed under runs/
