@@ -537,6 +537,20 @@ Responses may arrive in any order, at most one a cycle. A port that sends
 READs back to back to a bank that no other requester uses issues one request
 every two cycles.
 
+7.3 Outline
+-----------
+
+The outlines in the following table were derived from the RTL at freeze at
+54% starting utilization (design plan, section 8.4). They are limits from
+then on: a level that needs more room is a change to this specification.
+
+============== ===================== ==================================
+Level          Outline               Pins
+============== ===================== ==================================
+``gipping_smi`` 354.618 x 178.47 um  as in section 7.1
+``smi_port``   75.168 x 78.84 um     as in section 7.2
+============== ===================== ==================================
+
 8 Latency and rate
 ==================
 

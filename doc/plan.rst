@@ -700,10 +700,15 @@ channel carries the 2 x 139 nets of its pair on M3, M5 and M7 and is 6.48 um
 wide, which keeps the row at 319.4 um. The channels are too narrow for tapped
 rows, so their rows are removed and a placement blockage covers them.
 
-Each bank's ``u_rmw`` cells, with the SRAM input registers and the read
-capture, are held in a region 20 um deep under the bank's pair. The crossbars
-and schedulers fill the strip of at least 20 um between the SRAM row and the
-partitions. ``cclk`` and ``crst_n`` enter on the west edge at the lowest place
+Each bank's ``u_rmw`` and ``u_sched`` registers, with the SRAM input
+registers and the read capture, are held in a region 20 um deep under the
+bank's pair, so that the issue path from the scheduler to the first pipeline
+stage stays in the bank's column. The crossbars fill the strip of at least
+20 um between the SRAM row and the partitions. The request slots are not held
+by bank, because their wires to every bank then overflowed the strip on global
+routes. The rows under each partition hold only its SerDes port buffers, and
+soft blockages keep global placement out of the channels beside the
+partitions, whose mouths to the strip otherwise overflowed. ``cclk`` and ``crst_n`` enter on the west edge at the lowest place
 above partition 0, and the AHB-Lite and test pins lie above them on the west
 edge, where ``ahb_regs`` sits.
 
@@ -730,31 +735,59 @@ utilization, both levels                      54%
 
 The following table gives the measured figures, with the run that made each.
 The synthesis counts include buffers, ties and clock gates, and the top's
-excludes the partitions. The die of each level follows from 54% starting
-utilization, so the top's width is set by utilization and not by the SRAM row.
+excludes the partitions. The figures are from the RTL of commit 60d3086, the
+RTL at freeze (section 8.4).
 
-============================================= ============== ==========================
-Item                                          Measured       Run
-============================================= ============== ==========================
-partition standard cells after synthesis      12,003         ``make synth-smi_port``
-partition flops (cclk, rxclk)                 3,977, 1,210   ``make synth-smi_port``
-top standard cells after synthesis            50,542         ``make synth-gipping_smi``
-top flops (cclk, hclk)                        16,454, 101    ``make synth-gipping_smi``
-partition outline                             75.11 x 78.84 um  ``make floorplan-smi_port``
-die                                           354.78 x 178.47 um ``make floorplan-gipping_smi``
-channels between partitions                   10.85 um       ``make check-utilization``
-utilization, partition                        53.96%         ``make check-utilization``
-utilization, top                              53.99%         ``make check-utilization``
-top standard cells after placement            76,032         ``make place-gipping_smi``
-============================================= ============== ==========================
+============================================= ================== ==========================
+Item                                          Measured           Run
+============================================= ================== ==========================
+partition standard cells after synthesis      12,020             ``make synth-smi_port``
+partition flops (cclk, rxclk)                 3,978, 1,210       ``make synth-smi_port``
+top standard cells after synthesis            49,454             ``make synth-gipping_smi``
+top flops (cclk, hclk)                        16,454, 101        ``make synth-gipping_smi``
+partition outline                             75.168 x 78.84 um  ``make floorplan-smi_port``
+die                                           354.618 x 178.47 um ``make floorplan-gipping_smi``
+channels between partitions                   10.789 um          ``make floorplan-gipping_smi``
+============================================= ================== ==========================
 
-The synthesis and floorplan figures are from the RTL of commit b2c1f58 with
-``QUEUE_DEPTH`` 12, and the top's placed count from that of commit 60d3086.
-The tile thus places about 4 x 13,000 + 76,000 = 128,000 cells, against the
-planned 98,000.
-The difference lies at the top, where about 34,000 buffers and inverters drive
-the crossbar wires across the die, and in its slot queues and response queues
-(9,600 flops in all).
+The tile places about 4 x 12,700 + 73,700 = 124,000 cells, against the
+planned 98,000. The difference lies at the top, where about 34,000 buffers
+and inverters drive the crossbar wires across the die, and in its slot queues
+and response queues (9,600 flops in all).
+
+8.4 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit 60d3086. From there an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message. The
+outline below follows from that RTL at 54% starting utilization, and it is
+now one of the specification's limits (interface specification, section 7).
+
+The partition's core is square before it is fitted to rows. Its standard
+cells, counted as their scan twins, take 2,661.7 um2, and its SRAM 361.2 um2,
+so that 54% gives a core of 5,598.0 um2. The core's height is a whole number
+of rows that also puts the SRAM on the row grid, 284 rows of 0.27 um
+(76.68 um), and its width is then 5,598.0 / 76.68 = 73.005 um, which rounds up
+to 1,352 sites of 0.054 um (73.008 um). A core margin of 1.08 um on each side
+gives the outline.
+
+The top's core holds its own standard cells (9,497.0 um2 as scan twins), the
+16 SRAMs (11,235.8 um2) at 54% and the four partitions (4 x 75.168 x 78.84 =
+23,705.0 um2). That is 38,394.1 + 23,705.0 = 62,099.1 um2. At an aspect ratio
+of 2 the core is 352.41 um wide, which is wider than the SRAM row and its end
+space (319.36 + 10 um), so utilization sets the width. It rounds up to 6,527
+sites (352.458 um), and the height 62,099.1 / 352.458 = 176.19 um rounds up
+to 653 rows (176.31 um). With the margin of 1.08 um the die follows, and its
+utilization less the partitions is 20,732.8 / 38,436.9 = 53.94%.
+
+The following table gives the outline.
+
+========== ====================== ======================
+Level      Core                   Outline
+========== ====================== ======================
+smi_port   73.008 x 76.68 um      75.168 x 78.84 um
+gipping_smi 352.458 x 176.31 um   354.618 x 178.47 um
+========== ====================== ======================
 
 9 Power grid and IR drop
 ========================
