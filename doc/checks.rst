@@ -30,6 +30,9 @@ Command                            Measures                              Limit  
                                    both levels, flat
 ``make check-clocks``              CCLK and each RXCLK insertion delay   CCLK 600 and 100 ps, ``scripts/check_clocks.tcl``
                                    and skew at SS, flat                  RXCLK 350 and 80 ps
+``make check-skew-schedule``       offset of every SRAM clock pin and    within 20 ps         ``scripts/check_skew_schedule.tcl``
+                                   forwarding-loop register against the
+                                   skew schedule at SS, flat
 ``make check-hold-buffers``        hold buffer area over standard-cell   under 10%            ``scripts/check_hold_buffers.tcl``
                                    area, each level
 ``make check-slvt``                SLVT cells over all cells, each level at most 25%          ``scripts/check_slvt.tcl``
@@ -139,6 +142,18 @@ channels are the gaps between the facing edges of neighbouring partitions in
 the top's placed database. Each must be at most 12 um wide, the neighbours
 must face each other, and no macro may stand in a channel.
 
+2.8 Skew schedule
+-----------------
+
+The offset of every SRAM clock pin and forwarding-loop register is its CCLK
+arrival, taken as in section 2.4, less the mean arrival of all other CCLK
+registers of the flat tile. It must match the offset that the table of the
+Gipping-SMI skew schedule, section 3, gives for the sink, or 0 ps where no row
+names it. The check reads that table from the document itself, and the
+candidate sinks, the reference and the limits are given there. Until the top
+is routed, the partition's SRAM is measured alone against the partition's own
+registers and printed as information.
+
 3 Failing cases
 ===============
 
@@ -154,6 +169,9 @@ scan shift               partition netlist with one SI tied low inside a chain
 four-state reset         receive checker whose link-up flag resets to unknown
 flat timing              build folder without the partition's netlist
 clock targets            routed partition without its parasitics
+skew schedule            schedule rows with 200 ps on sinks that do not exist,
+                         an offset on ordinary registers and an offset that is
+                         not a number
 hold buffers             hold buffers worth 8% of the cell area added
 SLVT share               every cell of the partition swapped to SLVT
 utilization              east partition moved 6 um east

@@ -32,7 +32,7 @@ define db_check
 endef
 
 CHECK_TARGETS := check-utilization check-hold-buffers check-slvt check-scan-shift check-reset-x \
-                 check-flat-timing check-clocks
+                 check-flat-timing check-clocks check-skew-schedule
 
 # Every check, each run to its end
 .PHONY: checks
@@ -144,17 +144,22 @@ define flat_check
 	@mkdir -p $(CHECKS_OUT); rm -f $(2)
 	@BUILD_DIR=$(BUILD) FIGURES=$(2) $(FLAT_TIMER) $(1) > $(CHECKS_OUT)/$$(basename $(1) .tcl).log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|info|check_|flat_)' $(CHECKS_OUT)/$$(basename $(1) .tcl).log; \
-	if [ $$status -gt 1 ] || ! grep -qE '^(check_clocks|flat_timing): ' $(CHECKS_OUT)/$$(basename $(1) .tcl).log; then \
+	if [ $$status -gt 1 ] || ! grep -qE '^(check_clocks|check_skew_schedule|flat_timing): ' $(CHECKS_OUT)/$$(basename $(1) .tcl).log; then \
 	    echo "FAIL  $(1) ended with $$status before its verdict"; tail -n 5 $(CHECKS_OUT)/$$(basename $(1) .tcl).log; exit 1; fi; \
 	exit $$status
 endef
 
-.PHONY: check-flat-timing check-clocks
+.PHONY: check-flat-timing check-clocks check-skew-schedule
 check-flat-timing:
 	$(call flat_check,scripts/flat_timing.tcl,$(CHECKS_OUT)/flat_timing.txt)
 
 check-clocks:
 	$(call flat_check,scripts/check_clocks.tcl,$(CHECKS_OUT)/clocks.txt)
+
+# The schedule is the table in doc/skew_schedule.rst unless SKEW_SCHEDULE
+# names another file.
+check-skew-schedule:
+	$(call flat_check,scripts/check_skew_schedule.tcl,$(CHECKS_OUT)/skew_schedule.txt)
 
 # ----------------------------------------------------------------------------
 # Failing cases
@@ -178,9 +183,9 @@ define db_case
 endef
 
 .PHONY: test-checks test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-        test-check-reset-x test-check-flat-timing test-check-clocks
+        test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule
 test-checks: test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-             test-check-reset-x test-check-flat-timing test-check-clocks
+             test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule
 
 test-check-hold-buffers: FLOW_THREADS = $(CHECK_THREADS)
 test-check-hold-buffers:
@@ -246,3 +251,14 @@ test-check-clocks:
 	@ln -s $(abspath $(BUILD)/smi_port/final.v) $(CLOCKS_CASE)/smi_port/final.v
 	@ln -s $(abspath $(call level_netlist,gipping_smi)) $(CLOCKS_CASE)/gipping_smi/placed.v
 	$(call flat_case,check_clocks,check_clocks,$(CLOCKS_CASE))
+
+# The routed partition alone, with a schedule of bad rows. The top's netlist
+# is only looked for while the top is unrouted, so an empty file stands in.
+SKEW_CASE := $(CHECKS_OUT)/skew_schedule_case
+test-check-skew-schedule: export SKEW_SCHEDULE = tests/cases/check_skew_schedule/schedule.rst
+test-check-skew-schedule:
+	@rm -rf $(SKEW_CASE); mkdir -p $(SKEW_CASE)/smi_port $(SKEW_CASE)/gipping_smi
+	@ln -s $(abspath $(BUILD)/smi_port/final.v) $(SKEW_CASE)/smi_port/final.v
+	@ln -s $(abspath $(BUILD)/smi_port/final_SS.spef) $(SKEW_CASE)/smi_port/final_SS.spef
+	@touch $(SKEW_CASE)/gipping_smi/placed.v
+	$(call flat_case,check_skew_schedule,check_skew_schedule,$(SKEW_CASE))

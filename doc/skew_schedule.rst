@@ -1,0 +1,136 @@
+===============================================================================
+Gipping-SMI skew schedule
+===============================================================================
+
+1 Offsets
+=========
+
+The CCLK tree of the tile is balanced to one insertion target across both
+levels, since the top delivers ``cclk`` to each partition pin earlier by the
+partition's own tree latency (design plan, section 6.2). A scheduled offset is
+a deliberate difference from that target at one clock sink. A late offset
+lends time to the paths that end at the sink and takes it from the paths that
+start there, and an early offset does the reverse. The design plan, section
+6.5, allows offsets only on the candidate sinks of section 2, each with a
+written reason in this schedule, and only where a placed path report or a
+fast-corner hold run calls for one.
+
+1.1 Measurement
+---------------
+
+The offset of a sink is its clock arrival minus the reference arrival. Both
+are taken at SS in the flat tile, that is the routed top and the routed
+partition in its four copies, each level with its own parasitics. The arrival
+at a clock pin is taken midway between its early and late derated values,
+so that the on-chip variation derate, which is larger on the SRAM views than
+on the standard cells, does not show as an offset.
+
+The reference is the mean arrival over every rising-edge CCLK register clock
+pin of the flat tile, except the candidate sinks of section 2, whether they
+are scheduled or not. Because every partition tree is built to the top's
+target, one mean serves the whole tile, and leaving the candidates out keeps a
+scheduled offset from moving its own reference. The means of the top's own
+registers and of each partition copy are printed beside it for diagnosis.
+
+1.2 Limits
+----------
+
+The following table gives the limits. An offset can be early (negative) or
+late (positive).
+
+================================================ ==========================
+Item                                             Limit
+================================================ ==========================
+scheduled offset of a sink, either sign          at most 150 ps
+routed offset against the scheduled offset       within 20 ps
+reason                                           required on every row
+================================================ ==========================
+
+A candidate sink that no row names is scheduled at 0 ps and must meet the
+same match. Note that the match is tighter than the CCLK skew limit of the
+design plan, section 6.1, so a candidate at the edge of a tree that meets its
+skew limit can still miss the schedule.
+
+2 Candidate sinks
+=================
+
+Offsets are allowed on the SRAM clock pins and on the registers of the
+forwarding loop in ``bank_rmw``, which stands in each of the eight banks. The
+following table gives the candidates with their names in the flat netlist.
+Register names carry the bit and the synthesis suffix, for example
+``u_bank3.u_rmw.result_value[12]$_DFF_P_/CLK``.
+
+================================================== ======= ====================================
+Sinks                                              Count   Role
+================================================== ======= ====================================
+``u_bank*.u_rmw.u_sram*.u_macro/clk``              16      counter SRAMs (``fakeram_256x64``)
+``u_port*/u_tx.u_replay.u_sram.u_macro/clk``       4       replay SRAMs (``fakeram7_128x64``)
+``u_bank*.u_rmw.result_value*/CLK``                8 x 57  loop, sum fed back to the select
+``u_bank*.u_rmw.result_uncorrectable*/CLK``        8 x 1   loop, status flag fed back
+``u_bank*.u_rmw.result_status*/CLK``               8 x 2   response status, captured from the
+                                                           fed-back flag
+``u_bank*.u_rmw.s4_forward*/CLK``                  8 x 1   select of the operand and status
+``u_bank*.u_rmw.s4_value*/CLK``                    8 x 57  operand when not forwarded
+``u_bank*.u_rmw.s4_addend*/CLK``                   8 x 57  addend, zeroed from the fed-back
+                                                           flag
+``u_bank*.u_rmw.s4_status*/CLK``                   8 x 2   status when not forwarded
+================================================== ======= ====================================
+
+The loop itself is ``result_value`` and ``result_uncorrectable``, each of
+which captures its own output through the select and the adder in one cycle.
+Every other register that launches or captures a path of the loop is a
+candidate too: the S4 operand registers that enter the select and the adder,
+``result_status`` behind the status select, and ``s4_addend``, which captures
+``result_uncorrectable`` through the addend zeroing of a forwarded INC. An
+offset on the loop can then be shared between the loop and its entry paths.
+
+``rsp_port``, ``rsp_tag`` and ``s5_flip`` are clocked by the same gated clock
+(``u_gate_result``) but only carry S4 values on, so they are not candidates.
+An offset on the result registers must therefore be built below the point
+where their clock branches off from these three. ``s4_op``, ``s4_init``,
+``s4_port``, ``s4_tag`` and ``s4_flip`` reach no register of the loop, and
+``s4_valid`` only enables the gate.
+
+3 Schedule
+==========
+
+Each row gives one pattern of sinks as the flat netlist names them, in double
+back quotes, with ``*`` and ``?`` as the only wildcards (brackets stand for
+themselves). The offset is in ps. A reason may go on over further lines whose
+first two cells are empty. Every sink that a row matches must be a candidate
+of section 2, and no sink may be matched by two rows.
+
+No offset is scheduled, so the table below has no row, and the check holds
+every candidate sink to 0 ps, within the 20 ps match of section 1.2. The
+following table is the schedule that the check reads.
+
+================================================== =========== ===============================
+Sinks                                              Offset (ps) Reason
+================================================== =========== ===============================
+================================================== =========== ===============================
+
+4 Check
+=======
+
+``make check-skew-schedule`` runs ``scripts/check_skew_schedule.tcl`` in
+OpenSTA on the latest netlists and parasitics of both levels, reads the table
+of section 3 from this document, and prints the reference, one PASS or FAIL
+line for each group of sinks with its worst sink and offset, and a verdict
+line (``check_skew_schedule: all passed`` or ``N FAILED``). Sinks are grouped
+by the rows of section 2, and the sinks of a schedule row form a group of
+their own. The check fails when:
+
+- a level is not routed and extracted, so that the tree is not built;
+- a line of the schedule table cannot be parsed;
+- a row's offset is over its limit, or its pattern matches no pin;
+- a row matches a pin that is not a candidate, or a sink already matched;
+- a candidate group is missing from a bank, or a sink is not clocked by
+  ``cclk``;
+- an arrival is missing;
+- a sink is off its scheduled offset by more than the match of section 1.2.
+
+Until the top is routed, the partition is measured alone from its pins. Its
+SRAM offset is then printed as information, and the check fails for want of
+the top's tree. The make variable ``SKEW_SCHEDULE`` names another file to
+read the table from, which ``make test-check-skew-schedule`` uses for its
+failing case.
