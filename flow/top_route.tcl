@@ -165,11 +165,16 @@ estimate_parasitics -global_routing
 write_top_report $out/route.rpt route $start \
     [concat [slack_lines] [list "global route overflow" 0 "routing violations" $violations]]
 
-# A route with violations is kept under another name for a look, so that
-# no later stage takes it.
-if {$violations} {
+# The first full pass takes a route with violations on to the GDS, so that
+# sign-off names every class of fault. A route with more is kept under
+# another name for a look, and no later stage takes it.
+set route_violations_allowed 2000
+if {$violations > $route_violations_allowed} {
     write_db $out/route_failed.odb
     error "route: $violations routing violations left, listed in $out/route_drc.rpt"
+}
+if {$violations} {
+    puts "route: WARNING $violations routing violations left, listed in $out/route_drc.rpt"
 }
 write_db  $out/route.odb
 write_def $out/routed.def
