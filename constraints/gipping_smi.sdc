@@ -64,6 +64,16 @@ set_output_delay {*}$core_clock -min -50 $transmit
 set_input_delay {*}$core_clock -max $reset_budget [get_ports crst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports crst_n]
 
+# The init requester loads its command registers one cycle before it raises
+# a bank's request, and holds them until the command completes (an INIT_CMD
+# write while busy is refused). Their paths into the banks therefore have
+# two cycles. core_regs asserts this in simulation.
+set init_command [get_cells {u_core_regs.command_data* u_core_regs.command_write* u_core_regs.clear_mode*
+                             u_core_regs.command_bit_* u_core_regs.command_flip_*}]
+set_multicycle_path 2 -setup -from $init_command -to [get_pins u_bank*/D]
+# Hold stays at the launch edge of the two-cycle paths above.
+set_multicycle_path 1 -hold -from $init_command -to [get_pins u_bank*/D]
+
 # ----------------------------------------------------------------------------
 # hclk: AHB-Lite
 # ----------------------------------------------------------------------------

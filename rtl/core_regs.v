@@ -250,6 +250,22 @@ module core_regs (
         command_flip_b <= flip_enable_b;
     end
 
+    // Each bank's request is raised one cycle after the command registers
+    // are loaded. The command reaches every bank across the die, and its
+    // paths into the banks are timed over two cycles.
+    reg        raise_one;
+    reg        raise_clear;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            raise_one   <= 1'b0;
+            raise_clear <= 1'b0;
+        end else begin
+            raise_one   <= start_one;
+            raise_clear <= start_clear;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             init_busy     <= 1'b0;
@@ -293,13 +309,13 @@ module core_regs (
                     outstanding <= 4'd0;
                 end else begin
                     if (start_clear) begin
-                        valid       <= 1'b1;
                         index       <= 9'd0;
                         done        <= 1'b0;
                         outstanding <= 4'd0;
                     end else if (start_one && (init_index_reg[11:9] == bank)) begin
-                        valid <= 1'b1;
                         index <= init_index_reg[8:0];
+                    end else if (raise_clear || (raise_one && command_bank == bank)) begin
+                        valid <= 1'b1;
                     end else begin
                         if (popped && (!clear_mode || index == 9'd511)) begin
                             valid <= 1'b0;
@@ -321,6 +337,25 @@ module core_regs (
             assign init_index[9*bank +: 9] = index;
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // The constraints time the command registers into the banks over two
+    // cycles. That holds only while the registers change when no bank's
+    // request is up, neither in the cycle before the change nor in the one
+    // after it.
+    wire [72:0] command_now = {command_data, command_write, clear_mode, command_bit_a, command_flip_a,
+                               command_bit_b, command_flip_b};
+    reg  [72:0] command_before;
+    reg  [7:0]  valid_before;
+
+    always @(posedge clk) begin
+        command_before <= command_now;
+        valid_before   <= init_valid;
+        if (rst_n && command_now != command_before && (init_valid | valid_before) != 8'd0) begin
+            $error("core_regs: init command changed next to a raised bank request");
+        end
+    end
+`endif
 
     // Request fields shared by every bank
     reg [63:0] flip_pattern;

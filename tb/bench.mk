@@ -81,3 +81,26 @@ bench: $(BENCH_OUT)/files.f
 	  fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Failing case of the init command check
+# ----------------------------------------------------------------------------
+# The check in core_regs must fire on a core_regs that raises a bank's
+# request in the cycle in which the command loads.
+INIT_CASE := $(BENCH_OUT)/init_command_case
+
+.PHONY: test-init-command
+test-init-command: $(BENCH_OUT)/files.f
+	@mkdir -p $(INIT_CASE)
+	@python3 tests/cases/init_command/raise_at_load.py rtl/core_regs.v $(INIT_CASE)/core_regs.v
+	@sed 's#^rtl/core_regs.v$$#$(INIT_CASE)/core_regs.v#' $(BENCH_OUT)/files.f > $(INIT_CASE)/files.f
+	@grep -qx '$(INIT_CASE)/core_regs.v' $(INIT_CASE)/files.f || { echo "case init_command: core_regs.v not in the file list"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	    --top-module $(BENCH_TOP) -Itb --Mdir $(INIT_CASE)/verilator \
+	    -f $(INIT_CASE)/files.f > $(INIT_CASE)/verilator.log 2>&1 \
+	    || { tail -20 $(INIT_CASE)/verilator.log; exit 1; }
+	@$(INIT_CASE)/verilator/V$(BENCH_TOP) +test=registers +period_ns=$(BENCH_PERIOD) > $(INIT_CASE)/run.log 2>&1; \
+	while read -r pattern; do \
+	    grep -qF -e "$$pattern" $(INIT_CASE)/run.log || { echo "case init_command: no line has '$$pattern'"; exit 1; }; \
+	done < tests/cases/init_command/expected.txt
+	@echo "case init_command: failed as expected"
