@@ -143,15 +143,19 @@ foreach {clock first last} $scan_clocks {
 # Raw resets
 # ----------------------------------------------------------------------------
 if {$smi_mode eq "func"} {
+    # The bounds below count from the input delay, which stands at the mean
+    # clock arrival (about 500 ps at SS), so each holds the tree's latency on
+    # top of the wire that it allows from the pin.
     # crst_n and hresetn are asynchronous to every clock and enter the first
-    # stage of their reset synchronizer. The bound keeps the two stages of
-    # settling time.
-    set_max_delay 500 -ignore_clock_latency -from [get_ports {crst_n hresetn}] \
+    # stage of their reset synchronizer. The bound keeps about 500 ps from
+    # the pin, for two stages of settling time.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {crst_n hresetn}] \
         -to [get_pins {u_rst_core.meta*/D u_rst_bus.meta*/D}]
     # The ports synchronize crst_n and their rx_rst_n inside. The bound to
-    # their pins is one cclk period, since crst_n crosses the die to the
-    # east partitions and the partition's own part counts in its view.
-    set_max_delay 1000 -ignore_clock_latency -to [get_pins {u_port*/crst_n u_port*/rx_rst_n}]
+    # their pins keeps about one cclk period from the pin, since crst_n
+    # crosses the die to the east partitions and the partition's own part
+    # counts in its view.
+    set_max_delay 1500 -ignore_clock_latency -to [get_pins {u_port*/crst_n u_port*/rx_rst_n}]
     # hresetn also holds hreadyout high and hresp low through gates while it
     # is low. The bound leaves 1000 ps inside, after the bus's 2000 ps.
     set_max_delay 3000 -ignore_clock_latency -from [get_ports hresetn] -to $bus_outputs
