@@ -114,7 +114,29 @@ reason = "a register slave answers every transfer alike, so only htrans[1] (NONS
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from   = ["crst_n"]
+to     = ["u_port*.crst_n"]
+modes  = ["func"]
+reason = "each partition takes crst_n into its own reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["crst_n", "hresetn"]
 modes  = ["func"]
 reason = "raw resets enter only their domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.reg_req", "u_core_regs.reg_ack", "u_core_regs.settle[1]"]
+reason = "register request, its acknowledge and the core's reset status, each a level into a two-stage sync_bits"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.reg_write", "u_ahb.reg_addr", "u_ahb.reg_wdata"]
+reason = "held while the request is high, and read by cclk only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.reg_rdata", "u_core_regs.reg_error"]
+reason = "held while the acknowledge is high, and read by hclk only after the acknowledge's synchronizer"
