@@ -45,7 +45,9 @@ write_verilog $out/final.v
 # ASAP7 has one set of extraction rules, so every corner's file holds the
 # same parasitics of the top's own nets. The partitions' nets are in their
 # own files.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# A first-pass route may still hold shorts (route.rpt), and the parasitics
+# are kept all the same, so that timing and views can be read from it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $out/final_SS.spef
 file copy -force $out/final_SS.spef $out/final_TT.spef
 file copy -force $out/final_SS.spef $out/final_FF.spef
