@@ -79,6 +79,16 @@ set core_h [expr {max($core_area / $core_w,
     $port_lift - $core_margin + $port_h + $macro_halo + $min_strip + $macro_halo + $sram_h)}]
 set core_h [expr {ceil($core_h / $row_height - 1e-6) * $row_height}]
 
+# Since the RTL freeze the outline is a limit. The derived one is printed
+# beside it, and utilization is checked against the target on the frozen one.
+if {[info exists frozen_die]} {
+    lassign $frozen_die frozen_w frozen_h
+    puts [format "floorplan: derived core %.3f x %.3f um, frozen die %.3f x %.3f um" $core_w $core_h \
+        $frozen_w $frozen_h]
+    set core_w [expr {$frozen_w - 2 * $core_margin}]
+    set core_h [expr {$frozen_h - 2 * $core_margin}]
+}
+
 set die_w   [expr {$core_w + 2 * $core_margin}]
 set die_h   [expr {$core_h + 2 * $core_margin}]
 set core_x0 $core_margin

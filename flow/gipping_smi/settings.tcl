@@ -10,7 +10,7 @@ set port_views build/smi_port/views
 if {[info exists ::env(PORT_VIEWS)]} {
     set port_views $::env(PORT_VIEWS)
 }
-set threads    4
+set threads    8
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -19,6 +19,8 @@ set threads    4
 # less the partitions
 set utilization   0.54
 set aspect_ratio  2.0
+# Outline at RTL freeze (design plan, section 8.4)
+set frozen_die    {354.618 178.47}
 set core_margin   1.08
 set macro_halo    1.08
 set sram_master   fakeram_256x64
