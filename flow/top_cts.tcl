@@ -474,7 +474,9 @@ estimate_parasitics -placement
 # tree, on that buffer's input net. Of the leaf buffers nearest its pin, the
 # one whose input the clock reaches closest to the middle of all is chosen.
 # Leaf buffers: those that drive registers, found down from the taps
-# through buffers and clock gates
+# through buffers. The SRAMs' clock is not gated, so nothing behind a clock
+# gate may serve them (the first whole sign-off found all sixteen SRAMs on
+# gated nets).
 set leaf_drivers [dict create]
 set front $tap_nets
 while {[llength $front]} {
@@ -491,9 +493,7 @@ while {[llength $front]} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
                 lappend next [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                lappend next [[$inst findITerm GCLK] getNet]
-            } else {
+            } elseif {![string match ICG* $master]} {
                 incr registers
             }
         }
