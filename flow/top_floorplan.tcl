@@ -179,6 +179,42 @@ foreach channel $channels {
     create_blockage -region [list $cx0 $band_y0 $cx1 $core_y1]
 }
 
+# The channels beside the partitions lose their rows too. Logic there
+# reaches the strip only through the channel's mouth, since the partitions
+# block M2 to M6. Soft blockages kept global placement out, but repair and
+# legalization still put 300 to 600 cells into each channel, and global
+# routing overflowed at a mouth (334%).
+set side_x0 [expr {$core_x0 - 0.001}]
+set side_gaps {}
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ports] {
+    set box [$inst getBBox]
+    lappend side_gaps [list $side_x0 [expr {[$box xMin] / double($units) + 0.001}]]
+    set side_x0 [expr {[$box xMax] / double($units) - 0.001}]
+}
+lappend side_gaps [list $side_x0 [expr {$core_x1 + 0.001}]]
+set port_box  [[lindex $ports 0] getBBox]
+set side_y0   [expr {[$port_box yMin] / double($units) - $macro_halo - 0.001}]
+set side_y1   [expr {[$port_box yMax] / double($units) + $macro_halo + 0.001}]
+set side_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {[$box xMin] / double($units)}]
+    set x1 [expr {[$box xMax] / double($units)}]
+    set y0 [expr {[$box yMin] / double($units)}]
+    set y1 [expr {[$box yMax] / double($units)}]
+    if {$y0 < $side_y0 || $y1 > $side_y1} {
+        continue
+    }
+    foreach gap $side_gaps {
+        lassign $gap gx0 gx1
+        if {$x0 >= $gx0 && $x1 <= $gx1} {
+            odb::dbRow_destroy $row
+            incr side_rows
+            break
+        }
+    }
+}
+
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell \
     -endcap_master $tap_cell \
@@ -197,24 +233,6 @@ foreach inst $ports {
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [$box xMin] [expr {round($core_y0 * $units)}] [$box xMax] [$box yMin]
 }
-
-# ----------------------------------------------------------------------------
-# Channels beside the partitions
-# ----------------------------------------------------------------------------
-# Logic spread into a channel reaches the strip only through the channel's
-# mouth, where 820 nets met some 660 tracks. Soft blockages keep global
-# placement out of the channels and leave them to repair and clock buffers.
-set channel_x0 $core_x0
-foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ports] {
-    set box [$inst getBBox]
-    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $units)}] \
-        [expr {round($core_y0 * $units)}] [$box xMin] [$box yMax]]
-    $blockage setSoft
-    set channel_x0 [expr {[$box xMax] / double($units)}]
-}
-set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $units)}] \
-    [expr {round($core_y0 * $units)}] [expr {round($core_x1 * $units)}] [[[lindex $ports 0] getBBox] yMax]]
-$blockage setSoft
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -327,7 +345,9 @@ set_dont_use $dont_use
 # bank's pair, so that the issue path from the scheduler to the first
 # pipeline stage stays inside the bank's column. The request slots are left
 # free: held in the banks' columns, their wires to every bank overflowed
-# the strip on global routes. The
+# the strip on global routes. Other cells keep out of the regions, whose
+# unnamed logic stays outside too, so a region is sized to its registers
+# (20 um deep, it was 38% full). The
 # regions are inclusive, so other cells may share them, and they are made
 # after the swap because it makes the flops anew.
 set bank_regions 0
@@ -386,6 +406,7 @@ set lines [list \
     [format "%-30s %9.2f %%" "utilization" [expr {100.0 * ($cell_now + $sram_area) / $free_area}]] \
     [format "%-30s %9.2f %%" "utilization with taps" [expr {100.0 * ($cell_now + $tap_area + $sram_area) / $free_area}]] \
     [format "%-30s %9d" "pin channel rows removed" $dropped] \
+    [format "%-30s %9d" "side channel rows removed" $side_rows] \
     [format "%-30s %9d" "SerDes pins on the south edge" $serdes_pins] \
     [format "%-30s %9d" "cells held under their bank" $bank_regions]]
 set report [open $out/floorplan.rpt w]

@@ -38,7 +38,7 @@ set port_gap_max  12.0
 set port_lift     3.24
 set min_strip     20.0
 set min_row_end   10.0
-set bank_depth    20.0
+set bank_depth    12.0
 set west_pins_gap 0.5
 set tap_distance  24
 
