@@ -701,14 +701,15 @@ wide, which keeps the row at 319.4 um. The channels are too narrow for tapped
 rows, so their rows are removed and a placement blockage covers them.
 
 Each bank's ``u_rmw`` and ``u_sched`` registers, with the SRAM input
-registers and the read capture, are held in a region 20 um deep under the
+registers and the read capture, are held in a region 12 um deep under the
 bank's pair, so that the issue path from the scheduler to the first pipeline
-stage stays in the bank's column. The crossbars fill the strip of at least
+stage stays in the bank's column. The regions keep every other cell out, so
+they are sized to their registers. The crossbars fill the strip of at least
 20 um between the SRAM row and the partitions. The request slots are not held
 by bank, because their wires to every bank then overflowed the strip on global
 routes. The rows under each partition hold only its SerDes port buffers, and
-soft blockages keep global placement out of the channels beside the
-partitions, whose mouths to the strip otherwise overflowed. ``cclk`` and ``crst_n`` enter on the west edge at the lowest place
+the channels beside the partitions have no rows, because logic there reaches
+the strip only through the channel's mouth, which overflowed. ``cclk`` and ``crst_n`` enter on the west edge at the lowest place
 above partition 0, and the AHB-Lite and test pins lie above them on the west
 edge, where ``ahb_regs`` sits.
 
