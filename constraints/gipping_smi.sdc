@@ -121,14 +121,14 @@ foreach port {0 1 2 3} {
 lappend scan_clocks cclk 48 78 hclk 79 79
 
 # Scan inputs and outputs carry data only in shift mode. In functional mode
-# the tester holds the inputs and the outputs are unread, so both keep
-# nearly a whole period, and the chains of the far partitions need no
-# repeaters.
+# the tester holds the inputs and the outputs are unread, so both take a
+# budget of 100 ps and keep nearly a whole period, and the chains of the far
+# partitions need no repeaters.
 if {$smi_mode eq "shift"} {
     set scan_in_budget  500
     set scan_out_budget 500
 } else {
-    set scan_in_budget  0
+    set scan_in_budget  100
     set scan_out_budget 100
 }
 foreach {clock first last} $scan_clocks {
