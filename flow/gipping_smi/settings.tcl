@@ -65,7 +65,7 @@ set m6_strap_gap     0.576
 set m7_strap_width   0.544
 set m7_strap_gap     2.16
 set m7_strap_pitch   21.6
-set sram_strap_pitch 5.4
+set sram_strap_pitch 2.7
 set via67_pitch      0.08
 
 # ----------------------------------------------------------------------------
