@@ -47,7 +47,7 @@ input_ns = [0.0, 0.500]
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = "scan_out*"
@@ -132,8 +132,14 @@ from   = ["u_ahb.reg_req", "u_core_regs.reg_ack", "u_core_regs.settle[1]"]
 reason = "register request, its acknowledge and the core's reset status, each a level into a two-stage sync_bits"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_ahb.reg_addr", "u_ahb.reg_write"]
+to     = ["u_core_regs.word", "u_core_regs.write_access"]
+reason = "held from before the request rises until the acknowledge; sampled every cclk cycle, and the samples are decoded only once the request's synchronizer has seen the request, two edges later (bench run registers)"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.reg_write", "u_ahb.reg_addr", "u_ahb.reg_wdata"]
+from   = ["u_ahb.reg_wdata"]
 reason = "held while the request is high, and read by cclk only after the request's synchronizer"
 
 [[crossing]]
