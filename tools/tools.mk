@@ -3,7 +3,7 @@
 # Commands of the synthesis, layout, simulation and equivalence tools
 # ============================================================================
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
