@@ -70,7 +70,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 # ----------------------------------------------------------------------------
 PORT_DIR     := $(BUILD)/smi_port
 PORT_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
-                flow/common/figures.tcl flow/smi_port/settings.tcl
+                flow/common/figures.tcl flow/smi_port/settings.tcl tools/layout_hooks.tcl
 PORT_SDC     := constraints/smi_port.func.sdc constraints/smi_port.sdc constraints/common.sdc
 
 .PHONY: floorplan-smi_port global-smi_port place-smi_port

@@ -47,7 +47,7 @@ write_verilog $out/final.v
 # own files.
 # A first-pass route may still hold shorts (route.rpt), and the parasitics
 # are kept all the same, so that timing and views can be read from it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_with_faults $platform_dir/rcx_patterns.rules
 write_spef $out/final_SS.spef
 file copy -force $out/final_SS.spef $out/final_TT.spef
 file copy -force $out/final_SS.spef $out/final_FF.spef

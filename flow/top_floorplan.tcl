@@ -100,7 +100,7 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_w $die_h] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------

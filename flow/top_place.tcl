@@ -49,11 +49,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $serdes_buffers SerDes port buffers held under their partition"
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design_all_ports $slew_margin $cap_margin
 repair_timing -setup
 
 # Timing repair can leave a slew or load over its limit behind
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design_all_ports $slew_margin $cap_margin
 
 # ----------------------------------------------------------------------------
 # Detailed placement

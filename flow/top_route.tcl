@@ -66,8 +66,7 @@ foreach net [$block getNets] {
     }
     set box [$net getTermBBox]
     set half_perimeter [expr {([$box dx] + [$box dy]) / double($units)}]
-    set_net_routing -max_length [expr {$clock_route_stretch * $half_perimeter + $clock_route_allowance}] \
-        [get_nets [$net getName]]
+    limit_net_length [get_nets [$net getName]] [expr {$clock_route_stretch * $half_perimeter + $clock_route_allowance}]
     incr clock_nets
 }
 puts "route: $clock_nets clock nets held to their length"
@@ -99,7 +98,7 @@ estimate_parasitics -global_routing
 
 # The tree was balanced on estimated wires. It is evened out again on the
 # global routes, whose detours in the crowded strip differ from tap to tap.
-repair_clock_tree -no_timing -max_skew $tree_max_skew
+even_clock_tree $tree_max_skew
 estimate_parasitics -global_routing
 
 # Legalizing and rerouting the first round's cells moves hold on short
@@ -130,16 +129,13 @@ check_placement
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom \
-    -top_routing_layer $route_top -droute_time_limit $route_time_limit -verbose 1
+route_details $out/route_drc.rpt $route_bottom $route_top $route_time_limit
 
 # ----------------------------------------------------------------------------
 # Repair on extracted routes
 # ----------------------------------------------------------------------------
-repair_routed_timing -rounds $routed_rounds -setup_margin 0 -hold_margin 0 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-        -droute_time_limit $routed_time_limit]
+repair_on_extracted_routes $routed_rounds $platform_dir/rcx_patterns.rules $route_bottom $route_top \
+    $routed_time_limit
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -152,8 +148,7 @@ check_placement
 # Checks and outputs
 # ----------------------------------------------------------------------------
 # The violations are counted afresh, after the repairs' own routing and fill
-detailed_route -check_only -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom \
-    -top_routing_layer $route_top
+count_route_violations $out/route_drc.rpt $route_bottom $route_top
 set channel [open $out/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

@@ -3,6 +3,9 @@
 # ASAP7 libraries, layers and cells of both levels
 # ============================================================================
 
+# The layout tool's own commands stand behind procs of the tools folder
+source tools/layout_hooks.tcl
+
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform_dir $::env(PLATFORM_DIR)

@@ -65,7 +65,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d site
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core [$block getCoreArea]
