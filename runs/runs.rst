@@ -26,6 +26,12 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 7   smi_port     60d3086         sign-off   +24.3 ps  0          +10.1   0        0     3,000.6 um2  signoff_smi_port.rst
                                                                  ps
 8   gipping_smi  before 60d3086  routed     -146.8 ps -6,900 ps  +2.7 ps 0        0     --           route_gipping_smi_first.rst
+9   gipping_smi  60d3086, v6     routed     -215.7 ps -33.5 ns   -12.3   0        1,053 --           route_gipping_smi_second.rst
+                                                                 ps
+10  gipping_smi  55914fd, v10    routed     +72.2 ps  0          +2.9 ps 0        0     --           route_gipping_smi_second.rst
+11  gipping_smi  55914fd, v10    sign-off   +82.8 ps  0          +4.6 ps 0        0     13,573.8 um2 signoff_gipping_smi.rst
+12  gipping_smi  55914fd, v12    routed     +0.4 ps   0          +2.6 ps 0        0     --           route_gipping_smi_second.rst
+13  gipping_smi  55914fd, v12    sign-off   +35.1 ps  0          +5.6 ps 0        0     13,442.5 um2 signoff_gipping_smi.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 2 Verification runs
@@ -40,6 +46,12 @@ Partition sign-off, first    24 checks pass; crossings, slack, mutants    signof
                              and record fail
 Partition sign-off, second   26 checks pass; mutants open (25 of 30)      signoff_smi_port.rst
 Partition sign-off, third    SIGNOFF PASS, 28 checks                      signoff_smi_port.rst
+Partition sign-off, fourth   SIGNOFF PASS, 28 checks, after the RTL       signoff_smi_port.rst
+                             change of commit 55914fd
+Top sign-off, first (v6)     stopped after 22 checks, 7 failed            signoff_gipping_smi.rst
+Top sign-off, second (v10)   24 passed; crossings, ir, drc, sdc, levels   signoff_gipping_smi.rst
+                             and record failed
+Top sign-off, third (v12)    28 passed; drc failed (M4.W.3)               signoff_gipping_smi.rst
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -52,14 +64,20 @@ The following items are open. The project's own misses also stand in
 ``signoff/pending``.
 
 - The tile is not signed off. The partition passes its whole sign-off run
-  (SIGNOFF PASS, RTL of commit 60d3086). The top level has been
-  routed once and has had no whole sign-off run; its first routing misses
-  setup by 146.8 ps at the slow corner, mostly on the raw reset's bound
-  across the die, scan inputs to the far partition and a cloned clock gate's
-  enable (route_gipping_smi_first.rst).
-- The top places about 75,000 cells, of which about 34,000 are buffers and
+  (SIGNOFF PASS, RTL of commit 55914fd). The top level (layout v12 of
+  commit f6b9d78) is routed with no violation and meets setup and hold at
+  sign-off; its whole run passes 28 checks and fails drc on rule M4.W.3
+  (signoff_gipping_smi.rst).
+- Flat timing of the routed tile misses hold at FF by 7.1 ps on 28 ends,
+  because the partition's timing view gives its outputs later than the flat
+  partition does (route_gipping_smi_second.rst, section 3).
+- The skew schedule's 20 ps match fails on the SRAM clock pins and the
+  forwarding-loop registers (up to 43.5 ps), with no offset scheduled.
+- The top met setup by only 0.4 ps in its own flow on layout v12, against
+  72.2 ps on v10, with small changes between them.
+- The top places about 73,000 cells, of which about 32,000 are buffers and
   inverters on the long crossbar wires, against the plan's 18,000. With four
-  partitions of about 12,500 cells the tile comes to about 125,000 placed
+  partitions of about 12,700 cells the tile comes to about 124,000 placed
   cells, against the specification's estimate of 98,000.
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had

@@ -69,3 +69,13 @@ partition's mutant check catches 28 of 30 mutants over all modules and 18 of
 20 in control logic, and its pending row was removed. The third whole run, on
 the same routed partition (RTL of commit 60d3086), ends in ``SIGNOFF PASS
 smi_port: 28 passed``, with the figures within 2% of ``runs/signoff.csv``.
+
+6 Fourth run
+============
+
+The partition was rebuilt from a clean build folder (the same layout as the
+third run) and run again whole after the top's RTL change of commit 55914fd,
+because the top's levels check takes the partition's run only if it is newer
+than every RTL file. It ends in ``SIGNOFF PASS smi_port: 28 passed``, with
+setup +24.3 ps, hold +10.1 ps, IR drop 0.62%, 28 of 30 mutants caught (18 of
+20 in control logic) and 98.9% of lines and 98.4% of branches covered.
