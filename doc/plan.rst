@@ -465,6 +465,11 @@ INIT_CMD written with 0         Answered OKAY and starts nothing, unless a
 command fields                  Bank, index, data and flip bits are latched when
                                 a command starts. The ECC_FLIP enables are
                                 cleared at the start of the WRITE.
+bank request                    Raised one cycle after the command fields
+                                latch, so that the fields, which cross the die
+                                to every bank, are timed over two cycles. The
+                                bench checks that they never change next to a
+                                raised request.
 write meeting a READ result     A bus write to INIT_DATA_LO or INIT_DATA_HI
                                 wins over a READ result in the same cycle.
 CLEAR_ALL                       Runs each bank on its own and ends when all
