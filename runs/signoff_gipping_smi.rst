@@ -89,12 +89,14 @@ The failing item:
 - drc: ``rule/M4.W.3: 40 of 'M4 vertical width may not be an even integer
   multiple of its minimum width' at (69.04, 79.42) in gipping_smi, (69.26,
   79.42) in gipping_smi, (69.69, 79.80) in gipping_smi and 37 more; stock
-  blocks have none``. The markers are M4 edges 0.096 um tall, about 2.6 um
-  inside the north edge of ``u_port0`` in v12 and of ``u_port1`` in v10. The
-  top's DEF holds no M4 wire there, and the partition alone has none, so they
-  come from shapes of both levels that meet in the merged layout. That is
-  not yet traced. The deck ran on 130 of the die's 648 windows, so more such
-  markers may stand in the others. The item stands in ``signoff/pending``.
+  blocks have none``. The markers are M4 edges 0.096 um tall over the replay
+  SRAM of ``u_port0`` in v12 and of ``u_port1`` in v10. A look at the merged
+  GDS in KLayout found there the via cell ``VIA_via4_5_216_96_2_1_250_58`` of
+  the partition's SRAM grid (M4 to M5, two cuts), whose M4 enclosure is
+  0.216 x 0.096 um. The top's own SRAM grid uses the same cell 10,560 times,
+  none of which the deck flagged in the windows it ran; why is not yet
+  known. The deck ran on 130 of the die's 648 windows, so more markers may
+  stand in the others. The item stands in ``signoff/pending``.
 
 4 Not checked
 =============
