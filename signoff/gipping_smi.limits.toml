@@ -73,3 +73,8 @@ min = 99.0
 [[goal]]
 figure = "bench_forward_inc_pct"
 min = 99.0
+
+# Outline at RTL freeze: 354.618 x 178.47 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 63289.0

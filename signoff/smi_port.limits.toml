@@ -31,3 +31,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 75.168 x 78.84 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5926.3
