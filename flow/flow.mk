@@ -69,7 +69,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 # Partition layout
 # ----------------------------------------------------------------------------
 PORT_DIR     := $(BUILD)/smi_port
-PORT_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
+PORT_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/grid_vias.tcl \
                 flow/common/figures.tcl flow/smi_port/settings.tcl tools/layout_hooks.tcl
 PORT_SDC     := constraints/smi_port.func.sdc constraints/smi_port.sdc constraints/common.sdc
 

@@ -7,7 +7,7 @@ TOP_DIR     := $(BUILD)/gipping_smi
 TOP_VIEWS   ?= $(BUILD)/smi_port/views
 TOP_THREADS ?= 8
 TOP_SDC     := constraints/gipping_smi.func.sdc constraints/gipping_smi.sdc constraints/common.sdc
-TOP_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/figures.tcl \
+TOP_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/grid_vias.tcl flow/common/figures.tcl \
                flow/gipping_smi/settings.tcl tools/layout_hooks.tcl
 TOP_PORT    := $(TOP_VIEWS)/smi_port.lef $(TOP_VIEWS)/smi_port_SS.lib
 

@@ -548,7 +548,8 @@ estimate_parasitics -placement
 foreach inst $hand_cells {
     set_dont_touch [get_cells [$inst getName]]
 }
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Twice the width, except on M4, where rule M4.W.3 forbids even multiples
+create_ndr -name clock_trunk -width {M1:M3 *2 M4 *3 M5:M9 *2} -spacing *2
 foreach net $hand_nets {
     if {![string match clknet_clk_tap_* [$net getName]] || [string match clknet_clk_tap_u_port* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

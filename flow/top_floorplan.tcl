@@ -6,6 +6,7 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/grid_vias.tcl
 source flow/gipping_smi/settings.tcl
 set out $::env(LEVEL_DIR)
 set_thread_count $threads
@@ -324,6 +325,7 @@ define_pdn_grid -name port -macro -cells $port_master -voltage_domains CORE
 add_pdn_connect -grid port -layers {M6 M7} -cut_pitch [list $via67_pitch $via67_pitch]
 
 pdngen
+odd_m4_grid_vias
 
 # ----------------------------------------------------------------------------
 # Scan flops and constraints

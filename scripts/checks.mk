@@ -31,8 +31,8 @@ define db_check
 	done; exit $$status
 endef
 
-CHECK_TARGETS := check-utilization check-hold-buffers check-slvt check-scan-shift check-reset-x \
-                 check-flat-timing check-clocks check-skew-schedule
+CHECK_TARGETS := check-utilization check-hold-buffers check-slvt check-grid-vias check-scan-shift \
+                 check-reset-x check-flat-timing check-clocks check-skew-schedule
 
 # Every check, each run to its end
 .PHONY: checks
@@ -41,7 +41,7 @@ checks:
 	    echo "=== $$target"; $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
-.PHONY: check-hold-buffers check-slvt check-utilization
+.PHONY: check-hold-buffers check-slvt check-utilization check-grid-vias
 
 # ----------------------------------------------------------------------------
 # Hold buffers and SLVT share
@@ -53,6 +53,13 @@ check-hold-buffers:
 check-slvt: FLOW_THREADS = $(CHECK_THREADS)
 check-slvt:
 	$(call db_check,scripts/check_slvt.tcl,$(CHECKS_OUT)/slvt.txt)
+
+# ----------------------------------------------------------------------------
+# M4 heights of the supply grid
+# ----------------------------------------------------------------------------
+check-grid-vias: FLOW_THREADS = $(CHECK_THREADS)
+check-grid-vias:
+	$(call db_check,scripts/check_grid_vias.tcl,$(CHECKS_OUT)/grid_vias.txt)
 
 # ----------------------------------------------------------------------------
 # Utilization and channels
@@ -183,9 +190,9 @@ define db_case
 endef
 
 .PHONY: test-checks test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-        test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule
+        test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias
 test-checks: test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-             test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule
+             test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias
 
 test-check-hold-buffers: FLOW_THREADS = $(CHECK_THREADS)
 test-check-hold-buffers:
@@ -194,6 +201,10 @@ test-check-hold-buffers:
 test-check-slvt: FLOW_THREADS = $(CHECK_THREADS)
 test-check-slvt:
 	$(call db_case,check_slvt,smi_port,final,$(BUILD)/smi_port/final.odb,all_slvt.tcl)
+
+test-check-grid-vias: FLOW_THREADS = $(CHECK_THREADS)
+test-check-grid-vias:
+	$(call db_case,check_grid_vias,smi_port,final,$(BUILD)/smi_port/final.odb,even_enclosure.tcl)
 
 test-check-utilization: FLOW_THREADS = $(CHECK_THREADS)
 test-check-utilization:

@@ -6,6 +6,7 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/grid_vias.tcl
 source flow/smi_port/settings.tcl
 set out $::env(LEVEL_DIR)
 
@@ -192,6 +193,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+odd_m4_grid_vias
 
 # ----------------------------------------------------------------------------
 # Checks and outputs
