@@ -157,8 +157,23 @@ define flat_check
 endef
 
 .PHONY: check-flat-timing check-clocks check-skew-schedule
+# Each corner is timed in a session of its own.
 check-flat-timing:
-	$(call flat_check,scripts/flat_timing.tcl,$(CHECKS_OUT)/flat_timing.txt)
+	@status=0; rm -f $(CHECKS_OUT)/flat_timing.txt; for corner in "ss SS" "ff FF"; do \
+	    FLAT_CORNERS="$$corner" $(MAKE) --no-print-directory flat-timing-corner \
+	        FLAT_LOG=flat_timing_$${corner%% *} || status=1; \
+	done; exit $$status
+
+.PHONY: flat-timing-corner
+flat-timing-corner:
+	@mkdir -p $(CHECKS_OUT)
+	@BUILD_DIR=$(BUILD) FIGURES=$(CHECKS_OUT)/flat_timing.txt $(FLAT_TIMER) scripts/flat_timing.tcl \
+	    > $(CHECKS_OUT)/$(FLAT_LOG).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|flat_)' $(CHECKS_OUT)/$(FLAT_LOG).log; \
+	if [ $$status -gt 1 ] || ! grep -qE '^flat_timing: ' $(CHECKS_OUT)/$(FLAT_LOG).log; then \
+	    echo "FAIL  flat timing ($(FLAT_CORNERS)) ended with $$status before its verdict"; \
+	    tail -n 5 $(CHECKS_OUT)/$(FLAT_LOG).log; exit 1; fi; \
+	exit $$status
 
 check-clocks:
 	$(call flat_check,scripts/check_clocks.tcl,$(CHECKS_OUT)/clocks.txt)

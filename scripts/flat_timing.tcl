@@ -19,28 +19,27 @@ foreach level [list $partition $top] {
 # ----------------------------------------------------------------------------
 check_setup -verbose
 
-report_checks -path_delay max -corner ss -group_path_count 10 -format end
-report_checks -path_delay min -corner ff -group_path_count 10 -format end
-report_checks -path_delay max -corner ss -fields {slew cap fanout}
-report_checks -path_delay min -corner ff -fields {slew cap fanout}
+# One corner a session, as sign-off times them: with two corners loaded, a
+# reference pin or a generated clock's latency can take the other corner's.
+foreach {corner tag} $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format end
+    report_checks -path_delay max -corner $corner -fields {slew cap fanout}
+    report_checks -path_delay min -corner $corner -fields {slew cap fanout}
 
-set setup_wns [sta::worst_slack -max -corner ss]
-set setup_tns [sta::total_negative_slack -max -corner ss]
-set hold_wns  [sta::worst_slack -min -corner ff]
-set hold_tns  [sta::total_negative_slack -min -corner ff]
-set setup_failing [sta::endpoint_violation_count max]
-set hold_failing  [sta::endpoint_violation_count min]
+    set basis [expr {$routed($top) ? "" : ", ideal clocks"}]
+    foreach {check path} {setup max hold min} {
+        set wns     [sta::worst_slack -$path -corner $corner]
+        set tns     [sta::total_negative_slack -$path -corner $corner]
+        set failing [sta::endpoint_violation_count $path]
 
-figure flat_setup_wns_ps [format %.1f $setup_wns]
-figure flat_setup_tns_ps [format %.1f $setup_tns]
-figure flat_setup_failing_endpoints $setup_failing
-figure flat_hold_wns_ps [format %.1f $hold_wns]
-figure flat_hold_tns_ps [format %.1f $hold_tns]
-figure flat_hold_failing_endpoints $hold_failing
-
-set basis [expr {$routed($top) ? "" : ", ideal clocks"}]
-judge [expr {$setup_wns >= 0.0}] [format "flat setup at SS: WNS %.1f ps, TNS %.1f ps, %d failing endpoints%s" \
-    $setup_wns $setup_tns $setup_failing $basis]
-judge [expr {$hold_wns >= 0.0}] [format "flat hold at FF: WNS %.1f ps, TNS %.1f ps, %d failing endpoints%s" \
-    $hold_wns $hold_tns $hold_failing $basis]
+        # The names without a corner are those of the corner that binds
+        set suffix [expr {($check eq "setup" && $tag eq "SS") || ($check eq "hold" && $tag eq "FF") ? "" : "_$corner"}]
+        figure flat_${check}_wns_ps$suffix [format %.1f $wns]
+        figure flat_${check}_tns_ps$suffix [format %.1f $tns]
+        figure flat_${check}_failing_endpoints$suffix $failing
+        judge [expr {$wns >= 0.0}] [format "flat %s at %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints%s" \
+            $check $tag $wns $tns $failing $basis]
+    }
+}
 verdict flat_timing
