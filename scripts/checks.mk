@@ -32,7 +32,7 @@ define db_check
 endef
 
 CHECK_TARGETS := check-utilization check-hold-buffers check-slvt check-grid-vias check-scan-shift \
-                 check-reset-x check-flat-timing check-clocks check-skew-schedule
+                 check-reset-x check-views check-flat-timing check-clocks check-skew-schedule
 
 # Every check, each run to its end
 .PHONY: checks
@@ -143,8 +143,12 @@ check-reset-x:
 # ----------------------------------------------------------------------------
 # Flat timing and clock trees
 # ----------------------------------------------------------------------------
-# Both read each level's latest netlist and parasitics with the open timer.
-FLAT_TIMER := sta -no_splash -threads $(CHECK_THREADS) -exit
+# Each reads both levels' latest netlists and parasitics in the layout tool's
+# timer. The open timer keeps only the last parasitics file that it reads, so
+# there the partitions' nets had no wire and their hold looked 40 ps early.
+FLAT_TIMER = $(LAYOUT)
+check-flat-timing flat-timing-corner check-clocks check-skew-schedule: FLOW_THREADS = $(CHECK_THREADS)
+test-check-flat-timing test-check-clocks test-check-skew-schedule: FLOW_THREADS = $(CHECK_THREADS)
 
 # $(call flat_check,SCRIPT,FIGURES)
 define flat_check
@@ -184,6 +188,28 @@ check-skew-schedule:
 	$(call flat_check,scripts/check_skew_schedule.tcl,$(CHECKS_OUT)/skew_schedule.txt)
 
 # ----------------------------------------------------------------------------
+# Partition timing views
+# ----------------------------------------------------------------------------
+# Every port arc of the partition's views against its flat timing, at the
+# corners that setup and hold are judged at.
+# $(call view_check,CORNER,VIEW FOLDER,LOG)
+define view_check
+	@mkdir -p $(CHECKS_OUT)
+	@VIEW_CORNER=$(1) VIEW_DIR=$(2) COMPARE_DIR=$(CHECKS_OUT)/views_$(1) LEVEL_DIR=$(BUILD)/smi_port \
+	    $(LAYOUT) scripts/compare_views.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|info|compare_views)' $(3); \
+	if ! grep -qE '^compare_views: (all passed|[0-9]+ FAILED)$$' $(3); then \
+	    echo "FAIL  view comparison at $(1) ended before its verdict ($(3))"; exit 1; fi; \
+	exit $$status
+endef
+
+.PHONY: check-views
+check-views: FLOW_THREADS = $(CHECK_THREADS)
+check-views:
+	$(call view_check,SS,$(BUILD)/smi_port/views,$(CHECKS_OUT)/compare_views_SS.log)
+	$(call view_check,FF,$(BUILD)/smi_port/views,$(CHECKS_OUT)/compare_views_FF.log)
+
+# ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 # Each check must fail on its case, with every line of the case's
@@ -205,9 +231,11 @@ define db_case
 endef
 
 .PHONY: test-checks test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-        test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias
+        test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias \
+        test-check-views
 test-checks: test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
-             test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias
+             test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias \
+             test-check-views
 
 test-check-hold-buffers: FLOW_THREADS = $(CHECK_THREADS)
 test-check-hold-buffers:
@@ -220,6 +248,19 @@ test-check-slvt:
 test-check-grid-vias: FLOW_THREADS = $(CHECK_THREADS)
 test-check-grid-vias:
 	$(call db_case,check_grid_vias,smi_port,final,$(BUILD)/smi_port/final.odb,even_enclosure.tcl)
+
+# The slow view held against flat timing at the fast corner
+VIEWS_CASE := $(CHECKS_OUT)/views_case
+test-check-views: FLOW_THREADS = $(CHECK_THREADS)
+test-check-views:
+	@rm -rf $(VIEWS_CASE); mkdir -p $(VIEWS_CASE)
+	@cp $(BUILD)/smi_port/views/smi_port_SS.lib $(VIEWS_CASE)/smi_port_FF.lib
+	@VIEW_CORNER=FF VIEW_DIR=$(VIEWS_CASE) COMPARE_DIR=$(VIEWS_CASE) LEVEL_DIR=$(BUILD)/smi_port \
+	    $(LAYOUT) scripts/compare_views.tcl > $(CHECKS_OUT)/case_compare_views.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|compare_views)' $(CHECKS_OUT)/case_compare_views.log; \
+	test $$status -eq 1 || { echo "case compare_views: exit $$status, not 1"; exit 1; }; \
+	$(call expect_lines,$(CHECKS_OUT)/case_compare_views.log,tests/cases/compare_views)
+	@echo "case compare_views: failed as expected"
 
 test-check-utilization: FLOW_THREADS = $(CHECK_THREADS)
 test-check-utilization:
