@@ -53,7 +53,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
-TOP_LATE  := $(TOP_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl flow/top_report.tcl flow/top_checks.tcl \
+TOP_LATE  := $(TOP_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl flow/top_report.tcl flow/top_checks.tcl flow/top_sinks.tcl \
              $(TOP_VIEWS)/smi_port_FF.lib
 PORT_GDS  := $(BUILD)/smi_port/final.gds
 

@@ -10,6 +10,7 @@ source flow/common/corners.tcl
 source flow/gipping_smi/settings.tcl
 source flow/top_report.tcl
 source flow/top_checks.tcl
+source flow/top_sinks.tcl
 set out   $::env(LEVEL_DIR)
 set start [clock seconds]
 
@@ -537,6 +538,21 @@ foreach iterm $sram_pins {
     $iterm connect $net
     puts [format "cts: %s clocked beside %s, %.1f um away, input at %.1f ps" \
         [$sram getName] [$chosen getName] $chosen_distance $chosen_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM and loop gate balance
+# ----------------------------------------------------------------------------
+# The skew schedule holds the SRAM clock pins and the forwarding-loop
+# registers within 20 ps of the register mean, with no offset.
+foreach name [balance_sinks -placement] {
+    foreach inst [$block getInsts] {
+        if {[string match ${name}* [$inst getName]]} {
+            lappend hand_cells $inst
+        }
+    }
 }
 detailed_placement
 estimate_parasitics -placement

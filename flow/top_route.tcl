@@ -9,6 +9,7 @@ source flow/common/corners.tcl
 source flow/gipping_smi/settings.tcl
 source flow/top_report.tcl
 source flow/top_checks.tcl
+source flow/top_sinks.tcl
 set out   $::env(LEVEL_DIR)
 set start [clock seconds]
 
@@ -103,7 +104,12 @@ estimate_parasitics -global_routing
 
 # Legalizing and rerouting the first round's cells moves hold on short
 # paths by a few picoseconds, so hold gets a second round on the new routes.
+# The global routes put the SRAM and loop gate sinks up to 15 ps from where
+# the placement estimate had them, so they are balanced again first.
 global_route -start_incremental
+foreach name [balance_sinks -global_routing] {
+    set_dont_touch [get_cells ${name}*]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 global_route -end_incremental

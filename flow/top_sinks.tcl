@@ -1,0 +1,210 @@
+# ============================================================================
+# top_sinks.tcl
+# SRAM and loop gate balance to the register mean
+# ============================================================================
+
+# Each SRAM buffer stands beside its leaf and drives 30 to 80 um of wire to
+# the pin, and each loop gate lies wherever the tap tree left it, so their
+# sinks came out up to 30 ps off the registers. The skew schedule holds them
+# to the tile's mean within 20 ps. Every such cell's clock input moves up its
+# tree one level at a time while that brings its sinks nearer the mean, and
+# takes delay buffers ahead of it while they are early.
+
+# Cells whose clock input is balanced, with that input's name
+proc sink_handles {} {
+    global loop_gates
+    set handles [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clk_sram_* $name]} {
+            dict set handles $name A
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            foreach pattern $loop_gates {
+                if {[string match $pattern $name]} {
+                    dict set handles $name CLK
+                }
+            }
+        }
+    }
+    return $handles
+}
+
+# Handle that clocks a net, through buffers
+proc sink_handle_of {net handles} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[dict exists $handles [$driver getName]]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc sink_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc sink_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin cclk slow]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Balances every group of handles against the mean of the other cclk
+# registers, with the parasitics estimated by estimate_parasitics $estimate.
+# A gate and its region copies form one group and take every step together,
+# since the forwarding loop runs between their registers. Returns the names
+# from which the added delay buffers' names are made.
+proc balance_sinks {estimate} {
+    global sink_trim_limit sink_delay_step sink_rounds delay_buffer
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set handles [sink_handles]
+
+    set sinks [dict create]
+    set members [dict create]
+    set others {}
+    foreach pin [all_registers -clock cclk -rise_clock cclk -edge_triggered -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set handle [sink_handle_of [$iterm getNet] $handles]
+        if {$handle ne ""} {
+            regsub {_strip[0-9]+$} $handle "" group
+            dict lappend sinks $group $pin
+            if {![dict exists $members $group] || $handle ni [dict get $members $group]} {
+                dict lappend members $group $handle
+            }
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend others $pin
+        }
+    }
+
+    # The buffers beside the leaves are fixed from the tree on, and are
+    # freed while they move.
+    dict for {group names} $members {
+        foreach handle $names {
+            unset_dont_touch [get_cells $handle]
+        }
+    }
+
+    set added {}
+    set steps [dict create]
+    set delays [dict create]
+    set open [dict keys $sinks]
+    for {set round 1} {$round <= $sink_rounds && [llength $open]} {incr round} {
+        set reference [sink_mean $others]
+        set before [dict create]
+        set moved {}
+        foreach group $open {
+            set error [expr {[sink_mean [dict get $sinks $group]] - $reference}]
+            dict set before $group $error
+
+            # Late: every member up one level, past the buffer on its input
+            if {$error > $sink_trim_limit} {
+                set ups {}
+                set gains {}
+                foreach handle [dict get $members $group] {
+                    set input  [[$block findInst $handle] findITerm [dict get $handles $handle]]
+                    set driver [sink_net_driver [$input getNet]]
+                    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+                        [string match clk_tap_* [$driver getName]]} {
+                        set ups {}
+                        break
+                    }
+                    lappend ups [list $input $driver]
+                    lappend gains [expr {[clock_arrival [get_pins [$driver getName]/Y] cclk slow] -
+                                         [clock_arrival [get_pins [$driver getName]/A] cclk slow]}]
+                }
+                if {![llength $ups]} {
+                    continue
+                }
+                set gain [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+                if {abs($error - $gain) >= abs($error)} {
+                    continue
+                }
+                foreach up $ups {
+                    lassign $up input driver
+                    set below [$input getNet]
+                    set driver_name [$driver getName]
+                    $input disconnect
+                    $input connect [[$driver findITerm A] getNet]
+
+                    # A delay buffer of an earlier step that now drives
+                    # nothing is removed.
+                    if {[string match clk_sink_delay_* $driver_name] && [llength [$below getITerms]] == 1} {
+                        unset_dont_touch [get_cells $driver_name]
+                        odb::dbInst_destroy $driver
+                        odb::dbNet_destroy $below
+                        dict lappend steps $group "removed $driver_name"
+                    } else {
+                        dict lappend steps $group "up past $driver_name"
+                    }
+                }
+                lappend moved $group
+
+            # Early: a delay buffer ahead of every member, if that lands nearer
+            } elseif {$error < -$sink_trim_limit && $error < -$sink_delay_step / 2.0} {
+                dict incr delays $group
+                foreach handle [dict get $members $group] {
+                    set box [[$block findInst $handle] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+                    set name clk_sink_delay_[string map {. _} $handle]_[dict get $delays $group]
+                    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $handle/[dict get $handles $handle]] \
+                        -location [list $x $y] -buffer_name $name -net_name clknet_$name
+                    lappend added $name
+                    dict lappend steps $group "delay $name"
+                }
+                lappend moved $group
+            }
+        }
+        estimate_parasitics $estimate
+
+        # A group stays open while a step still helps
+        set reference [sink_mean $others]
+        set open {}
+        foreach group $moved {
+            set error [expr {[sink_mean [dict get $sinks $group]] - $reference}]
+            if {abs($error) > $sink_trim_limit && abs($error) < abs([dict get $before $group])} {
+                lappend open $group
+            }
+        }
+    }
+
+    set reference [sink_mean $others]
+    set lines {}
+    foreach group [lsort [dict keys $sinks]] {
+        foreach handle [dict get $members $group] {
+            if {[string match clk_sram_* $handle]} {
+                set_dont_touch [get_cells $handle]
+            }
+        }
+        lappend lines [format "sinks: %-40s %d cells %4d sinks %+6.1f ps, %s" $group \
+            [llength [dict get $members $group]] [llength [dict get $sinks $group]] \
+            [expr {[sink_mean [dict get $sinks $group]] - $reference}] \
+            [expr {[dict exists $steps $group] ? [join [dict get $steps $group] ", "] : "kept"}]]
+    }
+    puts [join $lines \n]
+    return $added
+}
