@@ -30,8 +30,8 @@ proc route_details {report bottom top limit} {
 }
 
 # Setup and hold repair on extracted routes, with its own routing
-proc repair_on_extracted_routes {rounds rules bottom top limit} {
-    repair_routed_timing -rounds $rounds -setup_margin 0 -hold_margin 0 \
+proc repair_on_extracted_routes {rounds rules bottom top limit setup_margin hold_margin} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
             -droute_time_limit $limit]
