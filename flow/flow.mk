@@ -8,6 +8,9 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 # The layout tool draws no pictures, so OpenROAD draws them from the DEF.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2
 
+# The final slack is extracted and timed by OpenROAD, as at sign-off.
+TIMER := openroad -no_splash -exit -threads 4
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

@@ -70,7 +70,7 @@ $(TOP_DIR)/route.inputs: FORCE
 
 $(TOP_DIR)/final.inputs: FORCE
 	@$(call stamp,$(TOP_DIR)/route.odb $(TOP_PORT) $(TOP_LATE) $(wildcard $(TOP_SDC)) flow/top_finish.tcl \
-	    flow/top_merge_gds.py $(PORT_GDS))
+	    flow/top_timing.tcl flow/top_merge_gds.py $(PORT_GDS))
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb
@@ -84,11 +84,24 @@ $(TOP_DIR)/route.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	$(call top_stage,route,routed)
 
+# Both corners are extracted and timed side by side.
+define top_timing
+	@status=0; for corner in SS FF; do \
+	    LEVEL_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) TIMING_CORNER=$$corner \
+	        $(TIMER) flow/top_timing.tcl > $(TOP_DIR)/timing_$$corner.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in SS FF; do \
+	    test -s $(TOP_DIR)/final_timing_$$corner.rpt || { tail -n 20 $(TOP_DIR)/timing_$$corner.log; status=1; }; \
+	done; exit $$status
+endef
+
 # The GDS holds the kit's cells and the routed partition, each by its own
 # layout, and the SRAMs as empty cells.
 $(TOP_DIR)/final.odb: FLOW_THREADS = $(TOP_THREADS)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
 	$(call top_stage,finish,final)
+	@rm -f $(TOP_DIR)/final_timing_SS.rpt $(TOP_DIR)/final_timing_FF.rpt
+	$(top_timing)
 	klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$(TOP_DIR)/final.gds \
 	    -rd macros="$(gipping_smi_MACROS)" -rd port_lef=$(TOP_VIEWS)/smi_port.lef -rd port_gds=$(PORT_GDS) \
 	    -r flow/top_merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || \

@@ -57,16 +57,13 @@ read_spef -corner fast $out/final_FF.spef
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# The port budgets are counted again from the extracted tree.
+# The port budgets are counted again from the extracted tree. The slack of
+# the finished layout is reported by top_timing.tcl, one corner at a time.
 read_constraints $sdc_func
 unset_path_exceptions -hold -from [get_ports $raw_resets]
 set_propagated_clock [all_clocks]
 
 check_top_constraints
-write_top_report $out/final.rpt final $start
-report_checks -path_delay max -group_path_count 10 -format end -corner slow
-report_checks -path_delay min -group_path_count 10 -format end -corner fast
-report_checks -path_delay max -corner slow -fields {slew cap fanout}
-report_checks -path_delay min -corner fast -fields {slew cap fanout}
+write_top_report $out/final.rpt final $start {} 0
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -include_internal_latency

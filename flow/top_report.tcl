@@ -95,15 +95,20 @@ proc sram_clock_arrivals {clock corner} {
 # ----------------------------------------------------------------------------
 # Writes the figures to a file and the log. Extra lines come as label and
 # value pairs, such as the overflow or the count of routing violations.
-proc write_top_report {file stage start {extra {}}} {
+# The finish stage leaves the slack lines out (slacks 0). The layout tool
+# times a port budget's reference pin as a capture clock, unlike sign-off,
+# and its extraction reads more wire capacitance.
+proc write_top_report {file stage start {extra {}} {slacks 1}} {
     set lines {}
     lappend lines "stage $stage"
-    lappend lines [format "%-40s %12.1f ps" "setup WNS, slow"  [worst_slack -max -corner slow]]
-    lappend lines [format "%-40s %12.1f ps" "setup TNS, slow"  [total_negative_slack -max -corner slow]]
-    lappend lines [format "%-40s %12.1f ps" "hold WNS, fast"   [worst_slack -min -corner fast]]
-    lappend lines [format "%-40s %12.1f ps" "hold TNS, fast"   [total_negative_slack -min -corner fast]]
-    lappend lines [format "%-40s %12.1f ps" "hold WNS, slow"   [worst_slack -min -corner slow]]
-    lappend lines [format "%-40s %12.1f ps" "setup WNS, fast"  [worst_slack -max -corner fast]]
+    if {$slacks} {
+        lappend lines [format "%-40s %12.1f ps" "setup WNS, slow"  [worst_slack -max -corner slow]]
+        lappend lines [format "%-40s %12.1f ps" "setup TNS, slow"  [total_negative_slack -max -corner slow]]
+        lappend lines [format "%-40s %12.1f ps" "hold WNS, fast"   [worst_slack -min -corner fast]]
+        lappend lines [format "%-40s %12.1f ps" "hold TNS, fast"   [total_negative_slack -min -corner fast]]
+        lappend lines [format "%-40s %12.1f ps" "hold WNS, slow"   [worst_slack -min -corner slow]]
+        lappend lines [format "%-40s %12.1f ps" "setup WNS, fast"  [worst_slack -max -corner fast]]
+    }
 
     foreach corner {slow fast} {
         lassign [clock_figures cclk $corner] least mean most spread

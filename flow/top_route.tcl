@@ -140,8 +140,10 @@ route_details $out/route_drc.rpt $route_bottom $route_top $route_time_limit
 # ----------------------------------------------------------------------------
 # Repair on extracted routes
 # ----------------------------------------------------------------------------
+# With no margin, a round that kept weak repeater chains on long nets was
+# mended only to +2.3 ps on v12, so the mend keeps the stage's margins.
 repair_on_extracted_routes $routed_rounds $platform_dir/rcx_patterns.rules $route_bottom $route_top \
-    $routed_time_limit
+    $routed_time_limit $setup_margin $hold_margin
 
 # ----------------------------------------------------------------------------
 # Fill
