@@ -86,10 +86,11 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 
 # Both corners are extracted and timed side by side.
 define top_timing
-	@status=0; for corner in SS FF; do \
+	@status=0; jobs=""; for corner in SS FF; do \
 	    LEVEL_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) TIMING_CORNER=$$corner \
 	        $(TIMER) flow/top_timing.tcl > $(TOP_DIR)/timing_$$corner.log 2>&1 & \
-	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
 	for corner in SS FF; do \
 	    test -s $(TOP_DIR)/final_timing_$$corner.rpt || { tail -n 20 $(TOP_DIR)/timing_$$corner.log; status=1; }; \
 	done; exit $$status
