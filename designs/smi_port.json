@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=registers",
       "+test=order",
-      "+test=link_init"
+      "+test=link_init",
+      "+test=port_disable"
     ]
   },
   "spec": "doc/interface.rst",

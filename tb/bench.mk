@@ -6,7 +6,7 @@
 BENCH_TOP    := gipping_smi_tb
 BENCH_FILES  := tb/gipping_smi_tb.sv
 BENCH_DEPS   := $(wildcard tb/*.sv)
-BENCH_RUNS   := workload latency bank_rates ppm_fast ppm_slow link_errors ecc resets registers order link_init
+BENCH_RUNS   := workload latency bank_rates ppm_fast ppm_slow link_errors ecc resets registers order link_init port_disable
 BENCH_PERIOD := 1.0666
 BENCH_OUT    := $(BUILD)/bench
 

@@ -185,7 +185,6 @@ module gipping_smi_tb;
     // ------------------------------------------------------------------------
 
     string      test_name;
-    real        watchdog_ns;
     smi_tb_runs runs;
 
     function automatic void summary();
@@ -258,7 +257,8 @@ module gipping_smi_tb;
     initial begin
         watchdog_ns = 100000.0;
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-        #(watchdog_ns);
+        while ($realtime < watchdog_ns)
+            #(watchdog_ns - $realtime);
         bench_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
         summary();
         $display("BENCH FAIL");

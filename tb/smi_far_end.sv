@@ -47,6 +47,7 @@ package smi_far_end_pkg;
         real         cclk_rise_ns;
         real         rxclk_rise_ns;
         real         request_time_ns [256];
+        real         quiet_end_ns;
 
         // Lost requests make their counters unknown to the model
         function void lose_outstanding();
@@ -83,10 +84,18 @@ package smi_far_end_pkg;
             fe_state[port] = state;
         endfunction
 
+        // After its own reset the far end ignores received LINK_INIT frames
+        // for the quiet time, as the port does, so that leftovers from the
+        // old link cannot complete the new exchange.
+        function void start_quiet();
+            quiet_end_ns = $realtime + real'(fe_quiet_cycles[port]) * cclk_period_ns;
+        endfunction
+
         // Far-end reset, called by the test
         function void far_end_reset();
             fe_restarts[port]++;
             restart_link(LS_SEND_INIT);
+            start_quiet();
         endfunction
 
         function void clear_link();
@@ -112,6 +121,7 @@ package smi_far_end_pkg;
             nak_pin_ns    = 0.0;
             cclk_rise_ns  = 0.0;
             rxclk_rise_ns = 0.0;
+            quiet_end_ns  = 0.0;
             for (int i = 0; i < WINDOW; i++)
                 window[i] = '0;
             for (int i = 0; i < 256; i++)
@@ -136,6 +146,7 @@ package smi_far_end_pkg;
         logic [7:0]   ack_held;
         int           latency_seq [$];
         int           latency_slot [$];
+        int           reset_countdown;
 
         function void clear_transmit();
             for (int i = 0; i < 128; i++)
@@ -151,6 +162,7 @@ package smi_far_end_pkg;
             sequenced_sent       = 0;
             ack_sent    = '0;
             ack_held    = '0;
+            reset_countdown = 0;
         endfunction
 
         function logic [7:0] ack_now();
@@ -269,6 +281,11 @@ package smi_far_end_pkg;
                 fe_req_count[port]++;
                 frames_since_request = 0;
                 sequenced = 1'b1;
+
+                if (fe_reset_after_request[port] >= 0) begin
+                    reset_countdown = fe_reset_after_request[port] + 1;
+                    fe_reset_after_request[port] = -1;
+                end
             end else if (ack_now() != ack_sent) begin
                 frame = make_frame(T_ACK, 16'd0, ack_now(), 16'h0000, 64'd0);
             end else begin
@@ -303,6 +320,11 @@ package smi_far_end_pkg;
             int          max_skew;
             int          slot;
 
+            if (!beat_phase && reset_countdown > 0) begin
+                reset_countdown--;
+                if (reset_countdown == 0)
+                    fe_reset_request[port] = 1'b1;
+            end
             if (fe_reset_request[port]) begin
                 fe_reset_request[port] = 1'b0;
                 far_end_reset();
@@ -312,6 +334,7 @@ package smi_far_end_pkg;
                     restart_link(LS_OFF);
             end else if (link_state == LS_OFF) begin
                 restart_link(LS_SEND_INIT);
+                start_quiet();
             end
 
             if (!beat_phase) begin
@@ -324,6 +347,7 @@ package smi_far_end_pkg;
                     beat = frame[127:64];
                     second_beat = frame[63:0];
                     frame_count++;
+                    fe_frames_tx[port]++;
                     frames_since_request++;
                     frames_since_advance++;
                     if (base_moved || tx_base == tx_next)
@@ -436,6 +460,13 @@ package smi_far_end_pkg;
             req = outstanding.pop_front();
             fe_outstanding[port] = outstanding.size();
             check_response(port, req, frame[81:80], frame[72:16]);
+            if (fe_old_tag[port] >= 0 && frame[72:64] == 9'(fe_old_tag[port]))
+                frame_error($sformatf("response 0x%04h carries the value 0x%015h of a request lost to the link restart",
+                                      frame[119:104], frame[72:16]));
+            if (fe_recover_id[port] >= 0 && int'(req.id) >= fe_recover_id[port]) begin
+                fe_recover_frames[port] = fe_frames_tx[port] - fe_recover_mark[port];
+                fe_recover_id[port] = -1;
+            end
             if (fe_measure_latency[port]) begin
                 latency = (first_beat_ns - request_time_ns[frame[111:104]]) / cclk_period_ns;
                 fe_latency_count[port]++;
@@ -476,7 +507,10 @@ package smi_far_end_pkg;
                 if (last_fields_valid && frame[103:88] == last_fields)
                     frame_error($sformatf("ACK with the acknowledge and credit count of the frame before (0x%04h)", last_fields));
             end
-            if (ftype == T_IDLE && last_fields_valid && frame[103:88] != last_fields && since_idle < 1023)
+            // After an enable fall the port may flush, and in FLUSH it sends
+            // IDLE ahead of any ACK
+            if (ftype == T_IDLE && last_fields_valid && frame[103:88] != last_fields && since_idle < 1023
+                && !fe_restart_pending[port])
                 frame_error($sformatf("IDLE while an ACK is due (0x%04h after 0x%04h)", frame[103:88], last_fields));
             if (ftype != T_IDLE) begin
                 last_fields = frame[103:88];
@@ -605,6 +639,13 @@ package smi_far_end_pkg;
                 lose_frame();
                 return;
             end
+            if (link_state == LS_RUN && ftype == T_RSP && fe_lose_seq[port] == int'(seq)
+                && seq == rx_expected && !rx_waiting) begin
+                fe_lose_seq[port] = -1;
+                rx_credit_seen = frame[95:88];
+                lose_frame();
+                return;
+            end
             if (link_state == LS_RUN && ftype != T_LINK_INIT) begin
                 if ((fe_lose_every[port] > 0 && fe_frames_rx[port] % fe_lose_every[port] == 0)
                     || (fe_lose_credit_frames[port] && frame[95:88] != rx_credit_seen && frame[88])) begin
@@ -619,7 +660,10 @@ package smi_far_end_pkg;
             if (ftype == T_LINK_INIT) begin
                 case (link_state)
                     LS_SEND_INIT:
-                        restart_link(LS_SEEN_INIT);
+                        if ($realtime < quiet_end_ns)
+                            fe_quiet_ignored[port]++;
+                        else
+                            restart_link(LS_SEEN_INIT);
                     LS_SEEN_INIT:
                         if (frame[104]) begin
                             link_state = LS_RUN;

@@ -146,6 +146,18 @@ package smi_ref_model_pkg;
         send_queue[p].push_back(exact_request(op, addr, payload));
     endfunction
 
+    // Payload words that each lane takes for its own lane marker. Lane l of
+    // request k carries count k - l * step, so that lanes stopping at the
+    // first marker they read settle on different requests.
+    function automatic logic [63:0] marker_words(int p);
+        logic [2:0] k;
+        int         step;
+        k    = 3'(gen_walk[p]);
+        step = gen_marker_step[p];
+        gen_walk[p]++;
+        return {marker(0, k), marker(3, 3'(k - 3 * step)), marker(2, 3'(k - 2 * step)), marker(1, 3'(k - step))};
+    endfunction
+
     function automatic logic [63:0] hot_addend(int p);
         return 64'd1 << (HOT_DIGIT * p);
     endfunction
@@ -181,6 +193,14 @@ package smi_ref_model_pkg;
                 if (op == OP_WRITE)
                     op = OP_INC;
                 req = hot_request(p, gen_hot_slot[p], op);
+            end
+            5: begin
+                bank = random_bank(p);
+                counter = owned_counter(p, bank, $urandom_range(31));
+                op = random_op(p);
+                if (!model_known[counter])
+                    op = OP_WRITE;
+                req = exact_request(op, {4'd0, counter}, marker_words(p));
             end
             default: begin
                 req = exact_request(OP_READ, {4'd0, gen_counter[p][11:0]}, 64'd0);

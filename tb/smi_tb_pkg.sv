@@ -81,6 +81,9 @@ package smi_tb_pkg;
     int error_count;
     int error_print_limit = 30;
 
+    // A run may move the watchdog on before a long phase
+    real watchdog_ns;
+
     function automatic void bench_error(string text);
         error_count++;
         if (error_count <= error_print_limit)
@@ -146,7 +149,8 @@ package smi_tb_pkg;
     // ------------------------------------------------------------------------
 
     // traffic
-    int          gen_mode      [PORTS];   // 0 queue only, 1 random, 2 bank walk, 3 hot counter, 4 one counter
+    int          gen_mode      [PORTS];   // 0 queue only, 1 random, 2 bank walk, 3 hot counter, 4 one counter,
+                                          // 5 random with lane marker words as payload
     int          gen_remaining [PORTS];   // requests still to generate, -1 unlimited
     logic [7:0]  gen_bank_mask [PORTS];
     int          gen_read_pct  [PORTS];
@@ -156,6 +160,7 @@ package smi_tb_pkg;
     int          gen_hot_slot  [PORTS];
     int          gen_walk      [PORTS];
     int          gen_spacing   [PORTS];   // minimum frames between new requests
+    int          gen_marker_step [PORTS];   // lane l of request k carries count k - l * step
     request_t    send_queue    [PORTS][$];
 
     // Pins driven by the test sequences, and bus outputs sampled at each
@@ -214,6 +219,11 @@ package smi_tb_pkg;
     int          fe_lose_expected [PORTS];   // expected responses to lose, one after each accept
     logic        fe_overrun_next  [PORTS];   // send one request beyond the credits
     int          fe_nak_delay     [PORTS];   // frames to hold back the next NAK after a loss
+    int          fe_quiet_cycles  [PORTS];   // LINK_INIT ignored for this long after a far-end reset
+    int          fe_reset_after_request [PORTS];   // frames from the next new request to a reset, -1 off
+    int          fe_lose_seq      [PORTS];   // response sequence number to lose once, -1 off
+    int          fe_old_tag       [PORTS];   // value bits 56:48 no response may carry, -1 off
+    int          fe_recover_id    [PORTS];   // frames until a response to this id or later, -1 off
 
     // counts
     longint      fe_rsp_count      [PORTS];
@@ -246,6 +256,10 @@ package smi_tb_pkg;
     real         fe_new_rsp_ns     [PORTS][$];
     logic        fe_nak_open       [PORTS];   // a NAK whose replay has not arrived
     real         fe_nak_latency_max [PORTS];
+    longint      fe_frames_tx      [PORTS];
+    int          fe_quiet_ignored  [PORTS];   // LINK_INIT frames ignored in the quiet time
+    longint      fe_recover_mark   [PORTS];
+    longint      fe_recover_frames [PORTS];
 
     localparam logic [1:0] LS_SEND_INIT = 2'd0;
     localparam logic [1:0] LS_SEEN_INIT = 2'd1;
@@ -263,6 +277,7 @@ package smi_tb_pkg;
         gen_hot_slot[p]   = 0;
         gen_walk[p]       = 0;
         gen_spacing[p]    = 0;
+        gen_marker_step[p] = 1;
         send_queue[p].delete();
         fe_enable[p]        = 1'b0;
         fe_reset_request[p] = 1'b0;
@@ -293,6 +308,11 @@ package smi_tb_pkg;
         fe_lose_expected[p]   = 0;
         fe_overrun_next[p]    = 1'b0;
         fe_nak_delay[p]       = 0;
+        fe_quiet_cycles[p]    = 1024;
+        fe_reset_after_request[p] = -1;
+        fe_lose_seq[p]        = -1;
+        fe_old_tag[p]         = -1;
+        fe_recover_id[p]      = -1;
         fe_rsp_count[p]       = 0;
         fe_req_count[p]       = 0;
         fe_frames_rx[p]       = 0;
@@ -324,6 +344,10 @@ package smi_tb_pkg;
         fe_new_rsp_ns[p].delete();
         fe_nak_open[p]        = 1'b0;
         fe_nak_latency_max[p] = 0.0;
+        fe_frames_tx[p]       = 0;
+        fe_quiet_ignored[p]   = 0;
+        fe_recover_mark[p]    = 0;
+        fe_recover_frames[p]  = -1;
     endfunction
 
 endpackage

@@ -255,6 +255,13 @@ package smi_tb_runs_pkg;
             control_now = value[3:0];
         endtask
 
+        // The far end keeps the port's quiet time after its own reset
+        task set_replay_timeout(input int value);
+            reg_write(R_REPLAY_TIMEOUT, 32'(value));
+            for (int p = 0; p < PORTS; p++)
+                fe_quiet_cycles[p] = value;
+        endtask
+
         function logic [11:0] port_count_addr(int p, int k);
             return R_PORT_COUNTS + 12'(32 * p + 4 * k);
         endfunction
@@ -401,8 +408,10 @@ package smi_tb_runs_pkg;
             cclk_posedge();
             pin_crst_n = 1'b1;
             control_now = 4'hF;
-            for (int p = 0; p < PORTS; p++)
+            for (int p = 0; p < PORTS; p++) begin
                 fe_dut_in_reset[p] = 1'b0;
+                fe_quiet_cycles[p] = 1024;
+            end
         endtask
 
         task bring_up(input logic do_clear);
@@ -711,9 +720,8 @@ package smi_tb_runs_pkg;
             longint start [PORTS];
             real    rate;
             for (int r = 0; r < 8; r++) begin
-                for (int p = 0; p < PORTS; p++) begin
+                for (int p = 0; p < PORTS; p++)
                     traffic(4'(1 << p), 1, 8'(1 << ((r + p) % 8)), 100, 0);
-                end
                 cycles(60);
                 for (int p = 0; p < PORTS; p++)
                     start[p] = fe_rsp_count[p];
@@ -1036,7 +1044,7 @@ package smi_tb_runs_pkg;
             for (int p = 0; p < PORTS; p++)
                 fe_restart_allowed[p] = 1'b1;
             set_control(32'h0);
-            reg_write(R_REPLAY_TIMEOUT, 32'd300);
+            set_replay_timeout(300);
             reg_expect(R_REPLAY_TIMEOUT, 32'd300, "replay timeout");
             set_control(32'hF);
             wait_links_up(4'hF, 3000);
@@ -1235,6 +1243,60 @@ package smi_tb_runs_pkg;
             relink(1);
             recovery_round("frame phase B");
             readback(8000);
+            sequence_wrap();
+        endtask
+
+        // --------------------------------------------------------------------
+        // Response numbers past 0x8000
+        // --------------------------------------------------------------------
+
+        // Sequence numbers restart at 0 with every link and no register moves
+        // them, so only a long run reaches bit 15. Every port READs its own
+        // two banks back to back until its responses pass 0x8000, and loses
+        // response 0x7FFE on the way, so that the replay after its NAK runs
+        // from 0x7FFE across 0x8000.
+        localparam int WRAP_LOST = 16'h7FFE;
+
+        task sequence_wrap();
+            int naks [PORTS];
+            int replays [PORTS];
+            int waited;
+            logic open;
+
+            phase("response numbers past 0x8000");
+            cycles(1);   // a wait ahead of the loops, as in payload_searches
+            if (watchdog_ns < $realtime + 90000.0)
+                watchdog_ns = $realtime + 90000.0;
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_NAKS_RECEIVED, naks[p]);
+                port_count(p, K_REPLAYS, replays[p]);
+                fe_strict[p] = 1'b1;
+                fe_naks_allowed[p] = 1'b1;
+                fe_lose_seq[p] = WRAP_LOST;
+                traffic(4'(1 << p), 1, 8'(8'b11 << (2 * p)), 100, 0);
+            end
+            waited = 0;
+            do begin
+                cycles(500);
+                waited += 500;
+                open = 1'b0;
+                for (int p = 0; p < PORTS; p++)
+                    if (fe_lose_seq[p] >= 0)
+                        open = 1'b1;
+            end while (open && waited < 80000);
+            cycles(300);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < PORTS; p++) begin
+                if (fe_lose_seq[p] >= 0)
+                    bench_error($sformatf("port %0d: response 0x%04h not reached after %0d cycles", p, WRAP_LOST, waited));
+                if (fe_nak_open[p])
+                    bench_error($sformatf("port %0d: no replay after the NAK naming 0x%04h", p, WRAP_LOST));
+                expect_count(p, K_NAKS_RECEIVED, naks[p] + 1, "replay across 0x8000");
+                expect_count(p, K_REPLAYS, replays[p] + 1, "replay across 0x8000");
+                fe_strict[p] = 1'b0;
+                fe_naks_allowed[p] = 1'b0;
+            end
         endtask
 
         // --------------------------------------------------------------------
@@ -1351,6 +1413,97 @@ package smi_tb_runs_pkg;
         endtask
 
         // --------------------------------------------------------------------
+        // Receive resets under payloads that look like lane markers
+        // --------------------------------------------------------------------
+
+        // Bound on the frames from the end of a receive reset to the response
+        // of the first request sent after it: four IDLE intervals of 1,024
+        // frames, and 64 frames for the last search, the far end's replay
+        // timeout of 40 frames and the response.
+        localparam int PAYLOAD_SEARCH_FRAMES = 4 * 1024 + 64;
+
+        // Every request carries the marker word of each lane in that lane's
+        // marker position, lane l of request k with count k - l * step. A
+        // search started in the middle of the traffic therefore meets
+        // payload markers long before the next IDLE, which comes every 1,024
+        // frames. Lane 0 holds the newest count with step 1, the oldest with
+        // step -1, and a count between the others' with step 2, since counts
+        // wrap at 8.
+        task payload_searches();
+            int     steps [3];
+            int     realigns [PORTS];
+            int     worst;
+            int     waited;
+            logic   open;
+
+            // Wait once before the first loop. Verilator 5.046 reads back the
+            // value from before the loop for a scalar set ahead of a task's
+            // first wait when that wait lies inside a loop.
+            cycles(1);
+            steps = '{1, 2, -1};
+            worst = 0;
+            for (int p = 0; p < PORTS; p++) begin
+                port_count(p, K_REALIGNS, realigns[p]);
+                fe_naks_allowed[p]   = 1'b1;
+                fe_replay_timeout[p] = 40;
+            end
+            foreach (steps[i]) begin
+                phase($sformatf("receive resets under lane marker payloads, step %0d", steps[i]));
+                for (int p = 0; p < PORTS; p++) begin
+                    gen_marker_step[p] = steps[i];
+                    traffic(4'(1 << p), 5, 8'hFF, 30, 40);
+                end
+                cycles(60);
+                for (int p = 0; p < PORTS; p++) begin
+                    rx_negedge(p);
+                    pin_rx_rst_n[p] = 1'b0;
+                end
+                cycles(6);
+                for (int p = 0; p < PORTS; p++) begin
+                    repeat (p + 1) rx_negedge(p);
+                    pin_rx_rst_n[p] = 1'b1;
+                    fe_recover_mark[p] = fe_frames_tx[p];
+                    fe_recover_id[p]   = next_request_id;
+                end
+
+                waited = 0;
+                do begin
+                    cycles(32);
+                    waited += 16;
+                    open = 1'b0;
+                    for (int p = 0; p < PORTS; p++)
+                        if (fe_recover_id[p] >= 0)
+                            open = 1'b1;
+                end while (open && waited < PAYLOAD_SEARCH_FRAMES + 64);
+                for (int p = 0; p < PORTS; p++) begin
+                    if (fe_recover_id[p] >= 0) begin
+                        bench_error($sformatf("port %0d: no response within %0d frames of a receive reset under lane marker payloads, step %0d",
+                                              p, waited, steps[i]));
+                        fe_recover_id[p] = -1;
+                        if (waited > worst)
+                            worst = waited;
+                    end else begin
+                        $display("port %0d: first response %0d frames after the receive reset, step %0d", p, fe_recover_frames[p], steps[i]);
+                        if (fe_recover_frames[p] > PAYLOAD_SEARCH_FRAMES)
+                            bench_error($sformatf("port %0d: first response %0d frames after a receive reset under lane marker payloads, bound %0d",
+                                                  p, fe_recover_frames[p], PAYLOAD_SEARCH_FRAMES));
+                        if (int'(fe_recover_frames[p]) > worst)
+                            worst = int'(fe_recover_frames[p]);
+                    end
+                end
+                stop_traffic();
+                drain(4000);
+            end
+            $display("FIGURE payload_search_frames %0d", worst);
+            for (int p = 0; p < PORTS; p++) begin
+                expect_count_range(p, K_REALIGNS, realigns[p] + 3, realigns[p] + 1000, "receive resets under lane marker payloads");
+                fe_naks_allowed[p]   = 1'b0;
+                fe_replay_timeout[p] = 600;
+                gen_marker_step[p]   = 1;
+            end
+        endtask
+
+        // --------------------------------------------------------------------
         // Each reset alone in mid-traffic
         // --------------------------------------------------------------------
 
@@ -1394,6 +1547,7 @@ package smi_tb_runs_pkg;
                 fe_naks_allowed[p] = 1'b0;
                 expect_count_range(p, K_REALIGNS, realigns + 1, realigns + 2, $sformatf("receive reset of port %0d", p));
             end
+            payload_searches();
 
             // core reset arriving during a register write
             reg_write(R_INIT_DATA_LO, 32'h0);
@@ -1677,6 +1831,9 @@ package smi_tb_runs_pkg;
         task test_link_init();
             logic [11:0] counter [PORTS];
             int          ups [PORTS];
+            int          ignored [PORTS];
+            int          restarts [PORTS];
+            int          waited;
 
             // ports 0 and 1 with 24 cycles of link delay each way; far ends 0
             // and 2 start before the core reset ends, 1 and 3 well after
@@ -1722,6 +1879,7 @@ package smi_tb_runs_pkg;
             traffic(4'b1010, 1, 8'h08, 100, 0);
             traffic(4'b0101, 1, 8'h08, 30, 30);
             cycles(200);
+            ignored = fe_quiet_ignored;
             fe_reset_request[0] = 1'b1;
             fe_reset_request[2] = 1'b1;
             cycles(4);
@@ -1737,6 +1895,45 @@ package smi_tb_runs_pkg;
                     bench_error($sformatf("port %0d: %0d link-ups after the far-end reset", p, ups[p]));
                 expect_count(p, K_NAKS_SENT, 0, "far-end reset");
                 expect_count(p, K_SEQ_ERRORS, 0, "far-end reset");
+                if (p % 2 == 0 && fe_quiet_ignored[p] == ignored[p])
+                    bench_error($sformatf("port %0d: far end took every LINK_INIT in its quiet time", p));
+            end
+
+            // Far-end reset 14 and 18 frames after the first request of a new
+            // link on ports 0 and 1, whose link delay is 24 cycles each way.
+            // LINK_INIT frames with seen = 1 from the exchange and the
+            // response to that request are still on the way back, and the
+            // far end ignores them in its quiet time.
+            phase("far-end reset behind the exchange");
+            for (int p = 0; p < 2; p++) begin
+                port_count(p, K_LINK_UPS, ups[p]);
+                ignored[p]  = fe_quiet_ignored[p];
+                restarts[p] = fe_restarts[p];
+            end
+            traffic(4'b0011, 1, 8'hFF, 40, 20);
+            cycles(100);
+            fe_reset_request[0] = 1'b1;
+            fe_reset_request[1] = 1'b1;
+            cycles(4);
+            fe_reset_after_request[0] = 14;
+            fe_reset_after_request[1] = 18;
+            waited = 0;
+            while ((fe_restarts[0] < restarts[0] + 2 || fe_restarts[1] < restarts[1] + 2) && waited < 4000) begin
+                cycles(10);
+                waited += 10;
+            end
+            wait_links_up(4'b0011, 3000);
+            cycles(300);
+            stop_traffic();
+            drain(3000);
+            for (int p = 0; p < 2; p++) begin
+                if (fe_restarts[p] != restarts[p] + 2)
+                    bench_error($sformatf("port %0d: %0d far-end resets, expected 2", p, fe_restarts[p] - restarts[p]));
+                if (fe_quiet_ignored[p] == ignored[p])
+                    bench_error($sformatf("port %0d: far end took every LINK_INIT in its quiet time", p));
+                expect_count(p, K_LINK_UPS, ups[p] + 2, "far-end reset behind the exchange");
+                expect_count(p, K_NAKS_SENT, 0, "far-end reset behind the exchange");
+                expect_count(p, K_SEQ_ERRORS, 0, "far-end reset behind the exchange");
             end
 
             // the same after a core reset with the link delay
@@ -1760,6 +1957,126 @@ package smi_tb_runs_pkg;
         endtask
 
         // --------------------------------------------------------------------
+        // Link enable falling under traffic
+        // --------------------------------------------------------------------
+
+        // Value bits 56:48 of the WRITEs that the link restart loses, which no
+        // response may carry after it
+        localparam int LOST_TAG = 9'h1A5;
+        localparam int NEW_TAG  = 9'h0C3;
+
+        // The other ports keep bank 3 busy with READs, so that the WRITEs of
+        // port p to bank 3 fill its queue and wait in the bank's slots when
+        // its enable falls. The enable rises again off_cycles after the far
+        // end has seen the restart. With hold the far end holds its
+        // acknowledges back, so that the port replays on its timeout when the
+        // enable falls. A new link delay is set just before the enable rises.
+        task enable_round(input int p, input int off_cycles, input logic hold = 1'b0, input int delay = -1);
+            string       what;
+            longint      answered;
+            int          ups;
+            int          seq_errors;
+            int          naks;
+            int          crc_errors;
+            int          replays;
+            int          waited;
+
+            what = $sformatf("enable of port %0d low for %0d cycles", p, off_cycles);
+            if (hold)
+                what = {what, ", acknowledges held"};
+            phase(what);
+            port_count(p, K_LINK_UPS, ups);
+            traffic(4'hF & ~4'(1 << p), 1, 8'h08, 100, 0);
+            for (int i = 0; i < 32; i++)
+                queue_request(p, OP_WRITE, {4'd0, owned_counter(p, 3, i)}, {7'd0, 9'(LOST_TAG), 16'(i), $urandom()});
+
+            // queue full, with responses coming back
+            fe_credit_use_max[p] = 0;
+            answered = fe_rsp_count[p];
+            waited = 0;
+            while ((fe_credit_use_max[p] < QUEUE_DEPTH || fe_rsp_count[p] < answered + 3) && waited < 2000) begin
+                cycles(2);
+                waited += 2;
+            end
+            if (fe_credit_use_max[p] < QUEUE_DEPTH)
+                bench_error($sformatf("%s: queue not full before the enable fell", what));
+            if (hold) begin
+                port_count(p, K_REPLAYS, replays);
+                fe_hold_ack[p] = 1'b1;
+                cycles(300);
+                expect_count_range(p, K_REPLAYS, replays + 1, replays + 100, {what, ", replay before the enable fell"});
+            end
+
+            set_control(32'(4'hF & ~4'(1 << p)));
+            fe_hold_ack[p] = 1'b0;
+            waited = 0;
+            while (fe_restart_pending[p] && waited < 2000) begin
+                cycles(2);
+                waited += 2;
+            end
+            if (fe_restart_pending[p])
+                bench_error($sformatf("%s: far end saw no LINK_INIT after the enable fell", what));
+            fe_old_tag[p] = LOST_TAG;
+            for (int i = 0; i < send_queue[p].size(); i++)
+                model_known[send_queue[p][i].addr[11:0]] = 1'b0;
+            send_queue[p].delete();
+
+            // A longer link delay makes the far end read its last beats
+            // again, so it is set once they hold nothing but LINK_INIT.
+            cycles(off_cycles);
+            if (delay >= 0)
+                fe_link_delay[p] = delay;
+            set_control(32'hF);
+            wait_links_up(4'(1 << p), 3000);
+            expect_init_exchanges(4'(1 << p), init_marks, what);
+            fe_restart_allowed[p] = 1'b0;
+            port_count(p, K_SEQ_ERRORS, seq_errors);
+            port_count(p, K_NAKS_SENT, naks);
+            port_count(p, K_CRC_ERRORS, crc_errors);
+
+            // Nothing is sent to the port here, so any response now answers
+            // no request. Then a WRITE whose value only it carries, and a
+            // burst that fills the queue again behind the busy bank.
+            cycles(60);
+            fe_credit_use_max[p] = 0;
+            for (int i = 0; i < 24; i++)
+                queue_request(p, OP_WRITE, {4'd0, owned_counter(p, 3, 64 + i)}, {7'd0, 9'(NEW_TAG), 16'(i), $urandom()});
+            for (int i = 0; i < 24; i++)
+                queue_request(p, OP_READ, {4'd0, owned_counter(p, 3, 64 + i)}, 64'd0);
+            drain_ports(4'(1 << p), 4000);
+            if (fe_credit_use_max[p] != QUEUE_DEPTH)
+                bench_error($sformatf("%s: at most %0d requests held after the restart, expected QUEUE_DEPTH (%0d)",
+                                      what, fe_credit_use_max[p], QUEUE_DEPTH));
+            stop_traffic();
+            drain(2000);
+            fe_old_tag[p] = -1;
+            expect_count(p, K_LINK_UPS, ups + 1, what);
+            expect_count(p, K_SEQ_ERRORS, seq_errors, what);
+            expect_count(p, K_NAKS_SENT, naks, what);
+            expect_count(p, K_CRC_ERRORS, crc_errors, what);
+        endtask
+
+        // The quiet time is cut to 128 cycles, written with every link
+        // disabled, so that each round comes back quickly.
+        task test_port_disable();
+            bring_up(1'b1);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b1;
+            set_control(32'h0);
+            set_replay_timeout(128);
+            set_control(32'hF);
+            wait_links_up(4'hF, 3000);
+            for (int p = 0; p < PORTS; p++)
+                fe_restart_allowed[p] = 1'b0;
+            enable_round(1, 0);
+            enable_round(2, 200);
+            enable_round(0, 0);
+            enable_round(3, 400);
+            enable_round(2, 100, 1'b1, 24);
+            readback(8000);
+        endtask
+
+        // --------------------------------------------------------------------
         // Link recovery: NAK per error, replay order and start, ACK frames
         // --------------------------------------------------------------------
 
@@ -1776,7 +2093,7 @@ package smi_tb_runs_pkg;
             cycles(40);
             for (int p = 0; p < PORTS; p++)
                 fe_link_delay[p] = delay_base + p;
-            reg_write(R_REPLAY_TIMEOUT, REPLAY_LIMIT);
+            set_replay_timeout(REPLAY_LIMIT);
             set_control(32'hF);
             wait_links_up(4'hF, REPLAY_LIMIT + 3000);
             expect_init_exchanges(4'hF, init_marks, "link enable with a new link delay");
@@ -1989,6 +2306,7 @@ package smi_tb_runs_pkg;
                 "registers":   test_registers();
                 "order":       test_order();
                 "link_init":   test_link_init();
+                "port_disable": test_port_disable();
                 default:       bench_error($sformatf("unknown test %s", name));
             endcase
         endtask
