@@ -7,7 +7,8 @@ Gipping-SMI design review
 
 The plan was reviewed against the statement of work before design work
 started, and again where the protocol models found a case that fails. Each
-finding names a case that fails, and the plan was corrected. The following table
+finding names a case that fails, and the plan was corrected. Findings V1 to V3
+came from directed bench runs after the first sign-off. The following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
 name of the rule, assertion or property.
@@ -222,3 +223,197 @@ name of the rule, assertion or property.
      - ``model/bank_pipeline.m`` assertion "a request waits too long";
        ``+test=bank_rates`` (figures ``hot_read_cycles`` and
        ``starved_read_cycles``)
+   * - V1
+     - ``cfg_enable`` falls in RUN while requests of the port wait in its
+       queue and in a bank's slots. The link goes to SEND_INIT at once,
+       without FLUSH, so a response of such a request could leave after the
+       re-enable in place of a new one, and the restored credits could
+       overflow the queue.
+     - none found
+     - No change. Outside RUN and FLUSH the queue is cleared, and the
+       reorder buffer marks every response still in flight as stale, drops
+       it, and holds new issues until all stale responses are back, so the
+       case is covered without FLUSH. The directed run passes on the frozen
+       RTL (section 2).
+     - ``+test=port_disable``
+   * - V2
+     - The far end of the bench took LINK_INIT frames at once after its own
+       reset. A far end reset 14 to 18 frames after the first request of a
+       new link, with 24 cycles of link delay, meets leftover LINK_INIT
+       frames with seen = 1 and the response to that request, and takes the
+       old responses as answers to its new requests.
+     - moderate
+     - The far end of the bench ignores received LINK_INIT frames for
+       ``REPLAY_TIMEOUT`` cycles after its reset and after its start, as the
+       interface specification requires of both ends (section 4.5).
+     - ``+test=link_init`` (far-end reset behind the exchange)
+   * - V3
+     - A lane search during request traffic stops at payload words that
+       look like lane markers and aligns the lanes on different requests.
+       Where a payload repeats a marker with the count of the next IDLE on
+       a lane that lags another by a frame, the words around each IDLE are a
+       shifted copy of the true ones, and the search can settle wrongly
+       after every new start.
+     - serious, open
+     - Not fixed. Only lane 3 carries the frame type, so no rule of the
+       search can tell such a copy from the true marker; a CRC-checked trial
+       of lane offsets or a scrambled payload would be needed. Recovery is
+       therefore not bounded for such payloads (interface specification,
+       section 4.3). In a receive-path trial bench outside the repository, 15
+       of 30 lane slips under such payloads had not recovered after 12,000
+       frames.
+     - ``+test=resets`` (receive resets under lane marker payloads, figure
+       ``payload_search_frames``; recovers in at most 60 frames there)
+   * - V4
+     - With ordinary traffic and an IDLE every 4, 7 or 8 frames the search
+       can start again in step with the IDLEs and never align. At a spacing
+       of 4, lanes with counts exactly 4 apart both read on, where the
+       interface specification (section 4.3) takes counts 1 to 3 as newer
+       and the lane with more unread words as the older. At 7 and 8 the new
+       start after a lane overflow or a misalignment cuts the next IDLE each
+       time.
+     - serious, open
+     - Not fixed. In the same trial bench, 20 to 39 of 150 trials at these
+       spacings never aligned. The specification's rule for counts 4 apart
+       removed the failures at a spacing of 4 in a scratch copy of the RTL;
+       the spacings of 7 and 8 need new lane-ordering and restart rules in
+       the search. With both fixed and no marker-like payload, recovery
+       takes at most 4 + 6 + 1,024 + 1 = 1,035 frames from the first frame
+       in error (1,032 measured over about 9,000 trials).
+     - none in the bench yet
+
+2 Results of the directed runs
+==============================
+
+Each run was built with Verilator as the sign-off builds it (``--binary
+--timing``) and run with the plusargs of its sign-off entry on the frozen
+RTL (last changed in commit 55914fd). All twelve runs also pass in the
+simulator (``make bench``). The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - No.
+     - Run
+     - Result on the frozen RTL
+   * - V1
+     - ``+test=port_disable``
+     - Passes, so the failure was not reproduced. Five rounds were run, the
+       enable low for 0 to 400 cycles with the queue full and WRITEs waiting
+       in bank 3's slots, one round with a replay in progress and a new link
+       delay of 24 cycles. The run checks that no response arrives before
+       the new requests, that none carries an old request's value, and that
+       the queue refills to exactly 12 with no sequence error or NAK.
+   * - V2
+     - ``+test=link_init``
+     - Passes. With the quiet time taken out of the far end for one trial,
+       the run fails with responses that carry the values of requests from
+       before the reset (``port 0 request 1327 (op 2, address 0x083c): got
+       status 0 value 0x1e2b13ef5736dd3``).
+   * - V3
+     - ``+test=resets``
+     - Passes. The first response to a request sent after the receive reset
+       comes at most 60 frames after it. With step 1, port 0 aligned on
+       payload markers three times, each ended by four CRC errors, before it
+       aligned correctly. The run asserts 4 x 1,024 + 64 frames, which holds
+       for its own patterns only (V3).
+
+3 Surviving mutants
+===================
+
+The last sign-off runs left six mutants that no run caught. Each was applied
+to a copy of the RTL and the twelve runs were run on it in Verilator. The two
+top-level mutants were applied to port 2 alone, and the partition mutants to
+every port. The following table gives each mutant with the run that catches
+it, or the reason why it survives. A bench may not read inside the design at
+sign-off, so every check is made at the tile's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Mutant
+     - Run
+     - Result
+   * - Partition, ``rx_align.v:88``, ``mode[1]`` inverted in ``mode ==
+       SEARCH`` of ``misaligned``
+     - none
+     - Survives. ``misaligned`` never rises, so a search whose lanes stop on
+       equal counts more than 8 words apart is started again by the lane
+       overflow instead, at most 4 cycles later and within the same search.
+       Alignment still needs ``spread_ok``, and ``stat_realign`` pulses only
+       when a search starts, so no count changes. Such a match arose 10 times,
+       all in the two ppm runs. Eight met the overflow in the same cycle and
+       two one cycle later, and the transmit data of every port matched that
+       of the unmutated RTL cycle for cycle. A later restart can still move
+       the frame on which the search ends. The interface specification does
+       not describe a search that starts again or where it then starts to
+       read (section 4.3), so no check that follows from it can tell the
+       mutant apart. This is an argument, not a proof of equivalence.
+   * - Partition, ``req_queue.v:188``, ``arriving_select[3]`` stuck at 0 in
+       ``credit_one``
+     - none
+     - Survives. A request to bank 3 that arrives while the port holds exactly
+       one slot credit for that bank is issued one cycle later, so a port that
+       streams READs to bank 3 issues them 3 and 1 cycles apart in turn, at
+       the same mean rate. A check of the issue spacing on the partition's
+       ``req_valid`` caught it (``port 3: READs of frames 8449 and 8450 issued
+       3.0 cycles apart, expected 2``), but it reads inside the design, which
+       the sign-off's bench rule forbids, and was taken out. At the pins only
+       the credit count of a few transmit frames comes out one lower, which
+       the reference model does not predict to the frame. This is an
+       argument, not a proof of equivalence.
+   * - Partition, ``rx_align.v:88``, ``counts_equal`` inverted in
+       ``misaligned``
+     - none
+     - Survives. On equal counts the search waits for the lane overflow, as
+       with the mutant of ``mode[1]``. When all lanes have stopped on unequal
+       counts while ``spread_ok`` is low, the search starts again from the
+       write pointers instead of letting the older lanes read on.
+       ``spread_ok`` comes from lane fills two cycles old, and in the runs it
+       was low with unequal counts only in the first two cycles after a
+       search had started again, while it still showed the fills from before.
+       This extra restart happened 6 times, in the two ppm runs and in
+       ``+test=resets``. It counts no realignment, and the transmit data of
+       every port matched that of the unmutated RTL cycle for cycle. The
+       interface specification does not describe a search that starts again,
+       so the frame on which it ends is not defined there, and no check that
+       follows from it can tell the mutant apart. This is an argument, not a
+       proof of equivalence.
+   * - Partition, ``tx_frame.v:296``, ``replay_after[15]`` stuck at 0 in
+       ``replay_sent``
+     - ``+test=link_errors``
+     - Caught. The run now ends with responses past 0x8000 on every port and
+       a NAK replay from 0x7FFE, which fails with ``port 0 transmit: new
+       response 0x0000 skips 0x8006``. Sequence numbers restart at 0 with
+       every link and no register sets them, so this phase takes 64 us of
+       simulated time.
+   * - Top, ``rx_align.v:278``, ``u_port2``, lane 3, ``gray_after[3]`` stuck
+       at 0 after an IDLE drop
+     - none
+     - Survives. After an IDLE drop that moves the read pointer of lane 3 to
+       a position from 18 to 23, the Gray copy of the pointer holds the code
+       of position 29 to 24. Lane 3 then reads as empty while its write
+       pointer stands exactly 11, 9, 7, 5, 3 or 1 words ahead, and the read
+       waits one cycle for the next word. At other positions the false code
+       would need 13 or more words in the buffer, and no word is read before
+       it is written, because a drop needs 3 visible words. Port 2 waited
+       this way 8 times, all in the two ppm runs, after drops to 20, 21 and
+       22. Nothing was lost or reordered, and at the pins an acknowledge, a
+       credit count or a response left one frame later at a few places.
+       The interface specification states the read rule in words visible
+       inside the port, which the pins and the partition ports do not show to
+       the cycle, and bounds the resulting timing only by the latency limit of
+       section 8. No check that follows from it can tell the mutant apart,
+       and a check on the read and write pointers would not hold in a netlist
+       run of the bench. This is an argument, not a proof of equivalence.
+   * - Top, ``rx_check.v:202``, ``u_port2``, reset value of ``link_state``
+       with bit 1 inverted (FLUSH)
+     - none
+     - Survives, equivalent by hand argument. ``enable_q`` is 0 in the first
+       cycle after the reset, which forces SEND_INIT, and the transmitter
+       takes the link state through a register, so FLUSH lasts only through
+       a cycle without a frame choice. The queue and reorder buffer clear in
+       FLUSH as in SEND_INIT, and every register holds the same value from
+       the second cycle on. This was reasoned, not proved.

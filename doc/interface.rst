@@ -215,8 +215,24 @@ A lane whose marker count is older than the others' reads on to its next
 marker. A count b is newer than a count a when (b - a) mod 8 is 1 to 3. Where
 two lanes hold counts exactly 4 apart, the lane with more unread words is the
 older one. A search never aligns lanes on markers of different frames, and it
-counts as one realignment however many markers it takes. Frames are ignored during the search, and a search counts as one
-realignment event.
+counts as one realignment however many markers it takes. Frames are ignored
+during the search.
+
+Recovery from a fault (a lane slip, a receive reset or four frames in error)
+takes at most 1,035 frames from the first frame in error: 4 frames to detect
+it, up to 6 frames already in the buffers, up to 1,024 frames to the next IDLE
+or LINK_INIT after the one that the new search cuts, and the frame after it.
+The bound holds only where no payload or CRC word repeats a lane marker. The
+present search does not meet it in two cases, which stand open in the design
+review (V3, V4):
+
+* Payloads that repeat a lane marker with the count of the next IDLE can make
+  every new search settle wrongly, so recovery is then unbounded. Only lane 3
+  carries the frame type, and no rule of the search can tell such a copy from
+  the true marker.
+* With an IDLE every 4, 7 or 8 frames the search can start again in step with
+  the IDLEs and never align. At a spacing of 4 the RTL reads on both lanes of
+  counts exactly 4 apart, unlike the rule above.
 
 When the lanes are aligned, the port reads one beat from every lane each cycle.
 If any lane has no visible data, the read waits a cycle. When the next frame is
