@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 
 # Whole sign-off, one level after the other, partition first
 .PHONY: signoff
-signoff: views
+signoff: views finish-gipping_smi
 	signoff run signoff/smi_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 	signoff run signoff/gipping_smi.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
