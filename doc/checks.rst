@@ -38,6 +38,11 @@ Command                            Measures                              Limit  
 ``make check-slvt``                SLVT cells over all cells, each level at most 25%          ``scripts/check_slvt.tcl``
 ``make check-utilization``         starting utilization of each level,   54% +-1 point,       ``scripts/check_utilization.tcl``
                                    channels between partitions           channels 12 um
+``make check-grid-vias``           supply-grid M4 shapes whose height    none                 ``scripts/check_grid_vias.tcl``
+                                   is an even multiple of the minimum
+                                   width (rule M4.W.3), each level
+``make check-views``               partition's SS and FF views against   within 5 ps at every ``scripts/compare_views.tcl``
+                                   its flat timing, every port           port
 ================================== ===================================== ==================== ====================================
 
 2 Methods
@@ -93,8 +98,11 @@ this gap for the chains.
 2.3 Flat timing
 ---------------
 
-The top's netlist and the partition's netlist are linked flat, and each
-copy's parasitics are read with ``read_spef -path``. The tile's functional
+The top's netlist and the partition's netlist are linked flat in the layout
+tool's timer, and each copy's parasitics are read with ``read_spef -path``.
+The open timer was not used, because it keeps only the last parasitics file
+that it reads. Each corner is timed in a session of its own, and setup and
+hold are judged at both. The tile's functional
 constraints are read, and the partition's own crossing exceptions are
 restated on each copy's names: the synchronizer first stages (800 ps, no
 hold), the elastic buffer words (1000 ps, no hold), and the raw resets through
@@ -154,6 +162,26 @@ candidate sinks, the reference and the limits are given there. Until the top
 is routed, the partition's SRAM is measured alone against the partition's own
 registers and printed as information.
 
+2.9 Supply-grid M4 heights
+--------------------------
+
+Rule M4.W.3 of the kit's deck forbids an M4 shape whose height is an even
+multiple of the minimum width (48 to 480 nm). The sign-off deck reads only
+some windows of a large die, so the check counts, in each level's latest
+database, every M4 shape of the supply nets and every M4 enclosure of their
+vias with such a height. It also fails on a technology via or a routing rule
+that would give signal wiring such a height.
+
+2.10 Partition views
+--------------------
+
+The routed partition is timed flat with the constraints that its views are
+written with, and each port's earliest and latest arrival (outputs) or
+required time (inputs) is read from its clock pin. A one-instance wrapper of
+the view is then timed with the same clocks, loads, slews and derates. Every
+port must agree within 5 ps at SS and at FF. Ports that neither times and
+ports under path-delay bounds are named and left out.
+
 3 Failing cases
 ===============
 
@@ -175,4 +203,7 @@ skew schedule            schedule rows with 200 ps on sinks that do not exist,
 hold buffers             hold buffers worth 8% of the cell area added
 SLVT share               every cell of the partition swapped to SLVT
 utilization              east partition moved 6 um east
+grid vias                one supply via with an M4 enclosure 96 nm tall added
+                         to the routed partition
+partition views          the slow view held against the fast corner
 ======================== =====================================================
