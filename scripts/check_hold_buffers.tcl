@@ -26,6 +26,8 @@ if {[info exists ::env(MUTATION)] && $::env(MUTATION) ne ""} {
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set hold_types [dict create]
+set type_area  [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical_only $master]} {
@@ -36,11 +38,20 @@ foreach inst [$block getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
+        dict incr hold_types [$master getName]
+        dict set type_area [$master getName] $area
     }
 }
 if {$cell_area <= 0.0} {
     miss "$level: no standard cells in $file"
     verdict check_hold_buffers
+}
+
+# By cell type
+foreach type [lsort [dict keys $hold_types]] {
+    set count [dict get $hold_types $type]
+    note [format "%s: hold buffer type %-26s %6d cells %9.2f um2" $level $type $count \
+        [expr {$count * [dict get $type_area $type]}]]
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
