@@ -176,7 +176,3 @@ runs-pictures:
 	    $(PICTURE) flow/top_image.tcl > $(BUILD)/gipping_smi/runs_placed_picture.log 2>&1
 	PICTURE_STEM=$(BUILD)/gipping_smi/final PORT_VIEWS=$(TOP_VIEWS) PICTURE_OUT=runs/gipping_smi_routed.png \
 	    $(PICTURE) flow/top_image.tcl > $(BUILD)/gipping_smi/runs_routed_picture.log 2>&1
-	PICTURE_STEM=$(BUILD)/gipping_smi/placed PORT_VIEWS=$(BUILD)/smi_port/views PICTURE_OUT=runs/gipping_smi_placed.png \
-	    $(PICTURE) flow/top_image.tcl > $(BUILD)/gipping_smi/runs_picture.log 2>&1
-	PICTURE_STEM=$(BUILD)/gipping_smi/final PORT_VIEWS=$(BUILD)/smi_port/views PICTURE_OUT=runs/gipping_smi_routed.png \
-	    $(PICTURE) flow/top_image.tcl > $(BUILD)/gipping_smi/runs_routed_picture.log 2>&1
