@@ -109,11 +109,51 @@ Sinks                                              Offset (ps) Reason
 ================================================== =========== ===============================
 ================================================== =========== ===============================
 
+3.1 Reasons
+-----------
+
+An offset is worth its risk only where the paths on one side of a sink lack
+slack that the other side can give. The worst paths into and out of every
+candidate were reported on the routed tile of layout v12, flat with every
+level's parasitics, setup at SS and hold at FF (functional paths). The
+following table gives the worst of each group, in ps.
+
+========================= ========== ========== ========== ========== ===============
+Group                     Setup into Setup out  Hold into  Hold out   Offset
+========================= ========== ========== ========== ========== ===============
+Counter SRAMs (16)        558.6      593.1      15.2       185.5      0
+Replay SRAMs (4)          347.2      545.4      29.3       191.7      0
+Loop registers (8 banks)  137.0      23.2       22.8       30.9       0
+========================= ========== ========== ========== ========== ===============
+
+The known risk of the design plan, the bank read through the macro mux into
+``read_code`` and the encoded write data back into the SRAMs, does not bind
+on the routed tile: the read has 593 ps or more and the encoded write-back
+90.8 ps or more. Inside the loop the worst setup is 115.3 ps (bank 1). The
+tightest path of a group is the exit of bank 7's ``result_value`` into the
+init requester's ``init_data_hi`` at 23.2 ps, which a late offset on the loop
+would shorten. Hold into the counter SRAMs is 15.2 ps at worst, which an early
+offset would shorten. No group has a side short of slack that the other side
+could feed, so every candidate is scheduled at 0 ps and balanced to the
+reference.
+
+3.2 Balance
+-----------
+
+The top's clock tree balances the candidates by script (``balance_sinks``
+in the layout scripts). Each SRAM clock buffer and each forwarding-loop clock
+gate, with the gate's region copies as one group, is moved up its tree one
+level at a time while that brings its sinks nearer the register mean at SS,
+and takes delay buffers ahead of it while they are early. It runs once after
+the SRAM clock pins are hooked to the tree, on placement parasitics, and once
+on the global routes, because the routes put these sinks up to 15 ps from the
+placement estimate.
+
 4 Check
 =======
 
 ``make check-skew-schedule`` runs ``scripts/check_skew_schedule.tcl`` in
-OpenSTA on the latest netlists and parasitics of both levels, reads the table
+the layout tool's timer on the latest netlists and parasitics of both levels, reads the table
 of section 3 from this document, and prints the reference, one PASS or FAIL
 line for each group of sinks with its worst sink and offset, and a verdict
 line (``check_skew_schedule: all passed`` or ``N FAILED``). Sinks are grouped

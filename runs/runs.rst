@@ -32,7 +32,19 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 11  gipping_smi  55914fd, v10    sign-off   +82.8 ps  0          +4.6 ps 0        0     13,573.8 um2 signoff_gipping_smi.rst
 12  gipping_smi  55914fd, v12    routed     +0.4 ps   0          +2.6 ps 0        0     --           route_gipping_smi_second.rst
 13  gipping_smi  55914fd, v12    sign-off   +35.1 ps  0          +5.6 ps 0        0     13,442.5 um2 signoff_gipping_smi.rst
+14  smi_port     grid vias       routed     +22.4 ps  0          +11.5   0        0     3,001.5 um2  closure_both_levels.rst
+                 (a98851c)                                       ps
+15  gipping_smi  v13, grid vias  routed     +50.5 ps  0          +1.8 ps 0        0     --           closure_both_levels.rst
+16  gipping_smi  v14, sink       routed     +34.5 ps  0          +0.8 ps 0        0     --           closure_both_levels.rst
+                 balance
+17  gipping_smi  v15, 9ac00b8    routed     +49.8 ps  0          +1.5 ps 0        0     13,306.4 um2 closure_both_levels.rst
+18  smi_port     9ac00b8         sign-off   +25.3 ps  0          +11.7   0        0     3,001.5 um2  closure_both_levels.rst
+                                                                 ps
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
+
+Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
+routed figures are those of the finish stage's OpenROAD timing, which equals
+sign-off's (closure_both_levels.rst, section 4).
 
 2 Verification runs
 ===================
