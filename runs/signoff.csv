@@ -12,6 +12,7 @@ gipping_smi,bench_nak_replay_cycles_port0,14.5
 gipping_smi,bench_nak_replay_cycles_port1,14.5
 gipping_smi,bench_nak_replay_cycles_port2,14.5
 gipping_smi,bench_nak_replay_cycles_port3,14.5
+gipping_smi,bench_payload_search_frames,60
 gipping_smi,bench_starved_read_cycles,28
 gipping_smi,bench_tile_rate_pct,99.76
 gipping_smi,cell_area_um2,13442.5
@@ -27,7 +28,7 @@ gipping_smi,power_mw,142.805
 gipping_smi,setup_slack_ns,0.03506
 gipping_smi,synth_cells,49599
 gipping_smi,timed_endpoints,71482
-gipping_smi,wire_length_um,1.07866e+06
+gipping_smi,wire_length_um,1.04663e+06
 smi_port,bench_bank_inc_pct,100
 smi_port,bench_bank_read_one_pct,100
 smi_port,bench_bank_read_pct,100
@@ -41,6 +42,7 @@ smi_port,bench_nak_replay_cycles_port0,14.5
 smi_port,bench_nak_replay_cycles_port1,14.5
 smi_port,bench_nak_replay_cycles_port2,14.5
 smi_port,bench_nak_replay_cycles_port3,14.5
+smi_port,bench_payload_search_frames,60
 smi_port,bench_starved_read_cycles,28
 smi_port,bench_tile_rate_pct,99.76
 smi_port,cell_area_um2,3000.64
