@@ -72,33 +72,33 @@ Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutant
 3 Open
 ======
 
-The following items are open. The project's own misses also stand in
-``signoff/pending``.
+The following items are open. The project's own misses would also stand in
+``signoff/pending``, which is empty.
 
-- The tile is not signed off. The partition passes its whole sign-off run
-  (SIGNOFF PASS, RTL of commit 55914fd). The top level (layout v12 of
-  commit f6b9d78) is routed with no violation and meets setup and hold at
-  sign-off; its whole run passes 28 checks and fails drc on rule M4.W.3
-  (signoff_gipping_smi.rst).
-- Flat timing of the routed tile misses hold at FF by 7.1 ps on 28 ends,
-  because the partition's timing view gives its outputs later than the flat
-  partition does (route_gipping_smi_second.rst, section 3).
-- The skew schedule's 20 ps match fails on the SRAM clock pins and the
-  forwarding-loop registers (up to 43.5 ps), with no offset scheduled.
-- The top met setup by only 0.4 ps in its own flow on layout v12, against
-  72.2 ps on v10, with small changes between them.
-- The top places about 73,000 cells, of which about 32,000 are buffers and
-  inverters on the long crossbar wires, against the plan's 18,000. With four
-  partitions of about 12,700 cells the tile comes to about 124,000 placed
-  cells, against the specification's estimate of 98,000.
+- Lane alignment (design review V3, V4): payloads that repeat a lane marker
+  with the count of the next IDLE can make every new search settle wrongly,
+  and an IDLE every 4, 7 or 8 frames can keep the search from aligning. At a
+  spacing of 4 the RTL reads on both lanes of counts exactly 4 apart, where
+  the interface specification (section 4.3) takes the lane with more unread
+  words as the older. Recovery is therefore not bounded in these cases; the
+  bound of 1,035 frames holds only once both are fixed. The fix of the
+  spacings of 7 and 8 needs new ordering and restart rules in the search.
+- Surviving mutants with written arguments, not proofs (design review,
+  section 3): ``mode[1]`` and ``counts_equal`` of the lane search and
+  ``arriving_select[3]`` of the slot credits in the partition, ``gray_after``
+  of one lane and the reset value of ``link_state`` at the top.
+- The top's hold margin at FF is thin (+1.5 ps at sign-off, on the write data
+  into a counter SRAM whose view is typical only), and the skew schedule's
+  loop groups pass by 0.4 ps.
+- Sign-off counts 97,548 synthesized cells over all levels, in line with the
+  specification's estimate of 98,000, but 84,996 placed instances at the top
+  and 15,647 in each partition (its figure ``placed_cells``), so layout adds
+  many buffers, most of them on the long crossbar wires.
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had
   six cycles.
-- Lane alignment: a search that starts between lane 0's marker and the
-  others' settles on different frames and starts again after an overflow;
-  with IDLE frames exactly eight frames apart, equal counts on different
-  frames are caught only after four CRC errors; a search during request
-  traffic can stop on payload words that look like markers.
-- ``cfg_enable`` falling in RUN goes straight to SEND_INIT without FLUSH.
-- The far-end model of the bench does not keep the quiet time after its own
-  reset.
+- With a random start state (``+verilator+rand+reset+2``) and seeds 4 or 5,
+  an assertion at ``core_regs.v:355`` fires at 1 ns in every run; sign-off's
+  start state passes. With ``+verilator+seed+3`` the run ``ppm_fast`` fails
+  on a lane that stopped on a request header word that looks like a marker
+  (V3).
