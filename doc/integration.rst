@@ -144,61 +144,146 @@ hand-off views, together with the chain order that the layout writes to
 5 Hand-off views
 ================
 
-
 Running ``make`` (or ``make handoff``) in a clean checkout builds both
 levels to their routed layout and views, and gathers the views into
 ``build/handoff/<level>/``, one folder for each level, under names that
 carry the level's name. The chip needs those of ``gipping_smi``, which
-contain the four partitions. Those of ``smi_port`` are for flat timing and
-for checks that look inside the tile. The gathering stops with a message
-that names each missing file, and also when the views are older than the
-routed layout or any other of their inputs. ``make handoff-smi_port`` and
-``make handoff-gipping_smi`` build and gather one level.
+contain the four partitions, and the LEF and Liberty files of ``smi_port``,
+which its netlist instantiates. The rest of ``smi_port`` is for flat timing
+and for checks that look inside the tile. The gathering stops with a message
+that names each missing file, and also when the views or constraints are
+older than the routed layout or any other of their inputs. ``make
+handoff-smi_port`` and ``make handoff-gipping_smi`` build and gather one
+level, and ``make handoff-readback`` reads the folders back (section 5.3).
+
+5.1 Files
+---------
 
 The following table gives the files of one folder.
 
-=============================== ===============================================
-File                            Content
-=============================== ===============================================
-``<level>.gds``                 The routed layout, with the standard cells'
-                                own layout merged in (in ``gipping_smi`` also
-                                the partitions') and the SRAMs as empty cells.
-``<level>.lef``                 The abstract with the outline, pins and
-                                obstructions.
-``<level>_<corner>.lib``        The timing model at one corner (``SS``, ``TT``
-                                or ``FF``), each written in a run that holds
-                                that corner alone.
-``<level>.v``                   The routed netlist with the scan chains
-                                stitched, in which ``gipping_smi`` instantiates
-                                ``smi_port`` from the other folder.
-``<level>_<corner>.spef``       The extracted parasitics of the level's own
-                                nets at one corner.
-``<level>.func.sdc``            The constraints of the functional mode, with
-                                the files they source from ``constraints/``
-                                inlined.
-``<level>.shift.sdc``           The constraints of the shift mode, with the
-                                files they source from ``constraints/``
-                                inlined.
-``README.txt``                  The note on the sign-off helper below.
-``MANIFEST.txt``                The commit of the checkout, marked ``-dirty``
-                                when it had changes, and the MD5 sum of every
-                                other file.
-=============================== ===============================================
+=================================== ===========================================
+File                                Content
+=================================== ===========================================
+``<level>.gds``                     The routed layout, with the standard cells'
+                                    own layout merged in (in ``gipping_smi``
+                                    also the partitions') and the SRAMs as
+                                    empty cells.
+``<level>.lef``                     The abstract with the outline, pins and
+                                    obstructions.
+``<level>_<corner>.lib``            The timing model at one corner (``SS``,
+                                    ``TT`` or ``FF``), each written in a run
+                                    that holds that corner alone.
+``<level>.v``                       The routed netlist with the scan chains
+                                    stitched, in which ``gipping_smi``
+                                    instantiates ``smi_port`` from the other
+                                    folder.
+``<level>_<corner>.spef``           The extracted parasitics of the level's own
+                                    nets at one corner.
+``<level>.<mode>.<corner>.sdc``     The constraints of one mode (``func`` or
+                                    ``shift``) at one corner, in plain SDC
+                                    (section 5.2).
+``gipping_smi_skew_schedule.rst``   In ``gipping_smi`` only, the Gipping-SMI
+                                    skew schedule, with the tile's scheduled
+                                    clock offsets and their limits.
+``README.txt``                      A note on the constraint files.
+``MANIFEST.txt``                    The commit of the checkout, marked
+                                    ``-dirty`` when it had changes, and the MD5
+                                    sum of every other file.
+=================================== ===========================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 are the same. The timing models are written from the functional constraints
 without their ``set_driving_cell`` lines, so that the chip's own drivers are
 counted once. The SDC files keep these lines for the tile's own timing.
 
-The SDC files keep the line ``source /opt/signoff/sdc.tcl``. That file
-belongs to the sign-off command and defines ``at_mean_arrival``, which sets
-the port budgets against the layout's mean clock arrival. It is therefore
-not inlined, and the chip's flow must provide it at that path.
-
 The SRAM timing views of the ASAP7 kit are typical only, so timing that rests
 on them is an estimate at the slow and fast corners. Every SRAM pin is
 registered inside the tile, so no Liberty arc of the tile passes through an
 SRAM.
+
+5.2 Constraints
+---------------
+
+The SDC files source no other file, define no procedure and name no path of
+the build machine, so that any SDC reader takes them together with the
+Liberty and SPEF files of the same corner. Each asserts its units (ps and
+fF) with ``set_units``.
+
+Most port budgets count from a register clock pin of the level, the one whose
+clock arrival lies nearest the mean arrival of its clock. In the project's
+constraint files the sign-off procedure ``at_mean_arrival`` chooses this pin
+when the constraints are read, and the hand-off files carry its choice as a
+fixed ``-reference_pin``. For each mode and corner the files are made in
+three steps:
+
+1. The mode's constraint files are flattened into one. The flattening refuses
+   a source line that is not in the plain form or that names a file outside
+   ``constraints/``.
+2. The layout tool reads the routed layout with the SPEF of that corner
+   alone, then the flat file with the sign-off procedures, and writes the
+   constraints back with ``write_sdc``. The layout flow's relaxation of
+   ``scan_en`` is not applied, so the functional files hold ``scan_en`` at 0
+   as sign-off does.
+3. The written file is refused if it holds a command other than an SDC
+   command or an object query, a variable, two commands on one line, a file
+   path or two reference pins for one clock. Its header names the reference
+   pin of each clock.
+
+The reference pins differ from corner to corner, because the tree delays
+differ, so every corner has a file of its own. Both modes of a corner have the
+same pins. At the top, ``rxclk0`` to ``rxclk3`` reach no register of the top
+itself, so their budgets there count from the clock edge at the pin, as at
+sign-off.
+
+The effective constraints that the sign-off run writes for each mode and
+corner are not taken. That run extracts the layout again with its own rules,
+writes times in ns, and has such files only for a layout on which it was run.
+Many registers lie within a fraction of a picosecond of the mean, so the two
+extractions can choose different pins. The following table gives the offset
+of sign-off's pin from the mean clock arrival with the folder's own SPEF, for
+the layouts of commit 9ac00b8 (top v15). The pins of the hand-off files lie
+within 0.06 ps of that mean, so their budgets differ from sign-off's by
+3.1 ps at most.
+
+=============== ========= ========== ========== ==========
+Level           Clock     SS (ps)    TT (ps)    FF (ps)
+=============== ========= ========== ========== ==========
+``smi_port``    cclk      +0.28      +0.46      +0.52
+``smi_port``    rxclk     -0.18      -0.09      +0.17
+``gipping_smi`` cclk      -3.11      +0.82      -0.03
+``gipping_smi`` hclk      +0.33      -0.33      -0.18
+=============== ========= ========== ========== ==========
+
+``make test-flatten-sdc`` gives the flattening a mode file and a written file
+with bad lines of every kind, and passes only when each line is refused and
+no SDC is written.
+
+5.3 Read-back
+-------------
+
+``make handoff-readback`` reads the folders back as the chip's flow would,
+from the folders and the kit alone. For each level and corner a fresh run of
+the layout tool reads the technology LEF, the cell and SRAM LEF files, the
+level's LEF, the cell, SRAM and level Liberty files of that corner, the
+netlist, the SPEF and the SDC files of both modes. For the top it also reads
+the partition's LEF and Liberty from the ``smi_port`` folder. It prints one PASS or FAIL line for each level, corner and mode, and
+a verdict line (``handoff_readback: all passed`` or ``N FAILED``). A mode
+fails when:
+
+- a file of the folder is missing;
+- the netlist does not link, or a cell with signal pins has no Liberty cell;
+- the netlist's ports, the LEF pins and the Liberty pins of the level differ
+  by name;
+- a file gives a warning about an object that is not found, or the netlist,
+  SPEF or SDC gives any warning at all;
+- a net with a load has no parasitics, or only part of them;
+- an input or output port has no delay in that mode.
+
+A fault of the netlist, LEF, Liberty or SPEF fails both modes of the corner.
+A driver without a load has no wire, so it is counted apart and printed.
+``make test-handoff-readback`` reads a copy of the partition's folder whose
+functional SS constraints name a port that the partition lacks, and passes
+only when that mode fails and the shift mode passes.
 
 6 Power
 =======

@@ -232,10 +232,10 @@ endef
 
 .PHONY: test-checks test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
         test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias \
-        test-check-views
+        test-check-views test-handoff-readback
 test-checks: test-check-hold-buffers test-check-slvt test-check-utilization test-check-scan-shift \
              test-check-reset-x test-check-flat-timing test-check-clocks test-check-skew-schedule test-check-grid-vias \
-             test-check-views
+             test-check-views test-handoff-readback
 
 test-check-hold-buffers: FLOW_THREADS = $(CHECK_THREADS)
 test-check-hold-buffers:
@@ -329,3 +329,18 @@ test-check-skew-schedule:
 	@ln -s $(abspath $(BUILD)/smi_port/final_SS.spef) $(SKEW_CASE)/smi_port/final_SS.spef
 	@touch $(SKEW_CASE)/gipping_smi/placed.v
 	$(call flat_case,check_skew_schedule,check_skew_schedule,$(SKEW_CASE))
+
+# The partition's hand-off folder with an SDC that names a port it lacks
+READBACK_CASE := $(CHECKS_OUT)/handoff_readback_case
+test-handoff-readback:
+	@rm -rf $(READBACK_CASE); mkdir -p $(READBACK_CASE)/smi_port
+	@for file in $(HANDOFF_DIR)/smi_port/*; do ln -s "$$(realpath $$file)" $(READBACK_CASE)/smi_port/ || exit 1; done
+	@rm -f $(READBACK_CASE)/smi_port/smi_port.func.SS.sdc
+	@cat $(HANDOFF_DIR)/smi_port/smi_port.func.SS.sdc tests/cases/handoff_readback/extra.sdc \
+	    > $(READBACK_CASE)/smi_port/smi_port.func.SS.sdc
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_DIR=$(READBACK_CASE) READBACK_LEVELS=smi_port \
+	    READBACK_CORNERS=SS READBACK_OUT=$(READBACK_CASE) > $(CHECKS_OUT)/case_handoff_readback.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|PASS|handoff_readback)' $(CHECKS_OUT)/case_handoff_readback.log; \
+	test $$status -ne 0 || { echo "case handoff_readback: passed, not failed"; exit 1; }; \
+	$(call expect_lines,$(CHECKS_OUT)/case_handoff_readback.log,tests/cases/handoff_readback)
+	@echo "case handoff_readback: failed as expected"
