@@ -149,6 +149,34 @@ the SRAM clock pins are hooked to the tree, on placement parasitics, and once
 on the global routes, because the routes put these sinks up to 15 ps from the
 placement estimate.
 
+3.3 Routed figures
+------------------
+
+The following table gives the routed offsets of the candidates at SS, flat,
+on the layouts of commit 9ac00b8 (partition and top layout v15), from
+``make check-skew-schedule``, with the tile's CCLK figures from ``make
+check-clocks`` beside them. With no offset scheduled, the skew over the tile
+is the skew with the offsets removed.
+
+=============================== =========== ============= ===================
+Group                           Scheduled   Worst routed  Limit
+=============================== =========== ============= ===================
+top SRAM clock pins (16)        0 ps        +20.0 ps      within 20 ps
+partition SRAM clock pins (4)   0 ps        +6.4 ps       within 20 ps
+``result_value``                0 ps        -19.6 ps      within 20 ps
+``result_uncorrectable``        0 ps        +14.5 ps      within 20 ps
+``result_status``               0 ps        -19.0 ps      within 20 ps
+``s4_forward``                  0 ps        +10.3 ps      within 20 ps
+``s4_value``                    0 ps        +12.7 ps      within 20 ps
+``s4_addend``                   0 ps        +12.7 ps      within 20 ps
+``s4_status``                   0 ps        +11.0 ps      within 20 ps
+CCLK skew over the tile         --          36.8 ps       100 ps
+CCLK insertion                  --          420.3 ps      600 ps
+=============================== =========== ============= ===================
+
+The top SRAM pin of ``u_bank7.u_rmw.u_sram0`` and the ``result_value``
+registers of bank 1 stand at the edge of the match.
+
 4 Check
 =======
 
