@@ -214,3 +214,47 @@ and its mend stopped at +2.3 ps because it aimed at a margin of 0. Those
 paths lost 120 to 340 ps, and sign-off moved with them (+82.8 to +35.1 ps).
 The mend now keeps the stage's margins (10 ps setup, 5 ps hold). The thread
 count of the top's layout runs is pinned at 8.
+
+5 Sign-off runs
+===============
+
+Both levels were signed off on the layouts of commit 9ac00b8 (partition, and
+top layout v15), built again by ``make signoff`` in a clean checkout with an
+empty build folder at commit dcb691d, and with that build at commit 20b9b46.
+The following table gives the runs.
+
+=========== ========= ==================================================
+Level       Commit    Verdict
+=========== ========= ==================================================
+smi_port    9ac00b8   27 passed; record failed (the new bench figure
+                      ``payload_search_frames`` was not in the record)
+smi_port    dcb691d   SIGNOFF PASS, 28 checks
+gipping_smi dcb691d   28 passed; drc failed only with "nothing fails
+                      under the pending row gipping_smi:drc:rule/M4.W.3:
+                      remove the row"
+=========== ========= ==================================================
+
+The record was renewed with ``--record`` on the bench (both levels) and on
+the routing check (the top's wire length, 3% shorter than v12's), and the
+pending row was removed. The following table gives the main figures of the
+top on layout v15 against v12.
+
+=============================== ================ ================ ===========
+Figure                          v12              v15              Limit
+=============================== ================ ================ ===========
+setup, all modes and corners    +35.1 ps         +49.8 ps         0
+hold, all modes and corners     +5.6 ps          +1.5 ps          0
+drc, rule M4.W.3                40 markers       0                0
+IR drop, VDD                    1.82%            1.83%            2%
+mutants, all / control          29 of 30,        29 of 30,        26 of 30,
+                                19 of 20         19 of 20         14 of 20
+line / branch coverage          99.1% / 98.8%    99.1% / 98.8%    90%
+standard-cell area              13,442.5 um2     13,306.4 um2     --
+=============================== ================ ================ ===========
+
+The worst setup path of v15 at SS runs from ``u_req_xbar`` read pointer of
+port 0, bank 1 into ``u_bank1.u_rmw.s1_data[41]``. The worst hold path at FF
+is the write data into a counter SRAM (``u_bank1.u_rmw.sram_wdata[42]`` to
+``u_sram0``), which rests on the SRAM's typical-only view. The drc deck read
+130 of the top's 648 windows; the whole GDS of both levels was checked for
+rule M4.W.3 alone (section 1).
