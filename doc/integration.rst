@@ -11,42 +11,63 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
+Every figure below names the run that measured it. The layouts are those of
+commit 9ac00b8 (partition, and top layout v15), which the hand-off views of
+section 5 are made from.
 
 1.1 Outline and placement
 -------------------------
 
-The tile is a rectangle of about 2:1 with its long side to the south. Its
-planned size is given in the design plan, section 8.3, and the LEF view gives
-the exact outline and pins. The tile is placed as drawn, with its south edge
-against the four SerDes ports. Inside, the four port partitions stand in a
-row along the south edge, port 0 at the west end, and the counter SRAMs in a
-row along the north edge. The tile routes on M1 to M7 and takes its supply
-from above M7 (section 6).
+The tile is a rectangle of 354.618 x 178.47 um, the outline that the
+interface specification fixes in section 7.3. It is placed as drawn (R0), with
+its south edge against the four SerDes ports. Inside, the four port partitions
+``u_port0`` to ``u_port3`` stand in a row 3.24 um above the south edge, port
+0 at the west end, each 75.168 x 78.84 um with channels of 10.8 um between
+them (``make check-utilization`` on the layouts of commit 9ac00b8). The sixteen counter SRAMs stand in one row along the north edge. The
+tile routes its signals on M2 to M7 and takes its supply from above M7
+(section 6). The LEF view (section 5.1) gives the exact outline, pins and
+obstructions.
 
-1.2 Pin edges
--------------
+1.2 Pins
+--------
 
-The following table gives where each group of pins lies. Every SerDes pin
-lies on the south edge directly under the partition pin that it feeds, so the
-pins of port n face the SerDes port placed under partition n.
+The following table gives the signal pins by edge and layer, as placed in the
+layouts of commit 9ac00b8. Positions are in um from the southwest corner of
+the tile. Every south pin lies directly under the partition pin that it
+feeds, on the same layer and of the same size, so the pins of port n face the
+SerDes port placed under partition n, and their positions repeat every
+85.968 um from port to port. Pins on M5 are 0.024 um wide and pins on M4
+0.024 um tall, both 0.084 um deep, and neighbouring pins on either edge are
+at least 0.096 um apart.
 
-======================= ================================================ ======== =======================
-Group                   Pins                                             Edge     Position
-======================= ================================================ ======== =======================
-SerDes receive, port n  ``rxclk<n>``, ``rx<n>_rst_n``,                   south    under partition n,
-                        ``rx<n>_data[63:0]``                                      west half
-SerDes transmit, port n ``tx<n>_data[63:0]``                             south    under partition n,
-                                                                                  east half
-core clock and reset    ``cclk``, ``crst_n``                             west     lowest place, just
-                                                                                  above partition 0
-AHB-Lite                ``hclk``, ``hresetn``, ``hsel``, ``haddr``,      west     above ``cclk``
-                        ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
-                        ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
-test                    ``scan_en``, ``test_mode``, ``scan_in[71:0]``,   west     above ``cclk``
-                        ``scan_out[71:0]``
-supply                  ``VDD``, ``VSS``                                 top      M7 straps over the
-                                                                                  whole tile
-======================= ================================================ ======== =======================
+=============== ====================================== ========= ============================
+Group           Pins                                   Edge,     Position (um)
+                                                       layer
+=============== ====================================== ========= ============================
+receive data    ``rx<n>_data[63:0]``                   south, M5 x = 15.420 to 51.324,
+                                                                 plus 85.968 n
+receive clock   ``rxclk<n>``                           south, M5 x = 34.044 + 85.968 n
+receive reset   ``rx<n>_rst_n``                        south, M5 x = 31.836 + 85.968 n
+transmit data   ``tx<n>_data[63:0]``                   south, M5 x = 66.204 to 76.764,
+                                                                 plus 85.968 n
+core            ``cclk``, ``crst_n``                   west, M4  y = 82.572 and 82.764,
+                                                                 just above partition 0
+test            ``scan_in[79:0]``, ``scan_out[79:0]``, west, M4  y = 83.628 to 101.484,
+                ``scan_en``, ``test_mode``                       and ``scan_in[58:48]`` at
+                                                                 132.204 to 133.164
+AHB-Lite        ``hclk``, ``hresetn``, ``hsel``,       west, M4  y = 107.820 to 122.796,
+                ``haddr[11:0]``, ``htrans[1:0]``,                and ``htrans[0]`` at
+                ``hwrite``, ``hsize[2:0]``,                      133.260
+                ``hwdata[31:0]``, ``hready``,
+                ``hrdata[31:0]``, ``hreadyout``,
+                ``hresp``
+supply          ``VDD``, ``VSS``                       top, M7   17 straps each over the
+                                                                 whole tile (section 6.1)
+=============== ====================================== ========= ============================
+
+``htrans[0]`` is not read, because a register slave answers every transfer
+alike. The receive clock and reset pins lie amid the receive data pins of
+their port.
 
 2 Clocks and resets
 ===================
@@ -54,59 +75,187 @@ supply                  ``VDD``, ``VSS``                                 top    
 2.1 Clocks
 ----------
 
-The following table gives the clocks that the chip provides. Their periods
-are given in the interface specification, section 2. All of them are
-asynchronous to each other, and the tile synchronizes every crossing itself.
+The following table gives the clocks that the chip provides. All of them are
+asynchronous to each other in both modes, and the tile synchronizes every
+crossing itself.
 
-=========== ================== ============================================
-Clock       Pin                Source
-=========== ================== ============================================
-CCLK        ``cclk``           transmit PLL (lane rate divided by 16)
-RXCLK n     ``rxclk<n>``       clock recovered by SerDes port n
-HCLK        ``hclk``           chip fabric clock
-=========== ================== ============================================
+=========== ================== ============ =========== =============================
+Clock       Pin                Period,      Period,     Source
+                               ``func``     ``shift``
+=========== ================== ============ =========== =============================
+CCLK        ``cclk``           1066.6 ps    10 ns       transmit PLL (lane rate
+                                                        divided by 16)
+RXCLK n     ``rxclk<n>``       1066.4 ps    10 ns       clock recovered by SerDes
+                                                        port n
+HCLK        ``hclk``           4000 ps      10 ns       chip fabric clock
+=========== ================== ============ =========== =============================
 
-``cclk`` also launches the transmit data, so the SerDes transmit side must
-sample ``tx<n>_data`` with a clock in phase with ``cclk`` at the tile pin. The
-tile's own insertion delays and their limits are given in the design plan,
-section 6.1. The chip need not balance any tile clock against its other
-logic.
+The receive period is the nominal 1066.6 ps less 200 ppm, as the interface
+specification states in section 2.
 
-2.2 Resets
+2.2 Insertion delay
+-------------------
+
+The following table gives the insertion delay of each clock from its tile
+pin, in ps, where the clock edge at the pin is taken as 0 and the pin is
+driven as section 3.2 gives. Each arrival is taken midway between its early
+and late derated values. The figures at the partition pins
+(``u_port<n>/cclk`` and ``u_port<n>/rxclk``) and at the HCLK and top CCLK
+registers were measured for these notes in the layout tool's timer, on the
+top with the partition's timing views and the hand-off parasitics of the
+layouts of commit 9ac00b8. The other rows were measured the same way on the
+same layouts flat, and their latest arrivals and skews at SS equal those of
+``make check-clocks``. The flat tile was not timed at TT.
+
+====================================== =============== =============== ===============
+Point                                  SS              TT              FF
+====================================== =============== =============== ===============
+CCLK, partition pins                   270.5 to 272.2  212.1 to 213.4  180.8 to 182.1
+CCLK, top registers, mean              404.1           313.5           265.8
+CCLK, each partition's registers, mean 401.6 to 403.3  not timed       260.7 to 262.0
+CCLK, latest register                  420.3           not timed       281.8
+CCLK, skew over the tile               36.8            not timed       31.7
+RXCLK n, partition pin                 6.1             4.1             3.2
+RXCLK n, registers, mean               116.4 to 116.5  not timed       69.6
+RXCLK n, latest register               120.1 to 120.2  not timed       72.2 to 72.3
+RXCLK n, skew                          9.3             not timed       5.3
+HCLK, registers, mean                  108.8           78.9            63.1
+HCLK, latest register                  111.0           82.0            67.4
+====================================== =============== =============== ===============
+
+The design plan, section 6.1, limits the insertion at SS to 600 ps for CCLK
+and 350 ps for RXCLK, and the skew to 100 ps and 80 ps. ``make
+check-clocks`` passes all five clocks against these limits. HCLK has no limit
+and is not measured by that check. The top delivers ``cclk`` to each
+partition pin earlier by the partition's own tree, so that the registers of
+both levels share one mean. ``rxclk<n>`` has no tree at the top and reaches
+the partition pin by wire. Sign-off, which extracts the layout again with its
+own rules, puts the mean CCLK arrival 11.4 to 12.4 ps later at each corner
+(416.5 ps at SS, sign-off of commit 20b9b46) and the mean HCLK arrival 0.6 to
+1.3 ps later.
+
+2.3 Balance
+-----------
+
+Most port budgets count from the tile's mean register arrival of their clock,
+not from the clock pin (section 5.2). The chip must therefore clock its own
+flops that exchange data with the tile so that their clock arrives as late
+after the tile pin as the tile's own registers. At the tile's outputs a chip
+clock that lags the tile's mean takes the difference from the hold margin of
+section 3.3, and one that leads it takes it from the setup margin. At the
+inputs it is the other way round. The following table gives the
+reference of each pin group and the arrival after the tile pin, in ps, that
+the chip's clock must match.
+
+========================== ================================= ======= ======= =======
+Budget counts from         Pins                              SS      TT      FF
+========================== ================================= ======= ======= =======
+mean CCLK arrival          transmit data, test controls,     404.1   313.5   265.8
+                           ``crst_n`` (shift), CCLK chains
+mean HCLK arrival          AHB-Lite, ``hresetn`` (shift),    108.8   78.9    63.1
+                           HCLK chain
+``rxclk<n>`` at the pin    receive data, ``rx<n>_rst_n``     0       0       0
+                           (shift), RXCLK chains
+========================== ================================= ======= ======= =======
+
+The SerDes must launch ``rx<n>_data`` within its window after the edge of
+``rxclk<n>`` at the tile pin, so any skew between that clock and its data on
+the chip counts in the window. The tile needs no phase relation between its
+clock pins, in either mode, because every crossing is bounded by a maximum
+delay that ignores clock latency and every scan chain holds the flops of one
+clock. The two tiles of the chip need none between each other either.
+
+2.4 Resets
 ----------
 
-Each domain has its own active-low reset: ``crst_n`` for cclk,
-``rx<n>_rst_n`` for RXCLK n and ``hresetn`` for hclk. A reset may be asserted
-and released at any time, with no order among them. Each must be held low as
-the interface specification, section 2, requires, and the clock of its domain
-must run throughout, because both edges of every reset are taken through a
-synchronizer on that clock. At power-up all resets must be asserted while the
-clocks run. In test mode (``test_mode`` = 1) each reset passes from its pin to
-the logic without the synchronizer, so that the tester controls it.
+Each domain has its own active-low reset. A reset may be asserted and
+released at any time, with no order among them. Each must be held low for at
+least 4 cycles of its own clock, and the clock of its domain must run
+throughout, because both edges of every reset are taken through a two-flop
+synchronizer on that clock (the ASAP7 scan flop has no asynchronous reset).
+At power-up all resets must be asserted while the clocks run. In test mode
+(``test_mode`` = 1) each reset passes from its pin to the logic without the
+synchronizer, so that the tester controls it. The following table gives what
+a reset of one domain alone does, from the interface specification,
+section 2.
 
-``hresetn`` also holds ``hreadyout`` high and ``hresp`` low through gates, so
-it must meet the same input budget as the other AHB-Lite inputs.
+=============== ========= ======================== ===========================================
+Reset           Clock     Synchronizers            Effect of this reset alone
+=============== ========= ======================== ===========================================
+``crst_n``      cclk      ``u_rst_core`` at the    Every port loses the requests and
+                          top and in each          responses in flight and restarts its link
+                          partition                with the LINK_INIT exchange. The
+                                                   configuration registers and error counts
+                                                   return to their reset values. Counter
+                                                   values in the SRAMs are kept, except that
+                                                   a write in flight may be lost. An AHB
+                                                   access during the reset, or in flight when
+                                                   it arrives, is answered ERROR.
+``rx<n>_rst_n`` rxclk n   ``u_rst_rx`` in          Port n stops writing its receive buffers
+                          partition n              and aligns its lanes again afterwards.
+                                                   Frames lost meanwhile are recovered by the
+                                                   far end's replay after the port's NAK.
+                                                   Transmit, queues and the other ports are
+                                                   unaffected.
+``hresetn``     hclk      ``u_rst_bus``            Only the bus side of the register block is
+                                                   reset. Traffic, configuration and counts
+                                                   are unaffected.
+=============== ========= ======================== ===========================================
+
+Each partition synchronizes ``crst_n`` itself, so its release can differ
+from the top's by one cycle, which is harmless because a port sends no
+request to a bank before its link has come up. ``hresetn`` also holds
+``hreadyout`` high and ``hresp`` low through gates while it is low, the only
+place where a raw reset reaches logic other than its synchronizer, so an
+access that starts in the first cycle after ``hresetn`` rises waits in its
+address phase and then completes. The bench run ``resets`` of sign-off pulses each reset alone in
+mid-traffic and starts an access in the first cycle after it, and passed in
+the sign-off of commit 20b9b46. ``make check-reset-x`` on the RTL of commit
+9ac00b8 found no unknown cycle on ``hreadyout``, ``hresp``, the transmit data
+and each partition's ``req_valid`` and ``stat_*`` through every reset, over
+5,750 judged cclk cycles and 1,527 hclk cycles.
 
 3 Timing at the pins
 ====================
 
-The pin budgets are given in the interface specification, section 7.1. The
-following table gives the clock at which each budget is measured.
+3.1 Budgets
+-----------
 
-================== ====================================== ==========================
-Interface          Reference                              Inside the tile
-================== ====================================== ==========================
-SerDes receive     ``rxclk<n>`` at the tile pin           pin register in the
-                                                          partition
-SerDes transmit    ``cclk`` at the tile pin               output register in the
-                                                          partition, tile insertion
-                                                          included
-AHB-Lite           ``hclk`` at the tile pin               registers of ``ahb_regs``
-                                                          at the west end
-test controls      ``cclk`` at the tile pin               static in both modes
-scan chains        clock of the chain at the tile pin     first and last flop of
-                                                          each chain
-================== ====================================== ==========================
+The following table gives the budget of each pin group in both modes, as the
+constraints set them and sign-off applies them. Inputs carry an input delay
+and outputs an output delay, each given from its minimum to its maximum.
+Section 2.3 gives the reference that each budget counts from.
+
+========================== ========= ====================================== =======================
+Pins                       Clock     ``func``                               ``shift``
+========================== ========= ====================================== =======================
+``rx<n>_data``             rxclk n   input 60 to 375 ps                     as in ``func``
+``rx<n>_rst_n``            rxclk n   asynchronous, at most 1500 ps to the   input 0 to 400 ps
+                                     partition pin, no hold check
+``tx<n>_data``             cclk      output -50 to 400 ps                   as in ``func``
+``crst_n``                 cclk      asynchronous, at most 1000 ps to the   input 0 to 400 ps
+                                     top's synchronizer and 1500 ps to the
+                                     partition pins, no hold check
+AHB-Lite inputs            hclk      input 0 to 2000 ps                     as in ``func``
+AHB-Lite outputs           hclk      output 0 to 2000 ps                    as in ``func``
+``hresetn``                hclk      asynchronous, at most 1000 ps to the   input 0 to 400 ps
+                                     synchronizer and 3000 ps to
+                                     ``hreadyout`` and ``hresp``, no hold
+                                     check
+``scan_en``, ``test_mode`` cclk      held at 0, input 0 to 200 ps           held at 1, input 0 to
+                                                                            200 ps
+``scan_in``                chain's   input 0 to 100 ps                      input 0 to 500 ps
+                           clock
+``scan_out``               chain's   output 0 to 100 ps                     output 0 to 500 ps
+                           clock
+========================== ========= ====================================== =======================
+
+In functional mode the tester holds the scan inputs and the outputs are not
+read, so their budget is small and leaves nearly a whole period inside the
+tile. The chain's clock of each scan bit is given in section 4.2.
+
+3.2 Drivers and loads
+---------------------
 
 The following table gives the drivers and loads that the tile's timing
 assumes at its pins. The chip's drivers must be at least as strong, and its
@@ -121,25 +270,164 @@ every input                           driven by ``BUFx4_ASAP7_75t_R``
 ``scan_out``                          3 fF
 ===================================== ==============================
 
-The scan ports are budgeted at 500 ps of input or output delay against their
-chain's clock, and ``scan_en`` and ``test_mode`` at 200 ps of input delay
-against ``cclk``.
+3.3 Margins
+-----------
+
+The following table gives the worst slack at the pins in functional mode,
+setup at SS and hold at FF, from the sign-off of commit 20b9b46. For the
+asynchronous resets it gives the slack against their maximum delay.
+
+===================== ============== ============== ==========================================
+Pins                  Setup, SS      Hold, FF       Worst pin (setup, hold)
+===================== ============== ============== ==========================================
+``rx<n>_data``        512.4 ps       51.9 ps        ``rx2_data[53]``, ``rx2_data[0]``
+``tx<n>_data``        200.5 ps       59.9 ps        ``tx1_data[22]``, ``tx0_data[31]``
+AHB-Lite inputs       1619.3 ps      11.5 ps        ``hsize[1]``, ``hwdata[8]``
+AHB-Lite outputs      1557.9 ps      60.2 ps        ``hresp``, ``hrdata[25]``
+``scan_in``           248.4 ps       8.5 ps         ``scan_in[36]``, ``scan_in[64]``
+``scan_out``          197.2 ps       66.7 ps        ``scan_out[47]``, ``scan_out[63]``
+``crst_n``            362.5 ps       none           into ``u_rst_core``
+``hresetn``           744.7 ps       none           into ``u_rst_bus``
+``rx<n>_rst_n``       1418.1 ps      none           ``rx2_rst_n``
+===================== ============== ============== ==========================================
+
+No timing with the chip's own parasitics, drivers or clock tree was run.
+
+3.4 Timing exceptions
+---------------------
+
+Every crossing between clocks, and in functional mode every raw reset, is
+bounded by a maximum delay that ignores clock latency and has no hold check. The following table
+gives the exceptions of the tile's constraints, which the hand-off SDC files
+carry, with the reason and the evidence for each. Mode ``both`` means
+``func`` and ``shift``.
+
+====== ============================================ ============ ============================ ==============================
+Mode   From and to                                  Bound        Reason                       Evidence
+====== ============================================ ============ ============================ ==============================
+func   ``crst_n``, ``hresetn`` to the first stage   1000 ps, no  asynchronous reset into its  sign-off crossing check,
+       of ``u_rst_core`` and ``u_rst_bus``          hold         synchronizer, with about     reset scheme
+                                                                 500 ps from the pin
+func   ``crst_n``, ``rx<n>_rst_n`` to the           1500 ps, no  each partition synchronizes  the partition's sign-off
+       partition pins                               hold         them itself, and ``crst_n``  crossing check, reset scheme
+                                                                 crosses the die
+func   ``hresetn`` to ``hreadyout`` and ``hresp``   3000 ps      gates hold these outputs     bench run ``resets`` checks
+                                                                 during the bus reset         ``hreadyout`` high in it
+both   hclk to the first stage of                   800 ps, no   request, acknowledge and     sign-off crossing check,
+       ``u_core_regs.u_req_sync``, cclk to those    hold         core reset status, each a    synchronizer scheme
+       of ``u_ahb.u_ack_sync`` and                               level into a two-stage
+       ``u_ahb.u_ready_sync``                                    synchronizer
+both   ``u_ahb.reg_addr``, ``reg_write``,           1000 ps, no  held while the request is    sign-off crossing check,
+       ``reg_wdata`` to cclk                        hold         high and used two cclk       qualified scheme, for the
+                                                                 edges after it               data, and bench run
+                                                                                              ``registers`` for the address
+                                                                                              and write flag
+both   ``u_core_regs.reg_rdata``, ``reg_error``     2000 ps, no  held while the acknowledge   sign-off crossing check,
+       to hclk                                      hold         is high and used two hclk    qualified scheme
+                                                                 edges after it
+both   the init command registers of                2 cycles,    loaded one cycle before the  assertion in ``core_regs``,
+       ``u_core_regs`` (``command_data``,           hold at the  bank request rises, and held silent in every sign-off
+       ``command_write``, ``clear_mode``,           launch edge  until the command completes  bench run, and seen to fire
+       ``command_bit_*``, ``command_flip_*``) to                                              by ``make test-init-command``
+       the D pins of the banks                                                                on a request raised at the
+                                                                                              load
+====== ============================================ ============ ============================ ==============================
+
+The partition's own exceptions lie inside its timing views and reach the
+chip only through flat timing. The following table gives them.
+
+====== ============================================ ============ ============================ ==============================
+Mode   From and to                                  Bound        Reason                       Evidence
+====== ============================================ ============ ============================ ==============================
+func   ``crst_n``, ``rx_rst_n``, which reach only   500 ps, no   asynchronous reset, with two sign-off crossing check,
+       their synchronizer's first stage             hold         stages of settling time      reset scheme
+both   rxclk to the first stages of                 800 ps, no   Gray write pointers and the  sign-off crossing check,
+       ``u_lane*.u_sync_write`` and                 hold         receive reset status, the    synchronizer scheme
+       ``u_align.u_sync_reset``                                  bits of one pointer within
+                                                                 one period
+both   ``u_lane*.g_entry*.word*`` to cclk           1000 ps, no  a word is read only after    sign-off crossing check,
+                                                    hold         its pointer has passed the   qualified scheme
+                                                                 synchronizer
+====== ============================================ ============ ============================ ==============================
+
+The sign-off crossing check judges structure only. The Gray coding, the
+pulse widths and the stability of held data rest on the bench, and the
+address and write flag of the register request are listed with their reason
+and not verified by it. The sign-off exception check found a reason on every
+exception and a path through each (18 at the top in the sign-off of commit
+20b9b46, 10 in the partition), and names the two-cycle paths as needing the
+project's own proof, which is the ``core_regs`` assertion. From a random
+start state that assertion fires at 1 ns (section 8.2). The layout flow
+also relaxes ``scan_en`` to a maximum delay of 2000 ps at the top and 800 ps
+in the partition, with no hold check. Neither sign-off nor the hand-off
+files apply this, so they hold ``scan_en`` at its mode's value.
 
 4 Scan and modes
 ================
 
-The tile has a functional mode and a scan shift mode, whose clocks and
-control values are given in the design plan, section 7.1. In functional mode
-``scan_en`` and ``test_mode`` must be held at 0. Each chain holds the flops of
-one clock only, so the tester shifts it with that clock. The chains are plain
-mux-D chains with no compression. Their length limit and which bits of
-``scan_in`` and ``scan_out`` belong to which clock are given in the design
-plan, section 7.2.
+4.1 Modes
+---------
 
-The chains are stitched in the layout, and the RTL ties ``scan_out`` to 0.
-Test patterns must therefore be generated from the layout netlist of the
-hand-off views, together with the chain order that the layout writes to
-``build/<level>/scan_chains.txt``.
+The following table gives the two modes. Both use 30 ps of setup and 8 ps of
+hold uncertainty and a derate of 5% early and late on cells and nets.
+
+========== ===================================== ============ ============= =====================
+Mode       Clocks                                ``scan_en``  ``test_mode`` Resets
+========== ===================================== ============ ============= =====================
+``func``   periods of section 2.1                0            0             through the
+                                                                            synchronizers
+``shift``  every clock at 10 ns from its own pin 1            1             straight from the
+                                                                            pins
+========== ===================================== ============ ============= =====================
+
+4.2 Chains
+----------
+
+The chains are plain mux-D chains with no compression, stitched in the layout
+after global placement, and each holds the flops of one clock only, so the
+tester shifts it with that clock and no lockup latch is needed. The design
+plan, section 7.2, limits a chain to 600 flops. The following table gives the
+chains of the layouts of commit 9ac00b8, from the stitch report of each
+level. Partition n uses its own scan bits 0 to 11, which the top brings to
+tile bits 12n to 12n + 11.
+
+=============== ==================== ========= ======= ================================
+Level           Tile bits            Clock     Chains  Flops a chain
+=============== ==================== ========= ======= ================================
+partition n     12n to 12n + 8       cclk      9       442 (eight chains), 441 (one)
+partition n     12n + 9 to 12n + 11  rxclk n   3       404, 404, 402
+top             48 to 78             cclk      31      531 (thirty chains), 510 (bit 78)
+top             79                   hclk      1       101
+=============== ==================== ========= ======= ================================
+
+Every scan flop has only an inverted output, and each chain is stitched from
+it to the next flop's scan input, so a chain of odd length delivers its bits
+inverted. The RTL ties ``scan_out`` to 0, so test patterns must be generated
+from the layout netlist of the hand-off views, together with the chain order
+that the layout writes to ``build/<level>/scan_chains.txt``.
+
+4.3 Shift figures
+-----------------
+
+The following table gives the shift-mode figures of the same layouts.
+``make check-scan-shift`` simulates each level's routed netlist in shift
+mode, with every clock at 10 ns, and feeds every chain a random stream for
+its length plus 160 cycles. The top is simulated with the partition's netlist
+in its four copies, so all 80 chains are flushed.
+
+====================================== ================= ================= ===============================
+Figure                                 ``smi_port``      ``gipping_smi``   Run
+====================================== ================= ================= ===============================
+chains shifted, wrong bits             12, 0             80, 0             ``make check-scan-shift``
+cycles simulated                       602               691               ``make check-scan-shift``
+setup slack, shift mode, SS            +264.7 ps         +241.4 ps         sign-off of commit 20b9b46
+hold slack, shift mode, FF             +11.7 ps          +1.5 ps           sign-off of commit 20b9b46
+``scan_in`` hold at the pins, FF       +11.7 ps          +8.5 ps           sign-off of commit 20b9b46
+``scan_out`` hold at the pins, FF      +39.6 ps          +66.7 ps          sign-off of commit 20b9b46
+====================================== ================= ================= ===============================
+
+The top's worst hold in shift mode is the same SRAM write-data path as in
+functional mode (section 7). Capture cycles and test patterns were not run.
 
 5 Hand-off views
 ================
@@ -288,16 +576,155 @@ only when that mode fails and the shift mode passes.
 6 Power
 =======
 
-The tile has one supply, ``VDD`` and ``VSS``, with no switched or retained
-domain. Its supply pins are the M7 straps across the whole tile (design plan,
-section 9.1), which the chip grid must join from above along their length.
-The static IR drop inside the tile, from these pins to any cell, is budgeted
-in the design plan, section 9.2. The chip's own drop to the tile's pins comes
-on top and is not part of that budget. The macro power at full rate is also
-given there, and the power of the standard cells is taken from the workload
-activity of the testbench.
+The tile has one supply, ``VDD`` and ``VSS`` at 0.7 V, with no switched or
+retained domain.
 
-7 Status
+6.1 Grid
+--------
+
+The following table gives the top level's grid as built in the layout of
+commit 9ac00b8. Pitches are between straps of one net.
+
+======= ============================================ ========== ==========
+Layer   Use                                          Width      Pitch
+======= ============================================ ========== ==========
+M1, M2  rails on every row                           0.018 um   0.54 um
+M5      straps across the rows                       0.216 um   10.8 um
+M5      straps over each SRAM to its M4 bars         0.216 um   2.7 um
+M6      straps along the rows                        0.288 um   10.8 um
+M7      straps across the tile, the supply pins      0.544 um   21.6 um
+======= ============================================ ========== ==========
+
+The supply pins are the 17 ``VDD`` and 17 ``VSS`` straps on M7, which run
+from y = 1.071 to 177.399 um. ``VDD`` lies at x = 6.484 + 21.6 k um and
+``VSS`` at x = 3.780 + 21.6 k um (k = 0 to 16). The chip grid must join them
+from above along their length. Each partition's supply pins are its own M6
+straps, 7 of each net at a pitch of 10.8 um, which the top's M7 straps cross
+and join.
+
+6.2 IR drop
+-----------
+
+The static IR drop of 3% per rail is split as 1% inside the partition and
+2% at the top, because the two drops add (design plan, section 9.2). The
+chip's own drop to the tile's pins comes on top and is not part of that
+budget. The following table gives the drops that sign-off measured from ideal
+supplies at each level's own supply pins, with the workload activity at TT.
+
+=============== ========== ========================= ========================= =============================
+Level           Budget     ``VDD``                   ``VSS``                   Run
+=============== ========== ========================= ========================= =============================
+``smi_port``    1%         0.57% (4.00 mV), at the   0.63% (4.41 mV), at the   sign-off of commit 20b9b46
+                           replay SRAM               replay SRAM
+``gipping_smi`` 2%         1.83% (12.81 mV), at      1.37% (9.62 mV), at       sign-off of commit 20b9b46
+                           ``u_bank1.u_rmw.u_sram0`` ``u_bank2.u_rmw.u_sram0``
+=============== ========== ========================= ========================= =============================
+
+The two levels were analysed apart, so their sum (2.40% on ``VDD`` and 2.00%
+on ``VSS``) bounds the tile's drop from above, since the worst points lie in
+different places. Both worst points lie at SRAMs, whose power is only what
+their views state, so the drops are estimates (section 7). Dynamic drop,
+electromigration and the drop of the chip's own grid were not analysed.
+
+6.3 Power
+---------
+
+Sign-off of commit 20b9b46 puts the tile at 143.2 mW on the testbench's
+workload run at TT, counting each partition at its own 9.32 mW. The activity
+comes from a simulation without cell delays, so glitch power is left out, and
+the SRAM power rests on their views, so the figure is an estimate.
+
+7 SRAMs and estimates
+=====================
+
+The following table gives the SRAMs of the tile. The GDS holds them as empty
+cells (section 5.1).
+
+==================== ============================================== ================ ============================
+Macro                Instances                                      Size             Place
+==================== ============================================== ================ ============================
+``fakeram_256x64``   ``u_bank<b>.u_rmw.u_sram0.u_macro`` and        16.72 x 42.0 um  north row from y = 135.36 um,
+                     ``u_sram1``, 16 in all                                          bank 0 at the west end
+``fakeram7_128x64``  ``u_port<n>/u_tx.u_replay.u_sram.u_macro``,    16.72 x 21.6 um  northeast corner of each
+                     4 in all                                                        partition's core
+==================== ============================================== ================ ============================
+
+The ASAP7 kit gives typical timing views only for these SRAMs. The
+constraints give their cell delays a derate of 10% early and late, twice that
+of the standard cells, and every figure that rests on them is an estimate at
+the slow and fast corners (design plan, section 6.4). The following table
+gives the figures of these notes that rest on them.
+
+=================================== ===================== ====================================
+Figure                              Value                 Run
+=================================== ===================== ====================================
+top hold slack at FF                +1.5 ps               sign-off of commit 20b9b46
+counter SRAM clock offset, SS       +20.0 ps at most      ``make check-skew-schedule`` on the
+                                    (limit 20 ps)         layouts of commit 9ac00b8
+replay SRAM clock offset, SS        +6.4 ps at most       ``make check-skew-schedule`` on the
+                                    (limit 20 ps)         layouts of commit 9ac00b8
+power of one SRAM at TT             2.65 to 2.67 mW       sign-off of commit 20b9b46
+tile power at TT                    143.2 mW              sign-off of commit 20b9b46
+IR drop, both levels                section 6.2           sign-off of commit 20b9b46
+=================================== ===================== ====================================
+
+The top's worst hold path runs from ``u_bank1.u_rmw.sram_wdata[42]`` into
+the write data of ``u_bank1.u_rmw.u_sram0``. The clock offsets are taken
+against the mean arrival of the CCLK registers of the flat tile, as the
+Gipping-SMI skew schedule, section 3.3, gives them.
+
+Every SRAM pin is registered inside the tile, so no arc of the tile's
+Liberty views passes through an SRAM.
+
+8 Status
 ========
 
-Sign-off results are recorded in ``runs/`` and in the README.
+8.1 Runs
+--------
+
+The following table gives the runs that these notes rest on, all on the
+layouts of commit 9ac00b8, or on its RTL for the last two. The Closure of
+both levels record, section 5, and the Gipping-SMI runs give their history.
+
+=============================================== ================================================
+Run                                             Result
+=============================================== ================================================
+sign-off of commit 20b9b46, ``smi_port``        SIGNOFF PASS, 28 checks
+sign-off of commit 20b9b46, ``gipping_smi``     SIGNOFF PASS, 29 checks
+``make check-flat-timing``                      setup +34.5 ps at SS, hold +5.9 ps at FF
+``make check-clocks``                           all five clocks within their limits
+``make check-skew-schedule``                    every candidate within 20 ps of 0 ps
+``make check-scan-shift``                       80 chains at the top and 12 in the partition,
+                                                no wrong bit
+``make check-reset-x``                          no unknown cycle
+``make test-init-command``                      the ``core_regs`` assertion fires as expected
+=============================================== ================================================
+
+8.2 Open items
+--------------
+
+The following items are open, as the Gipping-SMI runs, section 3, records
+them.
+
+- Lane alignment (Gipping-SMI design review, findings V3 and V4). Payloads that repeat a lane marker
+  with the count of the next IDLE can make every new search settle wrongly,
+  and an IDLE every 4, 7 or 8 frames can keep the search from aligning, so
+  recovery is not bounded in these cases. The bound of 1,035 frames holds
+  only once both are fixed.
+- Surviving mutants with written arguments, not proofs: ``mode[1]`` and
+  ``counts_equal`` of the lane search and ``arriving_select[3]`` of the slot
+  credits in the partition, ``gray_after`` of one lane and the reset value of
+  ``link_state`` at the top.
+- The top's hold margin at FF is thin (+1.5 ps, on the SRAM write data of
+  section 7), and the skew schedule's loop groups pass by 0.4 ps.
+- Sign-off counts 97,548 synthesized cells over both levels, in line with
+  the estimate of 98,000, but 84,996 placed instances at the top and 15,647 in
+  each partition. Most of the cells that layout adds are buffers on the long
+  crossbar wires.
+- A request that waits for one counter is served by its bank within 35
+  cycles with five requesters (interface specification, section 5.3), where
+  the plan had six cycles.
+- With a random start state and seeds 4 or 5, the init command assertion of
+  ``core_regs`` (section 3.4) fires at 1 ns in every run, while sign-off's
+  start state passes. With seed 3 the run ``ppm_fast`` fails on a lane that stopped on a
+  request header word that looks like a marker (V3).

@@ -232,7 +232,25 @@ smi_port    dcb691d   SIGNOFF PASS, 28 checks
 gipping_smi dcb691d   28 passed; drc failed only with "nothing fails
                       under the pending row gipping_smi:drc:rule/M4.W.3:
                       remove the row"
+smi_port    20b9b46   SIGNOFF PASS, 28 checks
+gipping_smi 20b9b46   SIGNOFF PASS, 29 checks
 =========== ========= ==================================================
+
+The last two runs came from one ``make signoff`` in a clean checkout of
+commit 20b9b46, whose build folder holds the layouts that the empty build of
+dcb691d made (no stage was redone). Their verdict lines:
+
+::
+
+    SIGNOFF PASS smi_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2270 s
+            note: the deck ran on 130 of the die's 648 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2470 s
+    SIGNOFF PASS gipping_smi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check compares the limits with their locked copies only where
+those stand beside the repository, so it was not applicable in the clean
+checkout; in the working repository it passes at both levels.
 
 The record was renewed with ``--record`` on the bench (both levels) and on
 the routing check (the top's wire length, 3% shorter than v12's), and the

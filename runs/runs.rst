@@ -64,6 +64,14 @@ Top sign-off, first (v6)     stopped after 22 checks, 7 failed            signof
 Top sign-off, second (v10)   24 passed; crossings, ir, drc, sdc, levels   signoff_gipping_smi.rst
                              and record failed
 Top sign-off, third (v12)    28 passed; drc failed (M4.W.3)               signoff_gipping_smi.rst
+Partition sign-off, fifth    27 passed; record failed (new bench figure)  closure_both_levels.rst
+(layouts of 9ac00b8)
+Partition sign-off, sixth    SIGNOFF PASS, 28 checks (commits dcb691d     closure_both_levels.rst
+                             and 20b9b46)
+Top sign-off, fourth (v15,   28 passed; drc failed only on the stale      closure_both_levels.rst
+dcb691d)                     pending row of rule M4.W.3
+Top sign-off, fifth (v15,    SIGNOFF PASS, 29 checks                      closure_both_levels.rst
+20b9b46)
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after

@@ -9,46 +9,51 @@ request order with go-back-N replay. The top level (`gipping_smi`) holds the
 request and response crossbars, eight banks of 512 counters of 57 bits with
 SEC-DED in sixteen 256x64 SRAMs, and the AHB-Lite register block.
 
-![Top level, routed (layout v12)](runs/gipping_smi_routed.png)
+![Top level, routed (layout v15)](runs/gipping_smi_routed.png)
 
 ## Status
 
-The design is **not signed off**. The partition `smi_port` passes its whole
-sign-off run (SIGNOFF PASS). The top level `gipping_smi` is routed with no
-violation and meets setup and hold in its flow and at sign-off. Its whole
-sign-off run passes 28 checks and fails one, drc (rule M4.W.3, now in
-`signoff/pending`), and flat timing of the tile misses hold by 7.1 ps. The figures come from the layouts built
-by `make` at commit `f6b9d78` (top layout v12, RTL of commit `55914fd`), which
-commit `b79f6ce` rebuilds to the same netlists, DEF and parasitics, unless the
-run named says otherwise.
+Both levels pass their whole sign-off run (SIGNOFF PASS at `smi_port` and at
+`gipping_smi`) from one `make signoff` on a clean checkout of commit
+`20b9b46`, and `make checks` passes on the same layouts. The layouts are those
+of commit `9ac00b8` (partition, and top layout v15, RTL of commit `55914fd`),
+which every later commit rebuilds unchanged; the figures below come from
+those runs unless the run named says otherwise. `signoff/pending` is empty.
+The design still has open functional items (below), so it is signed off
+against the sign-off command and the project's checks, not free of known
+faults.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Tile rate | at least 99% | 99.76% | bench `+test=workload` |
 | Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` |
 | Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` |
-| Partition setup / hold, all modes and corners | 0 ps | +24.3 / +10.1 ps | sign-off, runs/signoff_smi_port.rst |
-| Top setup / hold, all modes and corners | 0 ps | +35.1 / +5.6 ps | sign-off, runs/signoff_gipping_smi.rst |
-| Flat setup at SS / hold at FF, whole tile | 0 ps | +10.1 / -7.1 ps (28 ends) | `make check-flat-timing` |
-| Tile CCLK insertion / skew at SS | 600 / 100 ps | 419.5 / 66.9 ps | `make check-clocks` |
-| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 100.3 / 17.8 ps | `make check-clocks` |
-| Scheduled offsets matched | within 20 ps | up to 43.5 ps off (SRAM clock pins) | `make check-skew-schedule` |
+| Partition setup / hold, all modes and corners | 0 ps | +25.3 / +11.7 ps | sign-off of `smi_port`, runs/closure_both_levels.rst |
+| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi`, runs/closure_both_levels.rst |
+| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make check-flat-timing` |
+| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.37 ps at FF | `make check-views` |
+| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make check-clocks` |
+| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 120.2 / 9.3 ps | `make check-clocks` |
+| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (top SRAM pin), 19.6 ps (loop registers) | `make check-skew-schedule` |
 | Starting utilization, partition / top | 54% | 54.00% / 53.97% | `make check-utilization` |
-| Outline, partition / die (frozen) | 75.168 x 78.84 / 354.618 x 178.47 um | held | doc/plan.rst section 8.4 |
-| Hold-buffer area, partition / top | under 10% | 5.79% / 4.55% | `make check-hold-buffers` |
-| SLVT share, partition / top | at most 25% | 3.97% / 14.17% (the top's own cells) | `make check-slvt` |
-| IR drop, partition / top | 1% / 2% | 0.62% / 1.82% | sign-off `ir` |
-| Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 of 30 (18 of 20 control) / 29 of 30 (19 of 20) | sign-off `mutants` |
+| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` |
+| Hold-buffer area, partition / top / tile | under 10% | 5.83% / 5.68% / 5.75% | `make check-hold-buffers`, doc/hold_buffers.rst |
+| SLVT share, partition / top | at most 25% | 3.96% / 12.58% (the top's own cells) | `make check-slvt` |
+| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make check-grid-vias` |
+| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` |
+| Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 29 of 30, 19 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | 98.9%, 98.4% / 99.1%, 98.8% | sign-off `coverage` |
 
 Closed: the specification, review table, protocol models, reference model,
 RTL (frozen at commit 60d3086, with one change since for a timing report),
-bench with mutants and coverage in CI, constraints of both modes, both
-levels routed to GDS with their hand-off views (`make handoff`), the
-partition signed off, and every project check run on the routed tile. Open:
-the top's DRC rule M4.W.3 (40 markers in the 130 windows checked), flat hold
-at FF (-7.1 ps on 28 ends), the skew schedule's 20 ps match on the SRAM clock
-pins and the forwarding-loop registers, and the items in
+bench of twelve runs with mutants and coverage in CI, constraints of both
+modes, both levels routed to GDS with their hand-off views (`make handoff`),
+the DRC fault of the SRAM grids (rule M4.W.3, counted to zero in both
+databases), partition views that agree with flat timing, flat timing, the
+skew schedule and every other project check (`make checks`). Open: the lane
+search can fail to recover under payloads that repeat a lane marker and with
+an IDLE every 4, 7 or 8 frames (design review V3 and V4), two partition
+mutants and one top mutant survive with written arguments, and the items in
 [runs/runs.rst](runs/runs.rst) section 3 and `signoff/pending`.
 
 ## Use
@@ -61,11 +66,12 @@ platform under `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, and the init command check's failing case |
-| `make bench-verilator`, `make bench` | the eleven bench runs in Verilator or in the simulator |
+| `make bench-verilator`, `make bench` | the twelve bench runs in Verilator or in the simulator |
 | `make model` | the Murphi models of the link and the bank pipeline (outside CI) |
 | `make place-smi_port`, `make views-smi_port` | the partition through placement, or through routing to its timing views |
 | `make place-gipping_smi`, `make finish-gipping_smi` | the top level through placement, or through routing |
-| `make` (`make handoff`) | both levels to GDS and their hand-off views in `build/handoff/` |
+| `make` (`make handoff`) | both levels to GDS and their hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC per mode and corner, skew schedule, manifest) |
+| `make handoff-readback` | each hand-off folder read back in a fresh session per corner, failing on any unmatched object |
 | `make checks`, `make test-checks` | the project's own checks of the targets that sign-off does not measure, and each check's failing case |
 | `make test-init-command` | the failing case of the init command's two-cycle check in the bench |
 | `make signoff` | both levels to GDS and the whole sign-off |
@@ -81,4 +87,6 @@ platform under `$FLOW_HOME`.
 - doc/models.rst: the protocol models
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: integration notes
+- doc/skew_schedule.rst: the skew schedule
+- doc/hold_buffers.rst: the hold buffers of both levels
 - runs/: the table of runs and a record of each run that decided something
