@@ -52,9 +52,13 @@ the DRC fault of the SRAM grids (rule M4.W.3, counted to zero in both
 databases), partition views that agree with flat timing, flat timing, the
 skew schedule and every other project check (`make checks`). Open: the lane
 search can fail to recover under payloads that repeat a lane marker and with
-an IDLE every 4, 7 or 8 frames (design review V3 and V4), two partition
-mutants and one top mutant survive with written arguments, and the items in
-[runs/runs.rst](runs/runs.rst) section 3 and `signoff/pending`.
+an IDLE every 4, 7 or 8 frames (design review V3 and V4), three partition
+mutants and two top mutants survive with written arguments, not proofs, and
+the items in [runs/runs.rst](runs/runs.rst) section 3. `signoff/pending` is
+empty. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
+failed`, 13 minutes), and `make checks` passes in the clean checkout of
+commit `20b9b46`. The release runs and the tag of release 1.0 have not been
+made.
 
 ## Use
 
