@@ -473,6 +473,9 @@ File                                Content
 ``gipping_smi_skew_schedule.rst``   In ``gipping_smi`` only, the Gipping-SMI
                                     skew schedule, with the tile's scheduled
                                     clock offsets and their limits.
+``gipping_smi_hold_buffers.rst``    In ``gipping_smi`` only, the hold-buffer
+                                    area report of both levels at FF.
+``gipping_smi_integration.rst``     In ``gipping_smi`` only, these notes.
 ``README.txt``                      A note on the constraint files.
 ``MANIFEST.txt``                    The commit of the checkout, marked
                                     ``-dirty`` when it had changes, and the MD5

@@ -756,6 +756,9 @@ die                                           354.618 x 178.47 um ``make floorpl
 channels between partitions                   10.789 um          ``make floorplan-gipping_smi``
 ============================================= ================== ==========================
 
+On the layouts of commit 9ac00b8 the channels between partitions measure
+10.8 um (``make check-utilization``).
+
 The tile places about 4 x 12,700 + 73,700 = 124,000 cells, against the
 planned 98,000. The difference lies at the top, where about 34,000 buffers
 and inverters drive the crossbar wires across the die, and in its slot queues
@@ -810,7 +813,9 @@ Layer   Use                                    Width            Pitch
 M1, M2  rails on every row                     0.018 um         row
 M5      straps across the rows                 0.216 um         10.8 um
 M6      straps along the rows, partition pins  0.288 um         10.8 um
-M5      straps over each SRAM to its M4 bars   0.216 um         5.4 um
+M5      straps over each SRAM to its M4 bars   0.216 um         5.4 um in the
+                                                                partition, 2.7 um
+                                                                at the top
 M7      top straps, supply pins of the tile    0.544 um         21.6 um
 ======= ====================================== ================ ==========
 

@@ -80,7 +80,9 @@ $(BUILD)/%/handoff_sdc/done: $(BUILD)/%/handoff_sdc.inputs
 # ----------------------------------------------------------------------------
 smi_port_VIEW_DIR    := $(PORT_VIEWS)
 gipping_smi_VIEW_DIR := $(TOP_OWN_VIEWS)
-gipping_smi_DOCS     := doc/skew_schedule.rst gipping_smi_skew_schedule.rst
+gipping_smi_DOCS     := doc/skew_schedule.rst gipping_smi_skew_schedule.rst \
+                        doc/hold_buffers.rst gipping_smi_hold_buffers.rst \
+                        doc/integration.rst gipping_smi_integration.rst
 
 # Files copied as they are, in pairs of source and name
 # $(call handoff_pairs,LEVEL)
