@@ -694,6 +694,8 @@ Run                                             Result
 =============================================== ================================================
 sign-off of commit 20b9b46, ``smi_port``        SIGNOFF PASS, 28 checks
 sign-off of commit 20b9b46, ``gipping_smi``     SIGNOFF PASS, 29 checks
+release runs of commit b54d9c1, both levels     SIGNOFF PASS with the release bars (28 and
+                                                29 checks)
 ``make check-flat-timing``                      setup +34.5 ps at SS, hold +5.9 ps at FF
 ``make check-clocks``                           all five clocks within their limits
 ``make check-skew-schedule``                    every candidate within 20 ps of 0 ps

@@ -72,6 +72,8 @@ Top sign-off, fourth (v15,   28 passed; drc failed only on the stale      closur
 dcb691d)                     pending row of rule M4.W.3
 Top sign-off, fifth (v15,    SIGNOFF PASS, 29 checks                      closure_both_levels.rst
 20b9b46)
+Release runs, both levels    SIGNOFF PASS with the release bars, 28 and   release_1.0.rst
+(b54d9c1)                    29 checks
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -91,6 +93,13 @@ The following items are open. The project's own misses would also stand in
   words as the older. Recovery is therefore not bounded in these cases; the
   bound of 1,035 frames holds only once both are fixed. The fix of the
   spacings of 7 and 8 needs new ordering and restart rules in the search.
+  A directed trial of the tile at IDLE spacings of 2 to 16 frames (192
+  faults at each of 4, 7 and 8, 96 at the others, in Verilator on the RTL of
+  commit 55914fd, outside the twelve runs) found 30, 53 and 17 faults never
+  recovered at spacings 4, 7 and 8, and also recoveries one IDLE interval
+  later than 4 + 6 + N + 1 frames at spacings of 5 and 6 (up to 24 and 26
+  frames), which stay within 1,035 frames. Spacings of 2, 3 and 16
+  recovered within that count.
 - Surviving mutants with written arguments, not proofs (design review,
   section 3): ``mode[1]`` and ``counts_equal`` of the lane search and
   ``arriving_select[3]`` of the slot credits in the partition, ``gray_after``

@@ -15,19 +15,19 @@ gipping_smi,bench_nak_replay_cycles_port3,14.5
 gipping_smi,bench_payload_search_frames,60
 gipping_smi,bench_starved_read_cycles,28
 gipping_smi,bench_tile_rate_pct,99.76
-gipping_smi,cell_area_um2,13442.5
+gipping_smi,cell_area_um2,13306.4
 gipping_smi,core_area_um2,62141.9
 gipping_smi,die_area_um2,63288.7
 gipping_smi,excepted_endpoints,6876
 gipping_smi,exceptions,18
-gipping_smi,hold_slack_ns,0.005574
+gipping_smi,hold_slack_ns,0.00148
 gipping_smi,max_delays_ns,8.3
 gipping_smi,multicycles,3
 gipping_smi,period_ns,1.0666
-gipping_smi,power_mw,142.805
-gipping_smi,setup_slack_ns,0.03506
+gipping_smi,power_mw,143.233
+gipping_smi,setup_slack_ns,0.049833
 gipping_smi,synth_cells,49599
-gipping_smi,timed_endpoints,71482
+gipping_smi,timed_endpoints,71414
 gipping_smi,wire_length_um,1.04663e+06
 smi_port,bench_bank_inc_pct,100
 smi_port,bench_bank_read_one_pct,100

@@ -23,26 +23,26 @@ The design still has open functional items (below), so it is signed off
 against the sign-off command and the project's checks, not free of known
 faults.
 
-| Target (the specification's) | Limit | Measured | Run |
-|---|---|---|---|
-| Tile rate | at least 99% | 99.76% | bench `+test=workload` |
-| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` |
-| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` |
-| Partition setup / hold, all modes and corners | 0 ps | +25.3 / +11.7 ps | sign-off of `smi_port`, runs/closure_both_levels.rst |
-| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi`, runs/closure_both_levels.rst |
-| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make check-flat-timing` |
-| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.37 ps at FF | `make check-views` |
-| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make check-clocks` |
-| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 120.2 / 9.3 ps | `make check-clocks` |
-| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (top SRAM pin), 19.6 ps (loop registers) | `make check-skew-schedule` |
-| Starting utilization, partition / top | 54% | 54.00% / 53.97% | `make check-utilization` |
-| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` |
-| Hold-buffer area, partition / top / tile | under 10% | 5.83% / 5.68% / 5.75% | `make check-hold-buffers`, doc/hold_buffers.rst |
-| SLVT share, partition / top | at most 25% | 3.96% / 12.58% (the top's own cells) | `make check-slvt` |
-| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make check-grid-vias` |
-| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` |
-| Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 29 of 30, 19 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | 98.9%, 98.4% / 99.1%, 98.8% | sign-off `coverage` |
+| Target (the specification's) | Limit | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Tile rate | at least 99% | 99.76% | bench `+test=workload` | RTL `55914fd`, sign-off run at `20b9b46` |
+| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | RTL `55914fd`, sign-off run at `20b9b46` |
+| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | RTL `55914fd`, sign-off run at `20b9b46` |
+| Partition setup / hold, all modes and corners | 0 ps | +25.3 / +11.7 ps | sign-off of `smi_port`, runs/closure_both_levels.rst | layouts `9ac00b8`, sign-off run at `20b9b46` |
+| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi`, runs/closure_both_levels.rst | layouts `9ac00b8`, sign-off run at `20b9b46` |
+| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make check-flat-timing` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.37 ps at FF | `make check-views` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make check-clocks` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 120.2 / 9.3 ps | `make check-clocks` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (top SRAM pin), 19.6 ps (loop registers) | `make check-skew-schedule` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Starting utilization, partition / top | 54% | 54.00% / 53.97% | `make check-utilization` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | layouts `9ac00b8`, sign-off run at `20b9b46` |
+| Hold-buffer area, partition / top / tile | under 10% | 5.83% / 5.68% / 5.75% | `make check-hold-buffers`, doc/hold_buffers.rst | layouts `9ac00b8`, checks run at `20b9b46` |
+| SLVT share, partition / top | at most 25% | 3.96% / 12.58% (the top's own cells) | `make check-slvt` | layouts `9ac00b8`, checks run at `20b9b46` |
+| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make check-grid-vias` | layouts `9ac00b8`, checks run at `20b9b46` |
+| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` | layouts `9ac00b8`, sign-off run at `20b9b46` |
+| Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 29 of 30, 19 of 20 | sign-off `mutants` | RTL `55914fd`, sign-off run at `20b9b46` |
+| Line and branch coverage | 90% | 98.9%, 98.4% / 99.1%, 98.8% | sign-off `coverage` | RTL `55914fd`, sign-off run at `20b9b46` |
 
 Closed: the specification, review table, protocol models, reference model,
 RTL (frozen at commit 60d3086, with one change since for a timing report),
@@ -57,8 +57,30 @@ mutants and two top mutants survive with written arguments, not proofs, and
 the items in [runs/runs.rst](runs/runs.rst) section 3. `signoff/pending` is
 empty. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
 failed`, 13 minutes), and `make checks` passes in the clean checkout of
-commit `20b9b46`. The release runs and the tag of release 1.0 have not been
-made.
+commit `20b9b46`.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It ships the layouts of commit
+`9ac00b8`, which it rebuilds unchanged, and the figures above come from
+them.
+
+- Signed off: both levels pass sign-off with the release bars
+  (`signoff run --release`), SIGNOFF PASS at `smi_port` with 28 checks and
+  at `gipping_smi` with 29, in a clean clone of commit `b54d9c1` with no stage
+  rebuilt ([runs/release_1.0.rst](runs/release_1.0.rst)). `make checks` passes
+  on the same layouts, and `signoff/pending` is empty.
+- Hand-off: `make handoff` builds both levels' views into `build/handoff/`
+  (doc/integration.rst section 5), with the skew schedule, the hold-buffer
+  report and the integration notes in the tile's folder.
+- Open: the lane search does not recover in a bounded time under payloads
+  that repeat a lane marker, nor with an IDLE every 4, 7 or 8 frames (design
+  review V3 and V4, interface specification section 4.3). Five mutants
+  survive with written arguments. The top's hold margin at FF is +1.5 ps on
+  the write data of a counter SRAM whose view is typical only. The rest is in
+  runs/runs.rst section 3. The tile is therefore signed off against the
+  sign-off command and the project's checks, with these functional faults
+  known.
 
 ## Use
 
