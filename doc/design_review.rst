@@ -279,8 +279,16 @@ name of the rule, assertion or property.
        the spacings of 7 and 8 need new lane-ordering and restart rules in
        the search. With both fixed and no marker-like payload, recovery
        takes at most 4 + 6 + 1,024 + 1 = 1,035 frames from the first frame
-       in error (1,032 measured over about 9,000 trials).
-     - none in the bench yet
+       in error (1,032 measured over about 9,000 trials). A candidate change
+       of the search (``patches/lane_order.patch``) orders the stopped lanes
+       by read pointer, sends a lane left behind to its own write pointer,
+       and compares counts 4 apart as the specification states. With it no
+       fault is lost, but at a spacing of 4 some recoveries still take up to
+       three IDLE intervals more, and the partition grows past its frozen
+       outline at 54%. It is not applied (Lane alignment at short IDLE
+       spacings record).
+     - ``make bench-lane-spacing`` (run ``lane_spacing``, outside the twelve
+       runs of sign-off), which fails
 
 2 Results of the directed runs
 ==============================
@@ -318,6 +326,12 @@ simulator (``make bench``). The following table gives the results.
        payload markers three times, each ended by four CRC errors, before it
        aligned correctly. The run asserts 4 x 1,024 + 64 frames, which holds
        for its own patterns only (V3).
+   * - V4
+     - ``+test=lane_spacing``
+     - Fails. Of 576 faults at IDLE spacings of 4, 7 and 8 frames, 100 never
+       recover until a far-end restart. Recoveries later than 4 + 6 + N + 1
+       frames also occur at spacings of 5 and 6 (up to 24 and 26 frames),
+       within 1,035 frames. Spacings of 2, 3 and 16 pass.
 
 3 Surviving mutants
 ===================

@@ -232,7 +232,9 @@ review (V3, V4):
   the true marker.
 * With an IDLE every 4, 7 or 8 frames the search can start again in step with
   the IDLEs and never align. At a spacing of 4 the RTL reads on both lanes of
-  counts exactly 4 apart, unlike the rule above.
+  counts exactly 4 apart, unlike the rule above. With an IDLE every 5 or 6
+  frames a search can also take one IDLE interval more than 4 + 6 + N + 1
+  frames for a spacing of N, though not more than 1,035 frames.
 
 When the lanes are aligned, the port reads one beat from every lane each cycle.
 If any lane has no visible data, the read waits a cycle. When the next frame is

@@ -74,6 +74,9 @@ Top sign-off, fifth (v15,    SIGNOFF PASS, 29 checks                      closur
 20b9b46)
 Release runs, both levels    SIGNOFF PASS with the release bars, 28 and   release_1.0.rst
 (b54d9c1)                    29 checks
+Lane spacing run            fails on the RTL of 55914fd (100 faults      lane_spacing.rst
+                             lost); with the candidate change, late at
+                             a spacing of 4 only
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -82,8 +85,8 @@ Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutant
 3 Open
 ======
 
-The following items are open. The project's own misses would also stand in
-``signoff/pending``, which is empty.
+The following items are open. The project's own misses also stand in
+``signoff/pending``, which holds one row (``bench_lane_spacing``).
 
 - Lane alignment (design review V3, V4): payloads that repeat a lane marker
   with the count of the next IDLE can make every new search settle wrongly,
@@ -93,13 +96,16 @@ The following items are open. The project's own misses would also stand in
   words as the older. Recovery is therefore not bounded in these cases; the
   bound of 1,035 frames holds only once both are fixed. The fix of the
   spacings of 7 and 8 needs new ordering and restart rules in the search.
-  A directed trial of the tile at IDLE spacings of 2 to 16 frames (192
-  faults at each of 4, 7 and 8, 96 at the others, in Verilator on the RTL of
-  commit 55914fd, outside the twelve runs) found 30, 53 and 17 faults never
-  recovered at spacings 4, 7 and 8, and also recoveries one IDLE interval
-  later than 4 + 6 + N + 1 frames at spacings of 5 and 6 (up to 24 and 26
-  frames), which stay within 1,035 frames. Spacings of 2, 3 and 16
-  recovered within that count.
+  The tile testbench's run ``lane_spacing`` (``make bench-lane-spacing``,
+  outside the twelve runs of sign-off) reproduces it: 30, 53 and 17 of 192
+  faults never recover at spacings of 4, 7 and 8, and recoveries at spacings
+  of 5 and 6 take one IDLE interval more than 4 + 6 + N + 1 frames (up to 24
+  and 26 frames), within 1,035. It stands in ``signoff/pending`` under
+  ``bench_lane_spacing``. A candidate change of the search
+  (``patches/lane_order.patch``) loses no fault but is late at a spacing of
+  4, grows the partition past its frozen outline at 54%, and left the top's
+  skew schedule 12 ps out in a trial layout, so it is not applied
+  (lane_spacing.rst).
 - Surviving mutants with written arguments, not proofs (design review,
   section 3): ``mode[1]`` and ``counts_equal`` of the lane search and
   ``arriving_select[3]`` of the slot credits in the partition, ``gray_after``

@@ -104,3 +104,40 @@ test-init-command: $(BENCH_OUT)/files.f
 	    grep -qF -e "$$pattern" $(INIT_CASE)/run.log || { echo "case init_command: no line has '$$pattern'"; exit 1; }; \
 	done < tests/cases/init_command/expected.txt
 	@echo "case init_command: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Lane alignment at short IDLE spacings
+# ----------------------------------------------------------------------------
+# This run is not one of the twelve of sign-off. It fails on the present lane
+# search (design review, V4). The patched target runs it, with the twelve, on
+# a copy of the RTL that carries the candidate change of the search.
+LANE_PATCH := patches/lane_order.patch
+LANE_COPY  := $(BENCH_OUT)/lane_order
+
+# $(call lane_spacing,SIMULATION,LOG)
+define lane_spacing
+	@$(1) +test=lane_spacing +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
+	grep -E '^FIGURE lane_spacing|^port [0-9]+: [0-9]+ faults' $(2); \
+	if [ "$$(grep -v '^- ' $(2) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(2); then \
+	    echo "pass  lane_spacing ($(2))"; \
+	else \
+	    echo "FAIL  lane_spacing ($(2))"; exit 1; \
+	fi
+endef
+
+.PHONY: bench-lane-spacing bench-lane-spacing-patched
+bench-lane-spacing: $(BENCH_VERILATOR)
+	$(call lane_spacing,$(BENCH_VERILATOR),$(BENCH_OUT)/verilator-lane_spacing.log)
+
+bench-lane-spacing-patched: $(BENCH_OUT)/files.f
+	@rm -rf $(LANE_COPY) && mkdir -p $(LANE_COPY)
+	@cp -r rtl $(LANE_COPY)/rtl
+	@patch -s -d $(LANE_COPY) -p0 < $(LANE_PATCH) || { echo "lane_order: $(LANE_PATCH) does not apply"; exit 1; }
+	@sed 's#^rtl/#$(LANE_COPY)/rtl/#' $(BENCH_OUT)/files.f > $(LANE_COPY)/files.f
+	@grep -qx '$(LANE_COPY)/rtl/rx_align.v' $(LANE_COPY)/files.f || { echo "lane_order: rx_align.v not in the file list"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	    --top-module $(BENCH_TOP) -Itb --Mdir $(LANE_COPY)/verilator \
+	    -f $(LANE_COPY)/files.f > $(LANE_COPY)/verilator.log 2>&1 \
+	    || { tail -20 $(LANE_COPY)/verilator.log; exit 1; }
+	@$(MAKE) --no-print-directory bench-verilator BENCH_VERILATOR=$(LANE_COPY)/verilator/V$(BENCH_TOP) BENCH_OUT=$(LANE_COPY)
+	$(call lane_spacing,$(LANE_COPY)/verilator/V$(BENCH_TOP),$(LANE_COPY)/verilator-lane_spacing.log)

@@ -49,6 +49,16 @@ package smi_far_end_pkg;
         real         request_time_ns [256];
         real         quiet_end_ns;
 
+        // Recovery trial: the probe is one WRITE sent again in every frame
+        // but IDLE, each copy with its own value, so that the response names
+        // the copy that the port accepted.
+        int          trial_corrupt_left;
+        int          trial_reset_left;
+        logic        trial_fault_due;
+        logic        probe_sent;
+        request_t    probe;
+        longint      probe_tags [logic [56:0]];
+
         // Lost requests make their counters unknown to the model
         function void lose_outstanding();
             foreach (outstanding[i])
@@ -82,6 +92,11 @@ package smi_far_end_pkg;
             fe_nak_open[port] = 1'b0;
             fe_fault_open[port] = 1'b0;
             fe_state[port] = state;
+            fe_trial_state[port] = TRIAL_OFF;
+            trial_corrupt_left = 0;
+            trial_fault_due    = 1'b0;
+            probe_sent         = 1'b0;
+            probe_tags.delete();
         endfunction
 
         // After its own reset the far end ignores received LINK_INIT frames
@@ -133,6 +148,7 @@ package smi_far_end_pkg;
         // --------------------------------------------------------------------
 
         logic [63:0]  beat_ring [128];
+        longint       beat_frame [128];
         int           ring_write;
         logic         beat_phase;
         logic [63:0]  second_beat;
@@ -163,6 +179,12 @@ package smi_far_end_pkg;
             ack_sent    = '0;
             ack_held    = '0;
             reset_countdown = 0;
+            for (int i = 0; i < 128; i++)
+                beat_frame[i] = 0;
+            trial_corrupt_left = 0;
+            trial_reset_left   = 0;
+            trial_fault_due    = 1'b0;
+            probe_sent         = 1'b0;
         endfunction
 
         function logic [7:0] ack_now();
@@ -214,6 +236,87 @@ package smi_far_end_pkg;
             return frame;
         endfunction
 
+        // --------------------------------------------------------------------
+        // Recovery trials
+        // --------------------------------------------------------------------
+
+        // Position of the next frame in the IDLE interval, 0 for the IDLE
+        function int next_position();
+            if (frames_since_idle >= fe_idle_interval[port] - 1)
+                return 0;
+            return frames_since_idle + 1;
+        endfunction
+
+        function int latest_skew();
+            int high;
+            high = 0;
+            for (int l = 0; l < 4; l++)
+                if (fe_lane_skew[port][l] > high)
+                    high = fe_lane_skew[port][l];
+            return high;
+        endfunction
+
+        function logic [127:0] probe_copy();
+            logic [127:0] frame;
+            logic [63:0]  payload;
+            int           tries;
+            if (!probe_sent) begin
+                probe       = '0;
+                probe.op    = OP_WRITE;
+                probe.addr  = {4'd0, fe_trial_counter[port]};
+                probe.check = CHECK_NONE;
+                probe.id    = next_request_id++;
+                window[tx_next[5:0]] = probe;
+                outstanding.push_back(probe);
+                fe_outstanding[port] = outstanding.size();
+                model_touched[fe_trial_counter[port]] = 1'b1;
+                model_known[fe_trial_counter[port]]   = 1'b0;
+                tx_next = tx_next + 16'd1;
+                fe_req_count[port]++;
+                probe_sent = 1'b1;
+            end
+            tries = 0;
+            do begin
+                payload = {7'd0, 25'($urandom()), $urandom()};
+                frame   = make_frame(T_WRITE, 16'(tx_next - 1), ack_now(), probe.addr, payload);
+                tries++;
+            end while ((marker_like_words(frame) != 0 || probe_tags.exists(payload[56:0])) && tries < 16);
+            probe_tags[payload[56:0]] = fe_frames_tx[port];
+            return frame;
+        endfunction
+
+        function void probe_answer(logic [1:0] status, logic [56:0] value);
+            if (status != ST_OK || !probe_tags.exists(value)) begin
+                frame_error($sformatf("probe response status %0d value 0x%015h matches no copy sent", status, value));
+            end else begin
+                fe_accept_frame[port] = probe_tags[value];
+                model_value[fe_trial_counter[port]] = value;
+                model_known[fe_trial_counter[port]] = 1'b1;
+                model_flaw[fe_trial_counter[port]]  = 2'd0;
+            end
+            probe_sent = 1'b0;
+            probe_tags.delete();
+        endfunction
+
+        // A slip or reset lands on the beat named by the trial. Its first
+        // frame in error is the one that the port was taking from the lane
+        // at that beat.
+        function void trial_fault();
+            int lane;
+            lane = fe_trial_lane[port];
+            if (fe_trial_fault[port] == FAULT_SLIP) begin
+                fe_fault_frame[port] = beat_frame[(ring_write - fe_link_delay[port] - fe_lane_skew[port][lane]) & 127];
+                fe_lane_skew[port][lane] += fe_trial_step[port];
+            end else begin
+                fe_fault_frame[port] = beat_frame[(ring_write - fe_link_delay[port] - latest_skew()) & 127];
+                pin_rx_rst_n[port] = 1'b0;
+                trial_reset_left = fe_trial_length[port];
+                for (int l = 0; l < 4; l++)
+                    fe_lane_skew[port][l] = fe_trial_skew[port][l];
+            end
+            trial_fault_due = 1'b0;
+        endfunction
+
         function logic [127:0] choose_frame();
             logic [127:0] frame;
             request_t     req;
@@ -249,13 +352,16 @@ package smi_far_end_pkg;
                     nak_target = rx_expected;
                     nak_pin_ns = $realtime + real'(fe_link_delay[port]) * cclk_period_ns;
                 end
+            end else if (fe_trial_state[port] == TRIAL_PROBE && (probe_sent || credit_open())) begin
+                frame = probe_copy();
             end else if (replay_active) begin
                 frame = request_frame(window[replay_seq[5:0]], replay_seq);
                 replay_seq = replay_seq + 16'd1;
                 if (replay_seq == tx_next)
                     replay_active = 1'b0;
                 sequenced = 1'b1;
-            end else if ((credit_open() || overrun) && 16'(tx_next - tx_base) < 16'(WINDOW)
+            end else if (fe_trial_state[port] == TRIAL_OFF
+                         && (credit_open() || overrun) && 16'(tx_next - tx_base) < 16'(WINDOW)
                          && frames_since_request >= gen_spacing[port]
                          && (send_queue[port].size() > 0 || generate_request(port, req))) begin
                 if (send_queue[port].size() > 0)
@@ -286,7 +392,7 @@ package smi_far_end_pkg;
                     reset_countdown = fe_reset_after_request[port] + 1;
                     fe_reset_after_request[port] = -1;
                 end
-            end else if (ack_now() != ack_sent) begin
+            end else if (ack_now() != ack_sent || fe_fill_ack[port]) begin
                 frame = make_frame(T_ACK, 16'd0, ack_now(), 16'h0000, 64'd0);
             end else begin
                 frame = idle_frame(T_IDLE, 1'b0);
@@ -310,6 +416,16 @@ package smi_far_end_pkg;
                 fe_crc_injected[port]++;
                 frame = frame ^ (128'd1 << 100);
             end
+
+            // A trial burst runs on over IDLE frames, which the port may
+            // drop unchecked, until its count of other frames is reached
+            if (trial_corrupt_left > 0) begin
+                if (frame[127:120] != T_IDLE && frame[127:120] != T_LINK_INIT)
+                    trial_corrupt_left--;
+                fe_trial_burst[port]++;
+                fe_crc_injected[port]++;
+                frame = frame ^ (128'd1 << 100);
+            end
             return frame;
         endfunction
 
@@ -319,6 +435,14 @@ package smi_far_end_pkg;
             logic [63:0] lanes;
             int          max_skew;
             int          slot;
+            logic        second;
+
+            second = beat_phase;
+            if (trial_reset_left > 0) begin
+                trial_reset_left--;
+                if (trial_reset_left == 0)
+                    pin_rx_rst_n[port] = 1'b1;
+            end
 
             if (!beat_phase && reset_countdown > 0) begin
                 reset_countdown--;
@@ -343,7 +467,25 @@ package smi_far_end_pkg;
                     second_beat = '0;
                 end else begin
                     logic [127:0] frame;
+
+                    // trial steps at the frame boundary
+                    if (fe_trial_state[port] == TRIAL_DRAIN && link_state == LS_RUN && tx_base == tx_next
+                        && !replay_active && credit_open())
+                        fe_trial_state[port] = TRIAL_PHASE;
+                    if (fe_trial_state[port] == TRIAL_PHASE && next_position() == fe_trial_phase[port]) begin
+                        fe_trial_state[port] = TRIAL_PROBE;
+                        fe_trial_burst[port] = 0;
+                        if (fe_trial_fault[port] == FAULT_CRC) begin
+                            trial_corrupt_left   = fe_trial_length[port];
+                            fe_fault_frame[port] = fe_frames_tx[port];
+                        end else begin
+                            trial_fault_due = 1'b1;
+                        end
+                    end
+
                     frame = choose_frame();
+                    if (marker_like_words(frame) != 0)
+                        fe_marker_like[port]++;
                     beat = frame[127:64];
                     second_beat = frame[63:0];
                     frame_count++;
@@ -365,7 +507,10 @@ package smi_far_end_pkg;
             end
             beat_phase = !beat_phase;
 
-            beat_ring[ring_write & 127] = beat;
+            beat_ring[ring_write & 127]  = beat;
+            beat_frame[ring_write & 127] = fe_frames_tx[port] - 1;
+            if (trial_fault_due && int'(second) == fe_trial_beat[port])
+                trial_fault();
             max_skew = 0;
             for (int l = 0; l < 4; l++) begin
                 slot = (ring_write - fe_link_delay[port] - fe_lane_skew[port][l]) & 127;
@@ -437,6 +582,10 @@ package smi_far_end_pkg;
                 if (count != 0)
                     base_moved = 1'b1;
                 tx_base = tx_base + 16'(count);
+                if (fe_trial_state[port] == TRIAL_PROBE && probe_sent && tx_base == tx_next) begin
+                    fe_trial_state[port] = TRIAL_DONE;
+                    replay_active = 1'b0;
+                end
             end else if (!fe_restart_pending[port]) begin
                 frame_error($sformatf("acknowledge 0x%02h outside the window 0x%04h to 0x%04h", ack, tx_base, tx_next));
             end
@@ -460,6 +609,8 @@ package smi_far_end_pkg;
             req = outstanding.pop_front();
             fe_outstanding[port] = outstanding.size();
             check_response(port, req, frame[81:80], frame[72:16]);
+            if (probe_sent && req.id == probe.id)
+                probe_answer(frame[81:80], frame[72:16]);
             if (fe_old_tag[port] >= 0 && frame[72:64] == 9'(fe_old_tag[port]))
                 frame_error($sformatf("response 0x%04h carries the value 0x%015h of a request lost to the link restart",
                                       frame[119:104], frame[72:16]));

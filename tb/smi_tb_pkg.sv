@@ -144,6 +144,31 @@ package smi_tb_pkg;
         return ftype inside {T_IDLE, T_LINK_INIT, T_RSP, T_ACK, T_NAK};
     endfunction
 
+    // Words that repeat the marker of the lane they travel on, any count
+    function automatic logic marker_like(input logic [15:0] word, input int lane);
+        return word[15:8] == 8'hBC && word[7:6] == lane[1:0] && word[2:0] == 3'd0;
+    endfunction
+
+    function automatic logic payload_marker_free(input logic [63:0] payload);
+        return !marker_like(payload[63:48], 0) && !marker_like(payload[47:32], 3)
+            && !marker_like(payload[31:16], 2) && !marker_like(payload[15:0], 1);
+    endfunction
+
+    // Marker-like words of a frame, the markers of IDLE and LINK_INIT left out
+    function automatic int marker_like_words(input logic [127:0] frame);
+        int   count;
+        logic framing;
+        count   = 0;
+        framing = frame[127:120] == T_IDLE || frame[127:120] == T_LINK_INIT;
+        for (int l = 0; l < 4; l++) begin
+            if (!(framing && l == 0) && marker_like(frame[64 + 16 * l +: 16], l))
+                count++;
+            if (!(framing && l != 0) && marker_like(frame[16 * l +: 16], l))
+                count++;
+        end
+        return count;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Far-end configuration and counts, one entry per port
     // ------------------------------------------------------------------------
@@ -224,6 +249,18 @@ package smi_tb_pkg;
     int          fe_lose_seq      [PORTS];   // response sequence number to lose once, -1 off
     int          fe_old_tag       [PORTS];   // value bits 56:48 no response may carry, -1 off
     int          fe_recover_id    [PORTS];   // frames until a response to this id or later, -1 off
+    logic        fe_fill_ack      [PORTS];   // ACK frames in place of IDLE when nothing is due
+
+    // recovery trials
+    int          fe_trial_state   [PORTS];
+    int          fe_trial_fault   [PORTS];
+    int          fe_trial_phase   [PORTS];   // frame of the IDLE interval, 0 for the IDLE itself
+    int          fe_trial_beat    [PORTS];   // beat of that frame at which a slip or reset starts
+    int          fe_trial_length  [PORTS];   // non-IDLE frames corrupted, or rxclk cycles in reset
+    int          fe_trial_lane    [PORTS];
+    int          fe_trial_step    [PORTS];   // beats added to the slipping lane
+    int          fe_trial_skew    [PORTS][4];   // lane skew taken on during the reset
+    logic [11:0] fe_trial_counter [PORTS];   // counter written by the probe
 
     // counts
     longint      fe_rsp_count      [PORTS];
@@ -260,11 +297,25 @@ package smi_tb_pkg;
     int          fe_quiet_ignored  [PORTS];   // LINK_INIT frames ignored in the quiet time
     longint      fe_recover_mark   [PORTS];
     longint      fe_recover_frames [PORTS];
+    longint      fe_fault_frame    [PORTS];   // first frame in error of the trial
+    longint      fe_accept_frame   [PORTS];   // probe copy that the port accepted
+    int          fe_trial_burst    [PORTS];   // frames corrupted, IDLE frames included
+    int          fe_marker_like    [PORTS];   // frames sent with marker-like words
 
     localparam logic [1:0] LS_SEND_INIT = 2'd0;
     localparam logic [1:0] LS_SEEN_INIT = 2'd1;
     localparam logic [1:0] LS_RUN       = 2'd2;
     localparam logic [1:0] LS_OFF       = 2'd3;
+
+    localparam int TRIAL_OFF   = 0;
+    localparam int TRIAL_DRAIN = 1;   // requests stop until all are acknowledged
+    localparam int TRIAL_PHASE = 2;   // waiting for the frame of the fault
+    localparam int TRIAL_PROBE = 3;   // probe copies in every frame but IDLE
+    localparam int TRIAL_DONE  = 4;   // probe acknowledged
+
+    localparam int FAULT_CRC   = 0;
+    localparam int FAULT_SLIP  = 1;
+    localparam int FAULT_RESET = 2;
 
     function automatic void far_end_defaults(int p);
         gen_mode[p]       = 0;
@@ -313,6 +364,17 @@ package smi_tb_pkg;
         fe_lose_seq[p]        = -1;
         fe_old_tag[p]         = -1;
         fe_recover_id[p]      = -1;
+        fe_fill_ack[p]        = 1'b0;
+        fe_trial_state[p]     = TRIAL_OFF;
+        fe_trial_fault[p]     = FAULT_CRC;
+        fe_trial_phase[p]     = 0;
+        fe_trial_beat[p]      = 0;
+        fe_trial_length[p]    = 4;
+        fe_trial_lane[p]      = 0;
+        fe_trial_step[p]      = 1;
+        for (int l = 0; l < 4; l++)
+            fe_trial_skew[p][l] = 0;
+        fe_trial_counter[p]   = '0;
         fe_rsp_count[p]       = 0;
         fe_req_count[p]       = 0;
         fe_frames_rx[p]       = 0;
@@ -348,6 +410,10 @@ package smi_tb_pkg;
         fe_quiet_ignored[p]   = 0;
         fe_recover_mark[p]    = 0;
         fe_recover_frames[p]  = -1;
+        fe_fault_frame[p]     = -1;
+        fe_accept_frame[p]    = -1;
+        fe_trial_burst[p]     = 0;
+        fe_marker_like[p]     = 0;
     endfunction
 
 endpackage

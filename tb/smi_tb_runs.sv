@@ -2290,6 +2290,293 @@ package smi_tb_runs_pkg;
         endfunction
 
         // --------------------------------------------------------------------
+        // Recovery at short IDLE spacings
+        // --------------------------------------------------------------------
+
+        // A trial waits until every request is acknowledged and then starts
+        // one fault at a chosen frame of the IDLE interval. From that frame
+        // the far end sends the probe in every frame but IDLE, so the copy
+        // that the port accepts dates the end of the recovery to the frame.
+        // The bound is 4 + 6 + N + 1 frames for an IDLE every N frames,
+        // counted with the first frame in error and the accepted frame both
+        // included. One frame more is allowed, since "within" can be read
+        // without the first.
+        //
+        // The port still takes the frame after the fourth CRC error before
+        // its search starts, so every burst runs on for two frames more, and
+        // also over the IDLE frames between, which the port may drop
+        // unchecked. A burst is therefore dated from its fourth frame before
+        // the end.
+        localparam int SPACING_TRIALS    = 24;
+        localparam int SPACING_TRIALS_V4 = 48;   // IDLE every 4, 7 or 8 frames
+        localparam int SPACING_ALLOWANCE = 1;
+        localparam int SPACING_GIVE_UP   = 512;
+
+        int          spacing_faults [PORTS];
+        int          spacing_worst  [PORTS];
+        int          spacing_late   [PORTS];
+        int          spacing_lost   [PORTS];
+        int          spacing_dropped [PORTS];
+        int          spacing_masked [PORTS];
+        logic        port_lost      [PORTS];
+        logic        probe_written  [PORTS];
+        logic [11:0] probe_counter  [PORTS];
+
+        function int reset_skew(int index, int lane);
+            int patterns [10][4];
+            patterns = '{'{0, 4, 2, 1}, '{4, 0, 3, 0}, '{1, 2, 4, 0}, '{0, 0, 0, 4}, '{4, 4, 0, 0},
+                         '{0, 4, 0, 4}, '{3, 1, 4, 0}, '{0, 0, 0, 0}, '{2, 3, 0, 1}, '{4, 1, 0, 3}};
+            return patterns[index % 10][lane];
+        endfunction
+
+        function string skew_text(int p);
+            return $sformatf("%0d%0d%0d%0d", fe_lane_skew[p][0], fe_lane_skew[p][1], fe_lane_skew[p][2], fe_lane_skew[p][3]);
+        endfunction
+
+        function logic [63:0] plain_payload();
+            logic [63:0] payload;
+            do
+                payload = random_payload();
+            while (!payload_marker_free(payload));
+            return payload;
+        endfunction
+
+        function void plain_requests(int p, int count);
+            logic [11:0] counter;
+            logic [1:0]  op;
+            for (int i = 0; i < count; i++) begin
+                counter = owned_counter(p, $urandom_range(7), $urandom_range(31));
+                op = random_op(p);
+                if (!model_known[counter])
+                    op = OP_WRITE;
+                queue_request(p, op, {4'd0, counter}, plain_payload());
+            end
+        endfunction
+
+        // A far-end restart brings back a port that lost its lanes
+        task revive(input int p, input string where);
+            int waited;
+            cycles(1);
+            fe_restart_allowed[p] = 1'b1;
+            fe_reset_request[p]   = 1'b1;
+            waited = 0;
+            while ((fe_reset_request[p] || fe_state[p] != LS_RUN) && waited < 8000) begin
+                cycles(10);
+                waited += 10;
+            end
+            fe_restart_allowed[p] = 1'b0;
+            probe_written[p] = 1'b0;
+            if (fe_state[p] != LS_RUN) begin
+                bench_error($sformatf("%s: link not up %0d cycles after a far-end restart, no further trials on the port", where, waited));
+                port_lost[p] = 1'b1;
+            end
+        endtask
+
+        task spacing_trial(input int p, input int spacing, input int t);
+            int     combo;
+            int     kind;
+            int     lane;
+            int     step;
+            int     waited;
+            int     marks;
+            int     excess;
+            int     bound;
+            longint limit;
+            longint recovery;
+            string  fault;
+            string  where;
+
+            cycles(1);
+
+            // traffic, and a read of the last probe counter
+            if (probe_written[p])
+                queue_request(p, OP_READ, {4'd0, probe_counter[p]}, 64'd0);
+            plain_requests(p, 8);
+            waited = 0;
+            while (send_queue[p].size() > 0 && waited < 3000) begin
+                cycles(4);
+                waited += 4;
+            end
+            cycles(t % 7);
+
+            // fault and phase
+            combo = (t + 5 * p) % (3 * spacing);
+            kind  = combo % 3;
+            fe_trial_fault[p]   = kind;
+            fe_trial_phase[p]   = combo / 3;
+            fe_trial_beat[p]    = (t / 2 + p) % 2;
+            fe_trial_counter[p] = owned_counter(p, t % 8, 120);
+            case (kind)
+                FAULT_CRC: begin
+                    fe_trial_length[p] = (t % 4 == 3) ? 8 : 6;
+                    fault = $sformatf("CRC burst over %0d frames other than IDLE", fe_trial_length[p]);
+                end
+                FAULT_SLIP: begin
+                    lane = (t + p) % 4;
+                    step = ((t / 3) % 2 == 0) ? 1 : -1;
+                    if (fe_lane_skew[p][lane] + step < 0 || fe_lane_skew[p][lane] + step > 4)
+                        step = -step;
+                    fe_trial_lane[p] = lane;
+                    fe_trial_step[p] = step;
+                    fault = $sformatf("slip of lane %0d by %0d beat", lane, step);
+                end
+                default: begin
+                    fe_trial_length[p] = 5 + t % 5;
+                    for (int l = 0; l < 4; l++)
+                        fe_trial_skew[p][l] = reset_skew(t + 3 * p, l);
+                    fault = $sformatf("receive reset of %0d rxclk cycles into lane skew %0d%0d%0d%0d", fe_trial_length[p],
+                                      fe_trial_skew[p][0], fe_trial_skew[p][1], fe_trial_skew[p][2], fe_trial_skew[p][3]);
+                end
+            endcase
+            where = $sformatf("port %0d, IDLE every %0d frames, %0.0f ppm, lane skew %s, %s at frame %0d beat %0d of the IDLE interval",
+                              p, spacing, rx_ppm[p], skew_text(p), fault, fe_trial_phase[p], fe_trial_beat[p]);
+
+            // start
+            fe_fault_frame[p]  = -1;
+            fe_accept_frame[p] = -1;
+            marks = fe_marker_like[p];
+            fe_trial_state[p]  = TRIAL_DRAIN;
+            waited = 0;
+            while (fe_fault_frame[p] < 0 && waited < 3000) begin
+                cycles(2);
+                waited += 2;
+            end
+            if (fe_fault_frame[p] < 0) begin
+                bench_error($sformatf("%s: requests sent since the last recovery still unacknowledged after %0d cycles, so the port lost its lanes again after it",
+                                      where, waited));
+                spacing_dropped[p]++;
+                revive(p, where);
+                return;
+            end
+            spacing_faults[p]++;
+
+            // recovery
+            limit = fe_fault_frame[p] + 11 + 3 * spacing + SPACING_GIVE_UP;
+            while (!(fe_trial_state[p] == TRIAL_DONE && fe_accept_frame[p] >= 0) && fe_frames_tx[p] < limit)
+                cycles(4);
+            if (fe_accept_frame[p] < 0) begin
+                bench_error($sformatf("%s: no recovery in %0d frames from the first frame in error",
+                                      where, fe_frames_tx[p] - fe_fault_frame[p]));
+                spacing_lost[p]++;
+                revive(p, where);
+                return;
+            end
+            fe_trial_state[p] = TRIAL_OFF;
+            probe_written[p]  = 1'b1;
+            probe_counter[p]  = fe_trial_counter[p];
+
+            excess = (kind == FAULT_CRC) ? fe_trial_burst[p] - 4 : 0;
+            recovery = fe_accept_frame[p] - fe_fault_frame[p] + 1 - excess;
+            bound = 4 + 6 + spacing + 1;
+            if (fe_marker_like[p] != marks) begin
+                spacing_masked[p]++;
+                $display("%s: recovery in %0d frames with marker-like words on the link, bound not applied", where, recovery);
+            end else if (recovery > bound + SPACING_ALLOWANCE) begin
+                spacing_late[p]++;
+                bench_error($sformatf("%s: recovery in %0d frames, bound %0d frames and %0d more allowed",
+                                      where, recovery, bound, SPACING_ALLOWANCE));
+            end
+            if (int'(recovery) > spacing_worst[p])
+                spacing_worst[p] = int'(recovery);
+        endtask
+
+        task spacing_block(input int p, input int spacing);
+            int trials;
+            cycles(1);
+            trials = (spacing inside {4, 7, 8}) ? SPACING_TRIALS_V4 : SPACING_TRIALS;
+            for (int t = 0; t < trials && !port_lost[p]; t++)
+                spacing_trial(p, spacing, t);
+        endtask
+
+        task test_lane_spacing();
+            int spacings [8];
+            int realigns [PORTS];
+            int count;
+            int faults;
+            int worst;
+            int late;
+            int lost;
+            int dropped;
+            int masked;
+
+            spacings = '{4, 7, 8, 2, 3, 5, 6, 16};
+            rx_ppm      = '{200.0, -200.0, 0.0, 200.0};
+            rx_phase_ns = '{0.137, 0.137, 0.0, 0.411};
+            set_skew(0, 0, 4, 2, 1);
+            set_skew(1, 4, 0, 3, 0);
+            set_skew(2, 1, 2, 4, 0);
+            set_skew(3, 0, 0, 0, 4);
+            bring_up(1'b1);
+            error_print_limit = 400;
+            if (watchdog_ns < $realtime + 900000.0)
+                watchdog_ns = $realtime + 900000.0;
+            for (int p = 0; p < PORTS; p++) begin
+                fe_naks_allowed[p] = 1'b1;
+                fe_fill_ack[p]     = 1'b1;
+                port_lost[p]       = 1'b0;
+                probe_written[p]   = 1'b0;
+            end
+
+            foreach (spacings[s]) begin
+                phase($sformatf("faults with an IDLE every %0d frames, bound %0d frames", spacings[s], 11 + spacings[s]));
+                for (int p = 0; p < PORTS; p++) begin
+                    fe_idle_interval[p] = spacings[s];
+                    spacing_faults[p] = 0;
+                    spacing_worst[p]  = 0;
+                    spacing_late[p]   = 0;
+                    spacing_lost[p]   = 0;
+                    spacing_dropped[p] = 0;
+                    spacing_masked[p] = 0;
+                    port_count(p, K_REALIGNS, realigns[p]);
+                end
+                fork
+                    spacing_block(0, spacings[s]);
+                    spacing_block(1, spacings[s]);
+                    spacing_block(2, spacings[s]);
+                    spacing_block(3, spacings[s]);
+                join
+
+                // A burst that runs on past the IDLE of the first search
+                // starts a second one, so only the least count is exact
+                faults  = 0;
+                worst   = 0;
+                late    = 0;
+                lost    = 0;
+                dropped = 0;
+                masked  = 0;
+                for (int p = 0; p < PORTS; p++) begin
+                    port_count(p, K_REALIGNS, count);
+                    $display("port %0d: %0d faults, worst recovery %0d frames, %0d late, %0d lost, %0d lost after recovery, %0d with marker-like words, %0d searches",
+                             p, spacing_faults[p], spacing_worst[p], spacing_late[p], spacing_lost[p], spacing_dropped[p],
+                             spacing_masked[p], 16'(count - realigns[p]));
+                    if (16'(count - realigns[p]) < 16'(spacing_faults[p]) || 16'(count - realigns[p]) > 16'(2 * spacing_faults[p]))
+                        bench_error($sformatf("port %0d, IDLE every %0d frames: %0d searches for %0d faults, expected %0d to %0d",
+                                              p, spacings[s], 16'(count - realigns[p]), spacing_faults[p],
+                                              spacing_faults[p], 2 * spacing_faults[p]));
+                    faults  += spacing_faults[p];
+                    worst    = spacing_worst[p] > worst ? spacing_worst[p] : worst;
+                    late    += spacing_late[p];
+                    lost    += spacing_lost[p];
+                    dropped += spacing_dropped[p];
+                    masked  += spacing_masked[p];
+                end
+                $display("FIGURE lane_spacing_faults_%0d %0d", spacings[s], faults);
+                $display("FIGURE lane_spacing_worst_frames_%0d %0d", spacings[s], worst);
+                $display("FIGURE lane_spacing_late_%0d %0d", spacings[s], late);
+                $display("FIGURE lane_spacing_lost_%0d %0d", spacings[s], lost + dropped);
+                $display("FIGURE lane_spacing_masked_%0d %0d", spacings[s], masked);
+            end
+
+            // every counter read back at the normal spacing
+            for (int p = 0; p < PORTS; p++) begin
+                fe_idle_interval[p] = 1024;
+                fe_fill_ack[p]      = 1'b0;
+            end
+            drain(4000);
+            readback(12000);
+        endtask
+
+        // --------------------------------------------------------------------
         // Run selection
         // --------------------------------------------------------------------
 
@@ -2307,6 +2594,7 @@ package smi_tb_runs_pkg;
                 "order":       test_order();
                 "link_init":   test_link_init();
                 "port_disable": test_port_disable();
+                "lane_spacing": test_lane_spacing();
                 default:       bench_error($sformatf("unknown test %s", name));
             endcase
         endtask

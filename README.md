@@ -18,7 +18,8 @@ Both levels pass their whole sign-off run (SIGNOFF PASS at `smi_port` and at
 `20b9b46`, and `make checks` passes on the same layouts. The layouts are those
 of commit `9ac00b8` (partition, and top layout v15, RTL of commit `55914fd`),
 which every later commit rebuilds unchanged; the figures below come from
-those runs unless the run named says otherwise. `signoff/pending` is empty.
+those runs unless the run named says otherwise. `signoff/pending` holds one
+row of the project's own, the lane spacing run (below).
 The design still has open functional items (below), so it is signed off
 against the sign-off command and the project's checks, not free of known
 faults.
@@ -54,22 +55,27 @@ skew schedule and every other project check (`make checks`). Open: the lane
 search can fail to recover under payloads that repeat a lane marker and with
 an IDLE every 4, 7 or 8 frames (design review V3 and V4), three partition
 mutants and two top mutants survive with written arguments, not proofs, and
-the items in [runs/runs.rst](runs/runs.rst) section 3. `signoff/pending` is
-empty. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
+the items in [runs/runs.rst](runs/runs.rst) section 3. The bench run
+`lane_spacing` (`make bench-lane-spacing`, outside sign-off's twelve runs)
+reproduces V4 and fails; a candidate change of the search
+(`patches/lane_order.patch`, [runs/lane_spacing.rst](runs/lane_spacing.rst))
+is not applied. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
 failed`, 13 minutes), and `make checks` passes in the clean checkout of
 commit `20b9b46`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It ships the layouts of commit
-`9ac00b8`, which it rebuilds unchanged, and the figures above come from
-them.
+Release 1.0 is commit `feba352`, tagged `v1.0`. It ships the layouts of
+commit `9ac00b8`, which it rebuilds unchanged, and the figures above come
+from them. Later commits add the lane spacing run and the candidate change of
+the search as a patch, and leave the RTL, constraints and layouts as
+released.
 
 - Signed off: both levels pass sign-off with the release bars
   (`signoff run --release`), SIGNOFF PASS at `smi_port` with 28 checks and
   at `gipping_smi` with 29, in a clean clone of commit `b54d9c1` with no stage
   rebuilt ([runs/release_1.0.rst](runs/release_1.0.rst)). `make checks` passes
-  on the same layouts, and `signoff/pending` is empty.
+  on the same layouts, and `signoff/pending` was empty at the tag.
 - Hand-off: `make handoff` builds both levels' views into `build/handoff/`
   (doc/integration.rst section 5), with the skew schedule, the hold-buffer
   report and the integration notes in the tile's folder.
@@ -93,6 +99,7 @@ platform under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, and the init command check's failing case |
 | `make bench-verilator`, `make bench` | the twelve bench runs in Verilator or in the simulator |
+| `make bench-lane-spacing`, `make bench-lane-spacing-patched` | the lane alignment run at short IDLE spacings (outside sign-off; it fails on the present search), on the RTL or on a copy with `patches/lane_order.patch` and the twelve runs |
 | `make model` | the Murphi models of the link and the bank pipeline (outside CI) |
 | `make place-smi_port`, `make views-smi_port` | the partition through placement, or through routing to its timing views |
 | `make place-gipping_smi`, `make finish-gipping_smi` | the top level through placement, or through routing |
