@@ -789,6 +789,10 @@ sites (352.458 um), and the height 62,099.1 / 352.458 = 176.19 um rounds up
 to 653 rows (176.31 um). With the margin of 1.08 um the die follows, and its
 utilization less the partitions is 20,732.8 / 38,436.9 = 53.94%.
 
+Both floorplans now hold this outline and print beside it the core that 54%
+would give for the RTL at hand, so a later RTL change shows as a starting
+utilization away from 54% and not as a new outline.
+
 The following table gives the outline.
 
 ========== ====================== ======================

@@ -64,6 +64,14 @@ set sites [expr {int(ceil($core_width / $site_width))}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
     $cell_area $macro_area $rows $sites]
 
+# Since the RTL freeze the outline is a limit. The derived core is printed
+# above, and utilization is checked against the target on the frozen one.
+if {[info exists frozen_core]} {
+    lassign $frozen_core rows sites
+    puts [format "floorplan: frozen core %d rows x %d sites, starting utilization %.2f %%" $rows $sites \
+        [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
+}
+
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_routing_tracks

@@ -13,6 +13,9 @@ set sdc_func     constraints/smi_port.func.sdc
 # Standard cells (flops counted as their scan twins) and the SRAM over the
 # core area
 set utilization  0.54
+
+# Core at the RTL freeze, since then a limit of the specification
+set frozen_core  {284 1352}
 set core_margin  1.08
 set macro_halo   2.0
 set tap_distance 24
