@@ -282,13 +282,14 @@ name of the rule, assertion or property.
        in error (1,032 measured over about 9,000 trials). A candidate change
        of the search (``patches/lane_order.patch``) orders the stopped lanes
        by read pointer, sends a lane left behind to its own write pointer,
-       and compares counts 4 apart as the specification states. With it no
-       fault is lost, but at a spacing of 4 some recoveries still take up to
-       three IDLE intervals more, and the partition grows past its frozen
-       outline at 54%. It is not applied (Lane alignment at short IDLE
-       spacings record).
+       and compares counts 4 apart as the specification states. With it the
+       lane spacing run passes at every spacing. A trial layout with it met
+       timing but raised the partition's starting utilization to 55.17% at
+       the frozen outline and missed the skew schedule by up to 18.6 ps, so
+       it is not applied (Lane alignment at short IDLE spacings record).
      - ``make bench-lane-spacing`` (run ``lane_spacing``, outside the twelve
-       runs of sign-off), which fails
+       runs of sign-off), which fails; ``make bench-lane-spacing-patched``
+       with the change, which passes
 
 2 Results of the directed runs
 ==============================
@@ -331,7 +332,8 @@ simulator (``make bench``). The following table gives the results.
      - Fails. Of 576 faults at IDLE spacings of 4, 7 and 8 frames, 100 never
        recover until a far-end restart. Recoveries later than 4 + 6 + N + 1
        frames also occur at spacings of 5 and 6 (up to 24 and 26 frames),
-       within 1,035 frames. Spacings of 2, 3 and 16 pass.
+       within 1,035 frames. Spacings of 2, 3 and 16 pass. With the
+       candidate change every spacing passes.
 
 3 Surviving mutants
 ===================

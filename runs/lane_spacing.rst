@@ -27,9 +27,9 @@ of the twelve runs of sign-off, which hold at most twelve.
 
 ``make bench-lane-spacing`` runs it on the RTL of commit 55914fd, and
 ``make bench-lane-spacing-patched`` on a copy with the candidate change of
-the search (section 3). Both were run in Verilator. The following table gives
-the faults never recovered, the recoveries later than the bound, and the
-worst recovery in frames.
+the search (section 3), together with the twelve runs. Both were run in
+Verilator. The following table gives the faults never recovered, the
+recoveries later than the bound, and the worst recovery in frames.
 
 ======= ======= ======================= =======================
 Spacing Bound   RTL of 55914fd          With the change
@@ -37,7 +37,7 @@ Spacing Bound   RTL of 55914fd          With the change
 ======= ======= ======================= =======================
 2       13      0, 0, 11                0, 0, 11
 3       14      0, 0, 12                0, 0, 13
-4       15      30, 32, 29              0, 25, 20
+4       15      30, 32, 29              0, 0, 13
 5       16      0, 10, 24               0, 0, 15
 6       17      0, 15, 26               0, 0, 15
 7       18      53, 0, 15               0, 0, 16
@@ -49,41 +49,67 @@ The run fails on the RTL of 55914fd, as the design review expects at
 spacings of 4, 7 and 8 (V4), and also finds late recoveries at 5 and 6, one
 IDLE interval past the bound and well within 1,035 frames. Every lost port
 came back after the far-end restart. The failure is listed in
-``signoff/pending`` under ``bench_lane_spacing``.
+``signoff/pending`` under ``bench_lane_spacing``. With the change the run
+and the twelve runs pass, and CI runs the patched target. On a trial copy
+with the change the twelve runs and the lane spacing run also passed in the
+simulator.
 
 3 Candidate change
 ==================
 
 ``patches/lane_order.patch`` changes ``rtl/rx_align.v`` only. It orders the
-stopped lanes by their read pointers as well as by their counts (all lanes
-are written on the same rxclk edge), sends a lane that another lane leads by
-5 or more words back to its own write pointer instead of restarting the whole
-search, compares counts 4 apart as the specification states, refuses a match
-that would leave a lane above 9 unread words, and holds the release of a
-receive reset two cycles more. With it the twelve runs pass and no fault is
-lost, but at a spacing of 4 frames 25 of 192 faults still recover late (17 to
-20 frames). Traced in a receive-path trial bench outside the repository, a
-lane left behind jumps a cycle before the passing lane stops on the next
-marker, the pointer order is a cycle stale after a jump, and the
-crowded-match rule then refuses a correct match, so the search loses up to
-three IDLE intervals.
+stopped lanes by their read pointers as well as by their counts, since every
+lane is written on the same rxclk edge. A lane that another lane leads by 5
+or more words for two cycles, with no newer count to read on to, goes back to
+its own write pointer instead of restarting the whole search. Counts 4 apart
+are compared as the specification states, a marker read in the cycle after
+such a jump is not judged older, and a match that would leave a lane above
+10 unread words is refused. The release of a receive reset is held two
+cycles more, so that no search starts from a write pointer of before a short
+reset. The first form of the change, without the two-cycle wait and the
+guard after a jump and with a limit of 9 words, still lost up to three IDLE
+intervals at a spacing of 4 frames (25 of 192 faults late, up to 20 frames).
 
-The change is not applied, for three reasons:
+In a receive-path trial bench outside the repository (Verilator, six seeds,
+900 trials at most spacings) no search failed to align at spacings of 1 to
+9, 12, 16, 20, 64 and 1,024 frames, against 527 failed searches with the RTL
+of 55914fd over a similar sweep. The worst recovery at 1,024 frames was
+1,028 frames. One trial at a spacing of 4 overflowed once during its search
+and recovered with one realignment. A match at 10 words settles at the
+overflow limit of 12, so the limit leaves no word for drift. That rests on
+such full matches occurring only at spacings of 4 frames or less, where the
+first IDLE drop comes within 4 frames. It was seen in the trials and is not
+proved.
 
-- the late recoveries at a spacing of 4, whose cure (a rejoin that waits for
-  the passing lane, an order taken after the jump) is not written;
-- synthesis of the partition grows by 479 cells (12,020 to 12,499) and
-  61 um2 of cell area (2,661.7 to 2,722.6 um2 as scan twins), so that at
-  the frozen outline the starting utilization would be about 55.1% against
-  54% +-1 (computed from these areas, not measured by the check);
-- a trial layout of both levels with the change, with the partition's
-  outline grown to hold 54%, met timing (partition +24.1 ps setup and
-  +10.7 ps hold in the flow's own report, top +61.2 ps at SS and +2.3 ps at
-  FF by the finish stage's timing, flat setup +41.0 ps and hold +5.1 ps),
-  but failed the skew schedule check: a counter SRAM clock pin at +28.3 ps
-  and the forwarding-loop registers of bank 1 at up to -32.2 ps from the
-  tile's mean, against 20 ps.
+4 Trial layout
+==============
 
-That layout was not signed off and is not kept. Applying the change needs a
-round of clock balancing at the top and the frozen outline, and then both
-sign-off runs again.
+Both levels were laid out once with the change and the frozen outline, from
+the flow of commit 36d9f8d, and ``make checks`` was run on them. They were
+not signed off. The following table compares them with the released
+layouts.
+
+=================================== ================== ==================
+Figure                              Released (9ac00b8) With the change
+=================================== ================== ==================
+partition cells after synthesis     12,020             12,538
+partition starting utilization      54.00%             55.17%
+partition setup, SS (flow)          +22.4 ps           +20.3 ps
+partition hold, FF (flow)           +11.5 ps           +9.7 ps
+top setup, SS (finish timing)       +49.8 ps           +78.5 ps
+top hold, FF (finish timing)        +1.5 ps            +2.0 ps
+flat setup, SS / hold, FF           +34.5 / +5.9 ps    +25.7 / +5.5 ps
+tile CCLK insertion / skew, SS      420.3 / 36.8 ps    427.5 / 59.3 ps
+skew schedule, worst SRAM pin       20.0 ps            27.8 ps
+skew schedule, worst loop register  19.6 ps            38.6 ps
+=================================== ================== ==================
+
+Timing closes with the change, but two project checks fail: the starting
+utilization at the frozen outline (55.17% against 54% +-1) and the skew
+schedule (a counter SRAM clock pin at +27.8 ps and the forwarding-loop
+registers of bank 2 at -38.6 ps from the tile's mean, against 20 ps). The
+tree's balance of the SRAM buffers and loop gates at the top came out
+differently for an unchanged top netlist, because the partition's views
+changed. Applying the change therefore needs a round of clock balancing at
+the top, an answer on the utilization, and both sign-off runs again, and is
+left open.

@@ -74,9 +74,10 @@ Top sign-off, fifth (v15,    SIGNOFF PASS, 29 checks                      closur
 20b9b46)
 Release runs, both levels    SIGNOFF PASS with the release bars, 28 and   release_1.0.rst
 (b54d9c1)                    29 checks
-Lane spacing run            fails on the RTL of 55914fd (100 faults      lane_spacing.rst
-                             lost); with the candidate change, late at
-                             a spacing of 4 only
+Lane spacing run             fails on the RTL of 55914fd (100 faults      lane_spacing.rst
+                             lost); passes with the candidate change
+Trial layout with the        timing met; starting utilization 55.17%,     lane_spacing.rst
+candidate change             skew schedule 18.6 ps past its limit
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
@@ -102,10 +103,10 @@ The following items are open. The project's own misses also stand in
   of 5 and 6 take one IDLE interval more than 4 + 6 + N + 1 frames (up to 24
   and 26 frames), within 1,035. It stands in ``signoff/pending`` under
   ``bench_lane_spacing``. A candidate change of the search
-  (``patches/lane_order.patch``) loses no fault but is late at a spacing of
-  4, grows the partition past its frozen outline at 54%, and left the top's
-  skew schedule 12 ps out in a trial layout, so it is not applied
-  (lane_spacing.rst).
+  (``patches/lane_order.patch``) passes the run and the twelve runs, but a
+  trial layout with it raised the partition's starting utilization to
+  55.17% at the frozen outline and missed the skew schedule by up to
+  18.6 ps, so it is not applied (lane_spacing.rst).
 - Surviving mutants with written arguments, not proofs (design review,
   section 3): ``mode[1]`` and ``counts_equal`` of the lane search and
   ``arriving_select[3]`` of the slot credits in the partition, ``gray_after``

@@ -36,4 +36,5 @@ ci:
 	-$(MAKE) --no-print-directory ci-early
 	-$(MAKE) --no-print-directory ci-floorplan
 	-scripts/ci_step.sh init-command-case $(MAKE) --no-print-directory test-init-command
+	-scripts/ci_step.sh lane-order-patch $(MAKE) --no-print-directory bench-lane-spacing-patched
 	@scripts/ci_summary.sh $(CI_OUT)/steps.txt

@@ -57,9 +57,11 @@ an IDLE every 4, 7 or 8 frames (design review V3 and V4), three partition
 mutants and two top mutants survive with written arguments, not proofs, and
 the items in [runs/runs.rst](runs/runs.rst) section 3. The bench run
 `lane_spacing` (`make bench-lane-spacing`, outside sign-off's twelve runs)
-reproduces V4 and fails; a candidate change of the search
+reproduces V4 and fails. A candidate change of the search
 (`patches/lane_order.patch`, [runs/lane_spacing.rst](runs/lane_spacing.rst))
-is not applied. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
+passes it and the twelve runs, but in a trial layout it raised the
+partition's starting utilization to 55.17% at the frozen outline and missed
+the skew schedule, so it is not applied. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
 failed`, 13 minutes), and `make checks` passes in the clean checkout of
 commit `20b9b46`.
 
@@ -97,7 +99,7 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, and the init command check's failing case |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, the init command check's failing case, and the bench with the candidate lane search change |
 | `make bench-verilator`, `make bench` | the twelve bench runs in Verilator or in the simulator |
 | `make bench-lane-spacing`, `make bench-lane-spacing-patched` | the lane alignment run at short IDLE spacings (outside sign-off; it fails on the present search), on the RTL or on a copy with `patches/lane_order.patch` and the twelve runs |
 | `make model` | the Murphi models of the link and the bank pipeline (outside CI) |
