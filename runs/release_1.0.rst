@@ -56,3 +56,24 @@ was not checked by this run. The notes that sign-off printed (typical-only
 SRAM views, timing of the partition by its Liberty view at the top, the
 surviving mutants) are those recorded for commit 20b9b46 in the Closure of
 both levels record, section 5.
+
+2 Clean checkout of the release commit
+======================================
+
+Commit feba352 carries the release record and is tagged ``v1.0``. In a clean
+clone of it, whose build folder was a copy of the released layouts' folder,
+``make handoff`` gathered both hand-off folders (17 files for ``smi_port``,
+20 for ``gipping_smi``) after writing the hand-off constraints, and ``make
+handoff-readback`` passed all 12 level, corner and mode cases. ``make
+signoff`` then rebuilt no layout stage and gave the following verdicts, in 53
+minutes for both levels.
+
+::
+
+    SIGNOFF PASS smi_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gipping_smi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal the README's: setup +25.3 ps and hold +11.7 ps in the
+partition, +49.8 ps and +1.5 ps at the top, IR drop 0.63% and 1.83%, mutants
+28 of 30 and 19 of 20, and 29 of 30 and 19 of 20, line and branch coverage
+98.9% and 98.4%, and 99.1% and 98.8%.

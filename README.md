@@ -76,8 +76,10 @@ released.
 - Signed off: both levels pass sign-off with the release bars
   (`signoff run --release`), SIGNOFF PASS at `smi_port` with 28 checks and
   at `gipping_smi` with 29, in a clean clone of commit `b54d9c1` with no stage
-  rebuilt ([runs/release_1.0.rst](runs/release_1.0.rst)). `make checks` passes
-  on the same layouts, and `signoff/pending` was empty at the tag.
+  rebuilt ([runs/release_1.0.rst](runs/release_1.0.rst)). `make signoff` on a
+  clean checkout of `feba352` gave the same verdicts and figures, `make
+  handoff-readback` passed there, `make checks` passes on the same layouts,
+  and `signoff/pending` was empty at the tag.
 - Hand-off: `make handoff` builds both levels' views into `build/handoff/`
   (doc/integration.rst section 5), with the skew schedule, the hold-buffer
   report and the integration notes in the tile's folder.
