@@ -113,7 +113,10 @@ The following items are open. The project's own misses also stand in
   of one lane and the reset value of ``link_state`` at the top.
 - The top's hold margin at FF is thin (+1.5 ps at sign-off, on the write data
   into a counter SRAM whose view is typical only), and the skew schedule's
-  loop groups pass by 0.4 ps.
+  loop groups pass by 0.4 ps. The balance behind the schedule is fragile: in
+  the trial layout with the candidate lane search change, whose top netlist
+  was unchanged, a counter SRAM pin came out 27.8 ps and the loop registers
+  of bank 2 38.6 ps from the mean (lane_spacing.rst, section 4).
 - Sign-off counts 97,548 synthesized cells over all levels, in line with the
   specification's estimate of 98,000, but 84,996 placed instances at the top
   and 15,647 in each partition (its figure ``placed_cells``), so layout adds

@@ -61,17 +61,18 @@ reproduces V4 and fails. A candidate change of the search
 (`patches/lane_order.patch`, [runs/lane_spacing.rst](runs/lane_spacing.rst))
 passes it and the twelve runs, but in a trial layout it raised the
 partition's starting utilization to 55.17% at the frozen outline and missed
-the skew schedule, so it is not applied. A fresh clone of commit `67fda3a` passes CI (`ci: 9 passed, 0
-failed`, 13 minutes), and `make checks` passes in the clean checkout of
-commit `20b9b46`.
+the skew schedule, so it is not applied. A fresh clone of commit `63fe339`
+passes CI with an empty HOME (`ci: 10 passed, 0 failed`, 14 minutes), and
+`make checks` passes in the clean checkout of commit `20b9b46`.
 
 ## Release 1.0
 
 Release 1.0 is commit `feba352`, tagged `v1.0`. It ships the layouts of
 commit `9ac00b8`, which it rebuilds unchanged, and the figures above come
-from them. Later commits add the lane spacing run and the candidate change of
-the search as a patch, and leave the RTL, constraints and layouts as
-released.
+from them. Later commits add the lane spacing run, the candidate change of
+the search as a patch, and a partition floorplan that holds the frozen
+outline by setting, and leave the RTL, constraints and layouts as released
+(the partition rebuilds the same DEF, netlist, parasitics and views).
 
 - Signed off: both levels pass sign-off with the release bars
   (`signoff run --release`), SIGNOFF PASS at `smi_port` with 28 checks and
