@@ -12,6 +12,7 @@ all: handoff
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include flow/eco.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk

@@ -8,6 +8,7 @@ TOP_OWN_VIEWS  := $(TOP_DIR)/views
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_LEVELS := smi_port gipping_smi
 HANDOFF_MODES  := func shift
+HANDOFF_RELEASE ?= 1.0
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -136,7 +137,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@commit=$$(git rev-parse HEAD) && \
 	if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then commit=$$commit-dirty; fi && \
 	cd $(HANDOFF_DIR)/$*.new && files=$$(ls) && \
-	{ echo "commit $$commit"; md5sum $$files; } > MANIFEST.txt
+	{ echo "release $(HANDOFF_RELEASE)"; echo "commit $$commit"; md5sum $$files; } > MANIFEST.txt
 
 	@rm -rf $(HANDOFF_DIR)/$* && mv $(HANDOFF_DIR)/$*.new $(HANDOFF_DIR)/$*
 	@echo "handoff-$*: $(HANDOFF_DIR)/$* holds $$(ls $(HANDOFF_DIR)/$* | wc -l) files"

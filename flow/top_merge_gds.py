@@ -114,6 +114,10 @@ if empty:
     sys.stderr.write("merge_gds: no shapes on %s\n" % " ".join(empty))
     sys.exit(1)
 
-layout.write(gds_file)
+# Without time stamps the same layout always gives the same file, so a
+# stage that reads the GDS is redone only when the layout changes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("merge_gds: %d cell layouts from the kit, partition from %s, top %s, written to %s"
       % (replaced, port_gds, top.name, gds_file))

@@ -108,11 +108,9 @@ test-init-command: $(BENCH_OUT)/files.f
 # ----------------------------------------------------------------------------
 # Lane alignment at short IDLE spacings
 # ----------------------------------------------------------------------------
-# This run is not one of the twelve of sign-off. It fails on the present lane
-# search (design review, V4). The patched target runs it, with the twelve, on
-# a copy of the RTL that carries the candidate change of the search.
-LANE_PATCH := patches/lane_order.patch
-LANE_COPY  := $(BENCH_OUT)/lane_order
+# The run of release 1.0's search, outside its twelve runs, fails there
+# (design review, V4). Release 1.1 runs it in its own sign-off list, on the
+# patched RTL (flow/eco.mk).
 
 # $(call lane_spacing,SIMULATION,LOG)
 define lane_spacing
@@ -125,19 +123,6 @@ define lane_spacing
 	fi
 endef
 
-.PHONY: bench-lane-spacing bench-lane-spacing-patched
+.PHONY: bench-lane-spacing
 bench-lane-spacing: $(BENCH_VERILATOR)
 	$(call lane_spacing,$(BENCH_VERILATOR),$(BENCH_OUT)/verilator-lane_spacing.log)
-
-bench-lane-spacing-patched: $(BENCH_OUT)/files.f
-	@rm -rf $(LANE_COPY) && mkdir -p $(LANE_COPY)
-	@cp -r rtl $(LANE_COPY)/rtl
-	@patch -s -d $(LANE_COPY) -p0 < $(LANE_PATCH) || { echo "lane_order: $(LANE_PATCH) does not apply"; exit 1; }
-	@sed 's#^rtl/#$(LANE_COPY)/rtl/#' $(BENCH_OUT)/files.f > $(LANE_COPY)/files.f
-	@grep -qx '$(LANE_COPY)/rtl/rx_align.v' $(LANE_COPY)/files.f || { echo "lane_order: rx_align.v not in the file list"; exit 1; }
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	    --top-module $(BENCH_TOP) -Itb --Mdir $(LANE_COPY)/verilator \
-	    -f $(LANE_COPY)/files.f > $(LANE_COPY)/verilator.log 2>&1 \
-	    || { tail -20 $(LANE_COPY)/verilator.log; exit 1; }
-	@$(MAKE) --no-print-directory bench-verilator BENCH_VERILATOR=$(LANE_COPY)/verilator/V$(BENCH_TOP) BENCH_OUT=$(LANE_COPY)
-	$(call lane_spacing,$(LANE_COPY)/verilator/V$(BENCH_TOP),$(LANE_COPY)/verilator-lane_spacing.log)
