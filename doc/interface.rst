@@ -208,33 +208,27 @@ every state, replay included, ahead of waiting responses.
 Each lane has a 16-entry elastic buffer, written on the port's `rxclk` and read
 on `cclk`. Lane skew of up to 4 beats between any two lanes is tolerated.
 After a reset of either domain, and after 4 consecutive frames with CRC errors,
-the port searches for alignment. Each lane stops at the first lane marker that
-it reads. When every lane has stopped and all four markers carry the same
-count, the lanes are aligned and frame assembly starts with the next beat 0.
-A lane whose marker count is older than the others' reads on to its next
-marker. A count b is newer than a count a when (b - a) mod 8 is 1 to 3. Where
-two lanes hold counts exactly 4 apart, the lane with more unread words is the
-older one. A search never aligns lanes on markers of different frames, and it
-counts as one realignment however many markers it takes. Frames are ignored
-during the search.
+the port searches for alignment. Every lane starts at its own write pointer and
+stops at the first lane marker that it reads. When every lane has stopped, all
+four markers carry the same count and no two lanes are more than 4 words apart
+in their buffers, the lanes are aligned and frame assembly starts with the next
+beat 0. All lanes are written on the same `rxclk` edge, so the read positions
+of the lanes can be compared directly. Frames are ignored during the search,
+and a search counts as one realignment however many markers it takes.
 
-Recovery from a fault (a lane slip, a receive reset or four frames in error)
-takes at most 1,035 frames from the first frame in error: 4 frames to detect
-it, up to 6 frames already in the buffers, up to 1,024 frames to the next IDLE
-or LINK_INIT after the one that the new search cuts, and the frame after it.
-The bound holds only where no payload or CRC word repeats a lane marker. The
-present search does not meet it in two cases, which stand open in the design
-review (V3, V4):
-
-* Payloads that repeat a lane marker with the count of the next IDLE can make
-  every new search settle wrongly, so recovery is then unbounded. Only lane 3
-  carries the frame type, and no rule of the search can tell such a copy from
-  the true marker.
-* With an IDLE every 4, 7 or 8 frames the search can start again in step with
-  the IDLEs and never align. At a spacing of 4 the RTL reads on both lanes of
-  counts exactly 4 apart, unlike the rule above. With an IDLE every 5 or 6
-  frames a search can also take one IDLE interval more than 4 + 6 + N + 1
-  frames for a spacing of N, though not more than 1,035 frames.
+A count b is newer than a count a when (b - a) mod 8 is 1 to 3. Where two lanes
+hold counts exactly 4 apart, the lane with more unread words holds the older
+one. A lane whose count is older than another stopped lane's reads on to its
+next marker. It steps one whole frame a cycle until only one word is visible,
+and from there it reads every word. The lane thus catches up with the writer
+and leaves no extra fill in the lanes that wait for it. Because the stride ends
+at the writer, a lane that stopped on a copy of its marker in the other beat of
+a frame still stops on its true marker in the first IDLE or LINK_INIT written
+after that. A count is not compared by a lane that reads more than 4 words
+ahead of it, since such a lane has passed that frame. A lane that another lane
+has passed in this way, and that sees no newer count, starts again at its own
+write pointer. A lane whose buffer overflows makes every lane start again,
+within the same realignment.
 
 When the lanes are aligned, the port reads one beat from every lane each cycle.
 If any lane has no visible data, the read waits a cycle. When the next frame is
@@ -243,6 +237,38 @@ drops that frame by advancing all four read pointers past both its beats in one
 cycle. This absorbs the 0.41 beat that a 200 ppm faster `rxclk` adds in 1,024
 frames. A dropped frame's acknowledge is lost, which the cumulative acknowledge
 tolerates.
+
+Every IDLE or LINK_INIT frame that is read and not dropped must show the four
+lane markers with one count. When two such frames in a row fail this check,
+the alignment is taken as one on a copy of a marker and the port searches
+again, so a single corrupted frame does not start a search. An alignment that
+fails this check, or whose first four frames all fail the CRC, is a failed
+alignment. The lane offsets (the read positions of lanes 1 to 3 relative to
+lane 0) of the last two failed alignments are kept until an alignment delivers
+5 frames with no realignment, or until a receive reset. Each search refuses at
+most one match with each set of kept offsets, and the lanes with the most
+unread words read on from it.
+
+Recovery from a fault (a lane slip, a receive reset or four frames in error)
+takes at most 4 + 6 + N + 1 frames for an IDLE or LINK_INIT every N frames,
+and thus at most 1,035 frames, counted from the first frame in error to the
+first frame accepted. This is 4 frames to detect the fault, up to 6 frames
+already in the buffers, up to N frames to the next IDLE or LINK_INIT after the
+one that the new search cuts, and the frame after it. The bound holds where no
+word on the link repeats a lane marker with the count of a nearby IDLE.
+
+Only lane 3 carries the frame type, so a copy of a marker within 4 words of
+the true one can be taken for it. An alignment on a copy whose frames fail the
+CRC adds at most 4 + 6 + N + 1 frames. Where the words of the copied lane
+repeat from frame to frame, the frames pass the CRC and are delivered
+correctly. Such an alignment ends at the second checked IDLE or LINK_INIT after
+the words change, or at the fourth CRC error, and thus within 2N frames of the
+change plus one interval for each dropped frame. For arbitrary content
+neither the number of false alignments in one recovery nor the recovery time
+has a bound, which stands open in the design review (V3). The skew window
+admits many wrong lane offsets, for example four for a copy of the lane 2
+marker in the sequence and acknowledge word, and a memory of two offsets
+cannot refuse three that recur in turn.
 
 4.4 Credits
 -----------

@@ -1,0 +1,2 @@
++test=lane_payload +size=full
++test=lane_payload +size=signoff
