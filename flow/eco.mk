@@ -186,7 +186,17 @@ eco-checks: eco
 	$(MAKE) --no-print-directory checks BUILD=$(ECO_DIR) \
 	    RESET_FILES="$(ECO_TOP_FILES) $(wildcard rtl/models/*.v) scripts/clock_gate_cells.v" || status=1; \
 	echo "=== check-eco-area"; $(MAKE) --no-print-directory check-eco-area || status=1; \
+	echo "=== check-eco-top"; $(MAKE) --no-print-directory check-eco-top || status=1; \
 	exit $$status
+
+# The top of release 1.1 is release 1.0's, file for file
+.PHONY: check-eco-top
+check-eco-top:
+	@failed=0; for file in final.def final.v $(foreach c,SS TT FF,final_$(c).spef); do \
+	    if cmp -s $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file; then echo "PASS  gipping_smi: $$file equals release 1.0's"; \
+	    else echo "FAIL  gipping_smi: $(ECO_TOP_DIR)/$$file differs from $(TOP_DIR)/$$file"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check_eco_top: all passed"; else echo "check_eco_top: $$failed FAILED"; exit 1; fi
 
 # The starting utilization is the frozen floorplan's, which check-utilization
 # reports. This gives the area that the patch adds and the final density of

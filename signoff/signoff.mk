@@ -4,20 +4,43 @@
 # ============================================================================
 
 LEVELS      := smi_port gipping_smi
+ECO_LEVELS  := smi_port_eco gipping_smi_eco
 export CI_OUT := $(BUILD)/ci
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
-# Whole sign-off, one level after the other, partition first
-.PHONY: signoff
-signoff: views finish-gipping_smi
+# Sign-off of release 1.1: release 1.0 is built, the patch is applied, and
+# each level's patched layout is signed off, partition first, and then the
+# project's checks run on it. Every step runs, and any failure fails the target.
+.PHONY: signoff signoff-1.0 eco-frozen-check
+signoff: eco eco-frozen-check
+	@status=0; \
+	for level in $(ECO_LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Sign-off of the release 1.0 layouts
+signoff-1.0: views finish-gipping_smi
 	signoff run signoff/smi_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 	signoff run signoff/gipping_smi.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
-# Function checks of each level
+# The committed frozen table must be the one that the patch stage gives
+eco-frozen-check: $(ECO_PORT_DIR)/final.odb
+	@python3 flow/eco/frozen_table.py $(ECO_PORT_DIR)/eco_changes.txt $(ECO_PORT_DIR)/smi_port_eco_frozen.toml > /dev/null
+	@cmp -s $(ECO_PORT_DIR)/smi_port_eco_frozen.toml signoff/smi_port_eco_frozen.toml || \
+	    { echo "eco: signoff/smi_port_eco_frozen.toml differs from the patch's change record; run make eco-frozen-table"; exit 1; }
+	@echo "eco: the frozen table matches the patch's change record"
+
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_PORT_DIR)/final.odb
+	python3 flow/eco/frozen_table.py $(ECO_PORT_DIR)/eco_changes.txt signoff/smi_port_eco_frozen.toml
+
+# Function checks of each level, on the patched RTL and bench that ship
 .PHONY: ci-function
-ci-function:
-	@status=0; for level in $(LEVELS); do \
+ci-function: eco-rtl
+	@status=0; for level in $(ECO_LEVELS); do \
 	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || status=1; \
 	done; exit $$status
 
@@ -36,5 +59,6 @@ ci:
 	-$(MAKE) --no-print-directory ci-early
 	-$(MAKE) --no-print-directory ci-floorplan
 	-scripts/ci_step.sh init-command-case $(MAKE) --no-print-directory test-init-command
-	-scripts/ci_step.sh lane-order-patch $(MAKE) --no-print-directory bench-lane-spacing-patched
+	-scripts/ci_step.sh eco-init-command-case $(MAKE) --no-print-directory eco-test-init-command
+	-scripts/ci_step.sh eco-lane-search $(MAKE) --no-print-directory eco-bench-lane-search
 	@scripts/ci_summary.sh $(CI_OUT)/steps.txt
