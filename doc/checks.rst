@@ -45,6 +45,20 @@ Command                            Measures                              Limit  
                                    its flat timing, every port           port
 ================================== ===================================== ==================== ====================================
 
+Release 1.1's layouts are checked by ``make eco-checks``, which runs every
+check above on them (``BUILD=build/eco``) and two checks of the patch. The
+following table lists those two.
+
+================================== ===================================== ==================== ====================================
+Command                            Measures                              Limit                Script
+================================== ===================================== ==================== ====================================
+``make check-eco-area``            standard-cell area that the patch     2% (the patch's      ``scripts/eco_area.tcl``,
+                                   adds to the partition, and its final  written estimate)    ``scripts/eco_area.py``
+                                   density beside it
+``make check-eco-top``             the patched top's DEF, netlist and    equal                ``flow/eco.mk``
+                                   parasitics against release 1.0's
+================================== ===================================== ==================== ====================================
+
 2 Methods
 =========
 
@@ -206,4 +220,13 @@ utilization              east partition moved 6 um east
 grid vias                one supply via with an M4 enclosure 96 nm tall added
                          to the routed partition
 partition views          the slow view held against the fast corner
+patch area               a limit of 0.5% (``make test-check-eco-area``)
 ======================== =====================================================
+
+The patch stage checks itself: after routing, the patched partition is
+simulated against the patched netlist on random and biased words and must
+agree at every sink. That compare found 22 and then 62 differing sinks in a
+first form of the stage (release 1.1 record, section 3). ``make
+eco-frozen-check`` fails when the committed frozen table differs from the one
+that the patch's change record gives; it failed on a copy of the table with
+one removed register left out.

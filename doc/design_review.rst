@@ -8,7 +8,10 @@ Gipping-SMI design review
 The plan was reviewed against the statement of work before design work
 started, and again where the protocol models found a case that fails. Each
 finding names a case that fails, and the plan was corrected. Findings V1 to V3
-came from directed bench runs after the first sign-off. The following table
+came from directed bench runs after the first sign-off. Findings L1 to L4 came
+from a review of the candidate change of the lane search against the interface
+specification (sections 3.3 and 4.3), and L5 from the lane search model, before
+release 1.1. Each was checked against the RTL before it was fixed. The following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
 name of the rule, assertion or property.
@@ -255,11 +258,12 @@ name of the rule, assertion or property.
        shifted copy of the true ones, and the search can settle wrongly
        after every new start.
      - serious, open
-     - Not fixed. Only lane 3 carries the frame type, so no rule of the
-       search can tell such a copy from the true marker; a CRC-checked trial
-       of lane offsets or a scrambled payload would be needed. Recovery is
-       therefore not bounded for such payloads (interface specification,
-       section 4.3). In a receive-path trial bench outside the repository, 15
+     - Not fixed in release 1.0. Only lane 3 carries the frame type, so no
+       rule of the search can tell such a copy from the true marker. Release
+       1.1 bounds the copies that ordinary traffic makes (L2) and ends an
+       alignment on a copy at the second failed IDLE check, but for payloads
+       that repeat markers on several lanes the number of false alignments
+       stays unbounded (interface specification, section 4.3). In a receive-path trial bench outside the repository, 15
        of 30 lane slips under such payloads had not recovered after 12,000
        frames.
      - ``+test=resets`` (receive resets under lane marker payloads, figure
@@ -272,24 +276,104 @@ name of the rule, assertion or property.
        and the lane with more unread words as the older. At 7 and 8 the new
        start after a lane overflow or a misalignment cuts the next IDLE each
        time.
-     - serious, open
-     - Not fixed. In the same trial bench, 20 to 39 of 150 trials at these
+     - serious, fixed in release 1.1
+     - Fixed in release 1.1 by the search of L1 to L4. In the same trial
+       bench, 20 to 39 of 150 trials at these
        spacings never aligned. The specification's rule for counts 4 apart
        removed the failures at a spacing of 4 in a scratch copy of the RTL;
        the spacings of 7 and 8 need new lane-ordering and restart rules in
        the search. With both fixed and no marker-like payload, recovery
        takes at most 4 + 6 + 1,024 + 1 = 1,035 frames from the first frame
        in error (1,032 measured over about 9,000 trials). A candidate change
-       of the search (``patches/lane_order.patch``) orders the stopped lanes
+       of the search (a patch at release 1.0, since replaced by the release
+       1.1 patches) orders the stopped lanes
        by read pointer, sends a lane left behind to its own write pointer,
        and compares counts 4 apart as the specification states. With it the
        lane spacing run passes at every spacing. A trial layout with it met
        timing but raised the partition's starting utilization to 55.17% at
        the frozen outline and missed the skew schedule by up to 18.6 ps, so
-       it is not applied (Lane alignment at short IDLE spacings record).
-     - ``make bench-lane-spacing`` (run ``lane_spacing``, outside the twelve
-       runs of sign-off), which fails; ``make bench-lane-spacing-patched``
-       with the change, which passes
+       it was not applied to release 1.0 (Lane alignment at short IDLE
+       spacings record).
+     - ``+test=lane_spacing`` in the release 1.1 sign-off list (passes);
+       ``make bench-lane-spacing`` on release 1.0's RTL, which fails
+   * - L1
+     - The candidate change accepts a match at a fill of 10. At +200 ppm with
+       one lane 4 beats late, IDLE B 4 frames after IDLE A and IDLE C 1,024
+       frames after B, a CRC burst starts a search that cuts A on the early
+       lanes. They stop at B and wait while the late lane reads its backlog,
+       so they hold 12 visible words at the match, and over the 2,048 cycles
+       to C a lane can overflow and start a search in mid-traffic. Refusing
+       the match instead waits for C, 1,039 frames, past the bound.
+     - serious
+     - A lane that holds an older count resumes and steps a whole frame a
+       cycle, reading only the words that can hold its marker, until only one
+       word is visible, so it drains its backlog instead of leaving it in the
+       waiting lanes. No fill figure enters the match and there is no fill
+       limit. Confirmed: the candidate fails the L1 run (2 of 16 faults start
+       a later search).
+     - ``+test=lane_gaps`` (IDLE gaps alternating between 1,024 and 4 frames
+       at +200 ppm, bound and no later search), sign-off list and
+       ``make eco-bench-lane-search``
+   * - L2
+     - Lane 2 carries frame bits 111:96 in beat 0. With a sequence number
+       of 0xBC and an acknowledge of 0x80 to 0xB8 in steps of 8 that word
+       equals a lane 2 marker, 3 words before the true one. At a spacing of
+       8 with no skew every IDLE carries the same count, the lanes align a
+       frame apart, four CRC errors follow, and the next search can settle
+       on the same copy (the seed-3 ``ppm_fast`` failure). This is ordinary
+       traffic.
+     - serious, partly open
+     - An aligned IDLE check (every IDLE or LINK_INIT read must show the
+       four markers with one count, two failures in a row start a search)
+       and a memory of the lane offsets of the last two failed alignments,
+       each refused once in the next search, cleared after 5 good frames
+       and on a receive reset. The sequence number case recovers in at most
+       38 frames. Payloads that repeat markers on several lanes still give
+       unbounded recoveries (V3): three designs were tried, the last a
+       per-lane verdict from the IDLE check, which the CRC-ended alignments
+       never reach. Listed as ``bench_lane_payload`` in signoff/pending.
+     - ``+test=lane_header`` (sign-off list); ``+test=lane_payload``
+       (``make eco-bench-lane-payload``, fails); ``ppm_fast`` over six seeds
+   * - L3
+     - The candidate masks the overflow test for two cycles after a jump but
+       not the crowding test. At a spacing of 4 a lost lane restarts the
+       search with fills of 13, 12, 9 and 8. The lanes stop on the IDLE's
+       markers on the first edge, but the fill figures still hold their old
+       values, the crowding test rises and a correct IDLE is given up.
+     - moderate
+     - The match uses pointer order flags of settled lanes, which are exact
+       once the lanes have stopped, and no fill figure. The overflow test is
+       masked for two cycles after a lane's own jump. Confirmed by reading
+       the candidate; the exact fills were not reached from the tile's
+       pins in 6,400 random faults.
+     - ``+test=lane_restart`` (the restarts of a random sweep that gave a
+       refused crowded match with the candidate), sign-off list
+   * - L4
+     - The trial re-layout of the candidate grew the partition to 12,538
+       synthesized cells, raised its starting utilization to 55.17 % at the
+       frozen outline and moved the top's tree balance to 27.8 and 38.6 ps
+       against the 20 ps match, with an unchanged top netlist.
+     - serious
+     - The change goes into the routed partition of release 1.0 as a
+       functional patch (release 1.1 record), and the logic is trimmed: six
+       pair subtractors give both directions of the lane order, and the fill
+       spread compare, the crowding limit and the stale-pass rule are gone.
+       The patched RTL synthesizes to 12,374 cells.
+     - ``make check-eco-area``, ``make check-skew-schedule`` and
+       ``make check-utilization`` on the patched layouts
+   * - L5
+     - Found by the lane search model on the search of L1 and L2. A lane 2
+       copy with the count one older than the next IDLE's, in beat 0 of the
+       last frame before an IDLE (sequence 0xBC, acknowledge 0x80 +
+       8(c - 1)), stops lane 2, which resumes and strides at beat-0
+       positions, so it never reads its beat-1 marker again. The other lanes
+       start again every IDLE interval and the search never ends.
+     - serious
+     - The stride ends once only one word is visible, and the lane then
+       reads every word, so it stops on its true marker in the first IDLE
+       written after the copy.
+     - ``+test=lane_traces`` (the model's counterexamples, this case on all
+       four ports), sign-off list; ``model/lane_search.m``
 
 2 Results of the directed runs
 ==============================
@@ -333,7 +417,49 @@ simulator (``make bench``). The following table gives the results.
        recover until a far-end restart. Recoveries later than 4 + 6 + N + 1
        frames also occur at spacings of 5 and 6 (up to 24 and 26 frames),
        within 1,035 frames. Spacings of 2, 3 and 16 pass. With the
-       candidate change every spacing passes.
+       candidate change every spacing passes. On release 1.1 the run passes
+       at full size (1,056 faults) and at the sign-off size (264 faults), with
+       no fault late or lost and the worst recovery 20 frames, at a spacing
+       of 16.
+
+The following table gives the directed runs of release 1.1, on its patched
+RTL and bench in Verilator, at full size (``make eco-bench-lane-search`` and
+``make eco-bench-lane-payload``). A recovery is late past 4 + 6 + N + 1
+frames plus one, for an IDLE every N frames. The lane search tests record
+gives each run's cases and its results on the other forms of the search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - No.
+     - Run
+     - Result on release 1.1
+   * - L1
+     - ``+test=lane_gaps``
+     - Passes: 16 faults, none late or lost, worst 10 frames, no later
+       search over 1,100 frames. The candidate change failed it (2 faults
+       started a later search).
+   * - L2
+     - ``+test=lane_header``
+     - Passes: 28 faults, worst 38 frames. Release 1.0 lost 16.
+   * - L2, V3
+     - ``+test=lane_payload``
+     - Fails: of 28 faults 2 never recover, 3 take more searches than the
+       run allows and 4 see a later search.
+   * - L3
+     - ``+test=lane_restart``
+     - Passes: worst 12 frames. The exact fills of the finding were not
+       reached from the pins.
+   * - L5
+     - ``+test=lane_traces``
+     - Passes: the model's counterexamples and the sequence number copy of
+       L5 on all four ports, worst 20 frames against 19 plus one. Versions 2
+       and 3 of the search lost every fault of the L5 case.
+   * - L2
+     - ``+test=ppm_fast +seed=1`` to ``6``
+     - Pass. ``+seed`` does not reproduce the failure of
+       ``+verilator+seed+3`` on release 1.0, which passes on release 1.1.
 
 3 Surviving mutants
 ===================

@@ -22,14 +22,18 @@ the design plan is 10% of the standard-cell area at each level.
 2 Figures
 =========
 
-The following table gives the hold buffers of the routed layouts of commit
-9ac00b8 (partition and top layout v15), by cell type, from
-``make check-hold-buffers``.
+The following table gives the hold buffers of release 1.1, by cell type, from
+``make eco-checks`` (``check-hold-buffers`` on the patched layouts). The top
+is the routed top of release 1.0 (commit 9ac00b8, layout v15). The partition
+is release 1.0's with the lane search patch, whose repair added 48 hold
+buffers while 2 went with the old search's dead logic (release 1.1 record).
+Release 1.0's partition held 1,935 and 333 of the two types, 5.83% of its
+standard-cell area.
 
 ============ ================== ======= ============
 Level        Cell               Count   Area (um2)
 ============ ================== ======= ============
-smi_port     BUFx2_ASAP7_75t_R  1,935   141.06
+smi_port     BUFx2_ASAP7_75t_R  1,981   144.41
 smi_port     BUFx4_ASAP7_75t_R  333     33.99
 gipping_smi  BUFx2_ASAP7_75t_R  6,765   493.17
 gipping_smi  BUFx4_ASAP7_75t_R  2,579   263.21
@@ -42,9 +46,9 @@ which counts the partition four times.
 Level                           Buffers  Buffer area  Standard-cell  Share
                                          (um2)        area (um2)
 =============================== ======== ============ ============== =======
-smi_port, one copy              2,268    175.0        3,001.5        5.83%
+smi_port, one copy              2,314    178.4        3,053.3        5.84%
 gipping_smi, own cells          9,344    756.4        13,306.4       5.68%
-tile, top and four partitions   18,416   1,456.4      25,312.4       5.75%
+tile, top and four partitions   18,600   1,470.0      25,519.6       5.76%
 =============================== ======== ============ ============== =======
 
 3 Hold slack
@@ -56,10 +60,10 @@ bought, on the same layouts.
 ================================== ========== ==========================================
 Timing                             Slack      Run
 ================================== ========== ==========================================
-partition alone, sign-off          +11.7 ps   whole sign-off of smi_port, commit 9ac00b8
+partition alone, sign-off          +12.3 ps   whole sign-off of smi_port-eco (release 1.1)
 top through the partition's views  +1.5 ps    final timing of the flow (equal to sign-off's
                                               slack check on the same layout)
-flat tile                          +5.9 ps    ``make check-flat-timing``, FF session
+flat tile                          +5.9 ps    ``make eco-checks``, flat timing, FF session
 ================================== ========== ==========================================
 
 The top's worst hold path is the write data into a counter SRAM

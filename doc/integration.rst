@@ -11,9 +11,13 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
-Every figure below names the run that measured it. The layouts are those of
-commit 9ac00b8 (partition, and top layout v15), which the hand-off views of
-section 5 are made from.
+Every figure below names the run that measured it. Release 1.1 is the layout
+of commit 9ac00b8 (partition, and top layout v15) with a functional patch of
+the partition's lane search. The top's netlist, DEF and parasitics are
+release 1.0's files, and the partition keeps its pins, outline, LEF and clock
+tree. Figures of commit 9ac00b8 below therefore hold for release 1.1 unless
+section 1.4 gives another, and the hand-off views of section 5 are release
+1.1's.
 
 1.1 Outline and placement
 -------------------------
@@ -68,6 +72,29 @@ supply          ``VDD``, ``VSS``                       top, M7   17 straps each 
 ``htrans[0]`` is not read, because a register slave answers every transfer
 alike. The receive clock and reset pins lie amid the receive data pins of
 their port.
+
+1.4 Release 1.1
+---------------
+
+The following table gives the figures of the partition that the patch moved
+(release 1.1 record), and the runs that measured them on the patched layouts.
+The tile's flat timing, clocks and skew schedule did not move.
+
+======================================= =============== =============== ==========================================
+Figure                                  Release 1.0     Release 1.1     Run
+======================================= =============== =============== ==========================================
+partition setup slack, func, SS         +25.3 ps        +26.6 ps        sign-off of ``smi_port-eco``
+partition hold slack, func, FF          +11.7 ps        +12.3 ps        sign-off of ``smi_port-eco``
+partition setup slack, shift, SS        +264.7 ps       +229.0 ps       sign-off of ``smi_port-eco``
+partition placed cells                  15,647          15,943          sign-off of ``smi_port-eco``
+partition synthesized cells             12,020          12,374          sign-off of ``smi_port-eco``
+partition cclk skew, own report, SS     10.6 ps         15.0 ps         the partition's final report
+partition registers                     5,187           5,270           synthesis
+longest partition scan chain            442 flops       502 flops       ``make eco-checks`` (scan shift)
+top setup / hold, registers             +49.8 / +1.5 ps +49.8 / +1.5 ps the top's final timing with patched views
+flat setup at SS / hold at FF           +34.5 / +5.9 ps +34.5 / +5.9 ps ``make eco-checks``
+cclk insertion / skew at SS             420.3 / 36.8 ps 420.3 / 36.8 ps ``make eco-checks``
+======================================= =============== =============== ==========================================
 
 2 Clocks and resets
 ===================
@@ -356,8 +383,10 @@ address and write flag of the register request are listed with their reason
 and not verified by it. The sign-off exception check found a reason on every
 exception and a path through each (18 at the top in the sign-off of commit
 20b9b46, 10 in the partition), and names the two-cycle paths as needing the
-project's own proof, which is the ``core_regs`` assertion. From a random
-start state that assertion fires at 1 ns (section 8.2). The layout flow
+project's own proof, which is the ``core_regs`` assertion. In release 1.0
+it fired at 1 ns from a random start state, because it judged samples taken
+before the reset had reached ``core_regs``. Release 1.1 arms it only after a
+reset, and it still fires on its failing case. The layout flow
 also relaxes ``scan_en`` to a maximum delay of 2000 ps at the top and 800 ps
 in the partition, with no hold check. Neither sign-off nor the hand-off
 files apply this, so they hold ``scan_en`` at its mode's value.
@@ -387,14 +416,16 @@ The chains are plain mux-D chains with no compression, stitched in the layout
 after global placement, and each holds the flops of one clock only, so the
 tester shifts it with that clock and no lockup latch is needed. The design
 plan, section 7.2, limits a chain to 600 flops. The following table gives the
-chains of the layouts of commit 9ac00b8, from the stitch report of each
-level. Partition n uses its own scan bits 0 to 11, which the top brings to
-tile bits 12n to 12n + 11.
+chains of release 1.1, from the stitch report of the top and the chains
+traced again in the patched partition (``scan_chains.txt`` of the patch
+stage). The patch's 87 new and 4 removed registers all fell in partition
+chains 0 and 1, which held 442 flops each in release 1.0. Partition n uses its own scan bits
+0 to 11, which the top brings to tile bits 12n to 12n + 11.
 
 =============== ==================== ========= ======= ================================
 Level           Tile bits            Clock     Chains  Flops a chain
 =============== ==================== ========= ======= ================================
-partition n     12n to 12n + 8       cclk      9       442 (eight chains), 441 (one)
+partition n     12n to 12n + 8       cclk      9       502, 465, 442 (six chains), 441
 partition n     12n + 9 to 12n + 11  rxclk n   3       404, 404, 402
 top             48 to 78             cclk      31      531 (thirty chains), 510 (bit 78)
 top             79                   hclk      1       101
@@ -685,24 +716,24 @@ Liberty views passes through an SRAM.
 8.1 Runs
 --------
 
-The following table gives the runs that these notes rest on, all on the
-layouts of commit 9ac00b8, or on its RTL for the last two. The Closure of
-both levels record, section 5, and the Gipping-SMI runs give their history.
+The following table gives the runs that these notes rest on, on the layouts
+of release 1.1 (commit 9ac00b8's with the lane search patch) unless the run
+names release 1.0. The release 1.1 record and the Gipping-SMI runs give their
+history.
 
 =============================================== ================================================
 Run                                             Result
 =============================================== ================================================
-sign-off of commit 20b9b46, ``smi_port``        SIGNOFF PASS, 28 checks
-sign-off of commit 20b9b46, ``gipping_smi``     SIGNOFF PASS, 29 checks
-release runs of commit b54d9c1, both levels     SIGNOFF PASS with the release bars (28 and
-                                                29 checks)
-``make check-flat-timing``                      setup +34.5 ps at SS, hold +5.9 ps at FF
-``make check-clocks``                           all five clocks within their limits
-``make check-skew-schedule``                    every candidate within 20 ps of 0 ps
-``make check-scan-shift``                       80 chains at the top and 12 in the partition,
+sign-off of ``smi_port-eco``                    SIGNOFF PASS, 29 checks
+sign-off of ``gipping_smi-eco``                 see the README of the release
+sign-off of commit 20b9b46, release 1.0         SIGNOFF PASS at both levels (28 and 29 checks)
+``make eco-checks``, flat timing                setup +34.5 ps at SS, hold +5.9 ps at FF
+``make eco-checks``, clocks                     all five clocks within their limits
+``make eco-checks``, skew schedule              every candidate within 20 ps of 0 ps
+``make eco-checks``, scan shift                 80 chains at the top and 12 in the partition,
                                                 no wrong bit
-``make check-reset-x``                          no unknown cycle
-``make test-init-command``                      the ``core_regs`` assertion fires as expected
+``make eco-checks``, four-state reset           no unknown cycle, on the patched RTL
+``make eco-test-init-command``                  the ``core_regs`` assertion fires as expected
 =============================================== ================================================
 
 8.2 Open items
@@ -711,25 +742,20 @@ release runs of commit b54d9c1, both levels     SIGNOFF PASS with the release ba
 The following items are open, as the Gipping-SMI runs, section 3, records
 them.
 
-- Lane alignment (Gipping-SMI design review, findings V3 and V4). Payloads that repeat a lane marker
-  with the count of the next IDLE can make every new search settle wrongly,
-  and an IDLE every 4, 7 or 8 frames can keep the search from aligning, so
-  recovery is not bounded in these cases. The bound of 1,035 frames holds
-  only once both are fixed.
-- Surviving mutants with written arguments, not proofs: ``mode[1]`` and
-  ``counts_equal`` of the lane search and ``arriving_select[3]`` of the slot
-  credits in the partition, ``gray_after`` of one lane and the reset value of
-  ``link_state`` at the top.
+- Lane alignment under marker payloads (Gipping-SMI design review, findings
+  V3 and L2). Payloads that repeat the next IDLE's lane markers on several
+  lanes, one a frame late, can make the search settle on copies again and
+  again, so recovery has no bound for such content. Elsewhere recovery takes
+  at most 4 + 6 + N + 1 frames for an IDLE every N frames (interface
+  specification, section 4.3).
+- Surviving mutants with written arguments, not proofs (design review,
+  section 3).
 - The top's hold margin at FF is thin (+1.5 ps, on the SRAM write data of
-  section 7), and the skew schedule's loop groups pass by 0.4 ps.
-- Sign-off counts 97,548 synthesized cells over both levels, in line with
-  the estimate of 98,000, but 84,996 placed instances at the top and 15,647 in
+  section 7), and the skew schedule passes at 20.0 ps against 20 ps.
+- Sign-off counts about 98,000 synthesized cells over both levels, in line
+  with the estimate, but 84,996 placed instances at the top and 15,943 in
   each partition. Most of the cells that layout adds are buffers on the long
   crossbar wires.
 - A request that waits for one counter is served by its bank within 35
   cycles with five requesters (interface specification, section 5.3), where
   the plan had six cycles.
-- With a random start state and seeds 4 or 5, the init command assertion of
-  ``core_regs`` (section 3.4) fires at 1 ns in every run, while sign-off's
-  start state passes. With seed 3 the run ``ppm_fast`` fails on a lane that stopped on a
-  request header word that looks like a marker (V3).

@@ -275,3 +275,222 @@ rests on the argument given.
 - The status CORRECTED, counter values beyond one bit and INC addends other
   than 1.
 - Three or more requesters in one bank, and ``cfg_enable``.
+
+8 Lane search model
+===================
+
+8.1 Contents
+------------
+
+``model/lane_search.m`` holds the read side of the lane search of one port
+(``rtl/rx_align.v``) cycle by cycle. The constant ``RULES`` selects the
+released search (0) or the revised search (1), which are compared in section
+8.3. Each firing of the rule "beat" is one cycle. In every cycle the far end
+sends one beat on all four lanes, and each lane writes it to its elastic
+buffer on the same edge, later by its own skew of 0 to 4 beats. A word can be
+read once its write pointer has crossed the synchronizer, which takes the same
+time on every lane, so the model counts time at the read side.
+
+The far end sends an IDLE every ``SPACING`` frames and may stretch one
+interval of the run to ``GAP`` frames. While the port is not aligned on true
+markers, a data frame may carry a copy of the lane 2 marker with any count in
+its beat 0. This is the word of design review finding L2, a sequence number
+with the low byte 0xBC and an acknowledge of 0x80 to 0xB8 (frame bits
+111:96). ``COPIES`` limits the copies for each fault.
+
+Faults come one at a time, each after the port has aligned on true markers:
+
+- a CRC burst, which requests a new search;
+- a slip of one lane by one beat, which changes its skew;
+- a receive reset, which sets new skews and holds the search until it is
+  released.
+
+An alignment on a copy ends with a realignment request 11 cycles after the
+aligning edge, once the fourth delivered frame has failed the CRC. The
+released search takes one cycle more, since it discards the first frame. The
+revised search may also end it by its IDLE check at any cycle after the
+second IDLE has been sent.
+
+8.2 Abstractions
+----------------
+
+The model rests on the following simplifications.
+
+- ``rxclk`` and ``cclk`` run at one rate. At 200 ppm the writer gains one word
+  in about 2,500 cycles, far longer than a search, and IDLE drops happen only
+  while aligned.
+- A fill is the number of visible words that a lane has not read. All lanes
+  are written on the same edge, so the difference of two read pointers equals
+  the difference of the fills, and the lane order of the revised search is
+  taken from the fills of the cycle before.
+- Aligned reading is not modelled, and aligned lanes keep their fills. After
+  an alignment on true markers every fill is set to 2. Fills reach the next
+  search only through the fill check, which is masked in the two cycles after
+  a jump, and through ``spread_ok`` of the released search, whose spread stays
+  within the skew while the lanes are aligned.
+- Counts are kept relative to the newest frame, so that a state does not
+  repeat for each of the eight counts. A copy that lane 2 can no longer read
+  is turned into data.
+- The receive reset is a restart from HOLD with new skews. The two-cycle hold
+  of the revised release and the write pointer of before a short reset are
+  not modelled.
+
+8.3 Rule sets
+-------------
+
+The following table compares the two rule sets as modelled. A lane is
+settled when it has been stopped for two cycles, and lane order compares read
+pointers of the cycle before.
+
+======================= ============================= ==============================
+Rule                    Released                      Revised
+======================= ============================= ==============================
+newer count             1 to 4 ahead                  1 to 3 ahead, or 4 ahead with
+                                                      fewer unread words
+marker older than a     passed at once                stopped on, then left by the
+held count                                            older-count rule
+lane with an older      reads on word by word         strides a frame a cycle until
+count                                                 one word is visible
+lane passed by more     none                          rejoins at its own write
+than 4 words                                          pointer after two cycles
+match                   all stopped, counts equal,    all settled, counts equal,
+                        fills within 8 (else          pointers within 4
+                        restart)
+restart in a search     fill above 12, misaligned     fill above 12
+failed alignment        none                          the next search refuses one
+                                                      match at each of the last two
+                                                      failed offset sets
+aligned check           CRC only                      CRC, and two IDLEs in a row
+                                                      without the four markers
+======================= ============================= ==============================
+
+The revised rules are modelled in their fourth version, in which a stride
+ends when only one word is visible.
+
+8.4 Sizes
+---------
+
+The following table gives the sizes. Every run uses four lanes, skews up to 4
+beats and 3-bit counts, as the design does.
+
+=============== ============ ===================================================
+Constant        Runs         Note
+=============== ============ ===================================================
+``SPACING``     4, 7, 8      frames from one IDLE to the next
+``GAP``         12           the one long interval (24 words, more than a
+                             buffer holds), or ``SPACING`` for none
+``COPIES``      0 or 1       lane 2 marker copies for each fault
+``RECOVERY``    --           true where an alignment on a copy is allowed and
+                             must be recovered
+``COPY_WAIT``   1 or 2       IDLEs that a stop on a copy may cost
+``HISTORY``     11           frames kept, enough for a fill of 16 and a skew
+                             of 4
+``CRC_DELAY``   11           cycles from an alignment on a copy to the request
+``REF_LIMIT``   8            beats, as below
+=============== ============ ===================================================
+
+8.5 Checks
+----------
+
+A search has a reference IDLE, the oldest IDLE whose markers all lie at or
+after the pointers from which the search starts. The search must have aligned
+when the second beat of that IDLE is ``REF_LIMIT`` beats old, 4 beats after a
+lane with the largest skew can see it. This is the rule behind the bound of
+4 + 6 + N + 1 frames (interface specification, section 4.3). Detection and the
+buffered frames come before the start, then up to N frames to the first IDLE
+that the search sees whole, and the frame after it. A restart within the
+search keeps the reference. A lane that stops on a copy moves the reference
+to the IDLE after the next ``COPY_WAIT`` IDLEs. Every search thus has a
+reference within one interval, so the check also means that no search runs
+forever. Rumur's liveness check was too slow at these sizes and is not used.
+
+The following table gives the checks.
+
+============================================ ===================================
+Check                                        Property
+============================================ ===================================
+search misses its reference IDLE             recovery bound, no endless search
+aligned on markers of different frames       alignment
+aligned on a marker copy                     alignment, where ``RECOVERY`` is
+                                             false
+aligned again on the offsets that failed     no repeated false alignment
+elastic buffer overrun                       no lost words while stopped
+============================================ ===================================
+
+8.6 Results
+-----------
+
+The following table gives the runs of ``make model`` and of
+``make model-lane-search-released``, which passes only when each released run
+fails on the check named. Runs used 4 threads on the 15-core development
+machine. A failing run stops at the first error, so its state count varies a
+little from run to run.
+
+========================== ========= ============= ======== ==========================
+Run                        Rules     States        Time     Result
+========================== ========= ============= ======== ==========================
+lane_search_4              revised   132,995       7 s      no error found
+lane_search_7              revised   118,491       6 s      no error found
+lane_search_8              revised   116,525       6 s      no error found
+lane_search_copy_7         revised   2,658,154     73 s     no error found
+lane_search_copy_8         revised   2,594,143     73 s     no error found
+lane_search_released_4     released  39,325        2 s      misses its reference
+lane_search_released_7     released  91,287        5 s      misses its reference
+lane_search_released_8     released  54,122        3 s      misses its reference
+lane_search_released_copy  released  169,259       4 s      aligned on a marker copy
+========================== ========= ============= ======== ==========================
+
+The lane search runs add 3 min 40 s to the two targets, compilation included.
+
+The released search fails as design review V4 describes. With no skew and an
+IDLE every 7 frames, a search that starts on the second beat of an IDLE stops
+lanes 1 to 3 on it while lane 0 has already passed its marker. Lanes 1 to 3
+overflow in the cycle in which lane 0 reaches the next IDLE, and the restart
+falls on the same beat of that IDLE, so the search never ends. At 4 and 8
+frames the same loop appears with lane 0 one frame early. At 4 the count 4
+ahead counts as newer, so lane 0 passes its next marker as stale. The released
+search also misses its reference at spacings of 2, 3, 5 and 6, and passes at
+16. At 2 a lane two frames early passes every marker of a count 4 ahead of one
+that a late lane holds. The cases at 3, 5 and 6 were not analysed.
+
+With one copy at a spacing of 8 and no skew, the released search stops lane 2
+on the copy three words before its marker and aligns on it, since the counts
+match and the fills lie within 8 (finding L2). With two copies the next search
+settles on the same copy again.
+
+The revised search passes without copies at spacings of 2 to 8 and 16, the
+spacings other than 4, 7 and 8 run once by hand. Its third version did not pass with a copy. Lane 2, stopped
+on the beat-0 copy with an older count, went on in steps of two words from
+beat 0, never met its own marker in beat 1, and made the other lanes rejoin
+in every interval, so the search never ended. The fourth version ends the
+stride once one word is visible, and passes. A stop on a copy then costs one
+IDLE interval at a spacing of 8, two at 7 and three at 4 (the run at 4 with
+``COPY_WAIT`` of 3 passed in 204 s, and failed with 2).
+
+With two copies for each fault the state space grows beyond the time limit
+unless the faults are CRC bursts alone. With any skew and a spacing of 8, the
+revised search then misses the second IDLE after a stop on a copy. Lane 2
+stops on a second copy while the other lanes stride, holds 11 unread words
+when the tie rule makes it the older lane, and strides over the next IDLE's
+marker. With those skews the search ends on the third IDLE, which the run with
+a ``COPY_WAIT`` of 2 confirms. With any skew that run did not finish within
+five minutes. Without skew the two-copy run passes every check, including
+"aligned again on the offsets that failed", which only two copies can reach.
+
+Some checks were also seen to fail on a changed revised search. Taking counts
+4 apart as newer fails at a spacing of 4, as does a search without the
+older-count rule, and one without the rejoin rule fails at 7.
+
+8.7 Left out
+------------
+
+The model leaves out the following.
+
+- Copies on lanes 0, 1 and 3, copies in payload words and in the CRC word
+  of lane 0's beat 1, and copies in the beat of the true marker.
+- Copies that pass the CRC because the copied words repeat from frame to
+  frame. Every alignment on a copy here fails the CRC.
+- More than one copy for each fault in the routine runs, and two copies with
+  any skew and every fault.
+- Bit errors in markers, the IDLE check of a true alignment, and drops.
+- Clock drift, and the Gray crossing of the write pointers at a receive reset.

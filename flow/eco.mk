@@ -209,8 +209,17 @@ check-eco-area:
 	python3 scripts/eco_area.py $(ECO_DIR)/checks/eco_area_start.log $(ECO_DIR)/checks/eco_area_final.log \
 	    $(ECO_DIR)/checks/eco_area.txt
 
+# Release 1.1's hand-off goes to $(BUILD)/handoff, where make
+# handoff-readback reads it, and release 1.0's to $(BUILD)/handoff_1.0.
+.PHONY: handoff handoff-1.0
+handoff: eco-handoff
+
 eco-handoff: eco
-	$(MAKE) --no-print-directory handoff $(ECO_MADE) BUILD=$(ECO_DIR) HANDOFF_RELEASE=$(ECO_RELEASE)
+	$(MAKE) --no-print-directory handoff-release $(ECO_MADE) BUILD=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff \
+	    HANDOFF_RELEASE=$(ECO_RELEASE)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-release HANDOFF_DIR=$(BUILD)/handoff_1.0
 
 # ----------------------------------------------------------------------------
 # Bench of the patched tile
@@ -269,3 +278,13 @@ test-check-eco-area:
 	test $$status -ne 0 && grep -q '^check_eco_area: 1 FAILED' $(ECO_DIR)/checks/case_eco_area.log || \
 	    { echo "case eco_area: the check did not fail"; exit 1; }
 	@echo "case eco_area: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Pictures of the patched layouts committed under runs/
+# ----------------------------------------------------------------------------
+.PHONY: eco-runs-pictures
+eco-runs-pictures: eco
+	PICTURE_STEM=$(ECO_PORT_DIR)/final PICTURE_MACROS="$(smi_port_MACROS)" PICTURE_OUT=runs/smi_port_eco_routed.png \
+	    $(PICTURE) flow/common/picture.tcl > $(ECO_PORT_DIR)/runs_picture.log 2>&1
+	PICTURE_STEM=$(ECO_TOP_DIR)/final PORT_VIEWS=$(ECO_VIEWS) PICTURE_OUT=runs/gipping_smi_eco_routed.png \
+	    $(PICTURE) flow/top_image.tcl > $(ECO_TOP_DIR)/runs_picture.log 2>&1

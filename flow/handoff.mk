@@ -92,8 +92,10 @@ handoff_pairs = $(BUILD)/$(1)/final.gds $(1).gds  $(BUILD)/$(1)/final.v $(1).v  
     $(foreach m,$(HANDOFF_MODES),$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff_sdc/$(1).$(m).$(c).sdc $(1).$(m).$(c).sdc)) \
     $($(1)_DOCS)
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+# handoff-release gathers the layouts of $(BUILD); make handoff gives
+# release 1.1's (flow/eco.mk).
+.PHONY: handoff-release $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff-release: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # The hand-off takes the views and constraints only when each was written
 # after its inputs were last stamped and no input has changed since, so that

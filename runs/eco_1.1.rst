@@ -1,0 +1,128 @@
+===============================================================================
+Gipping-SMI release 1.1: functional patch of the lane search
+===============================================================================
+
+1 Patch
+=======
+
+Release 1.1 changes the lane search of the port partition (interface
+specification, section 4.3; design review V4 and L1 to L5) and the reset
+gating of one assertion in ``core_regs``. It is put into the routed partition
+of release 1.0 as a functional patch, and the top level of release 1.0 is not
+laid out again. ``make eco`` builds it from release 1.0's databases.
+
+The stage (``flow/eco/eco.tcl``, ``flow/eco/eco_patch.py``) synthesizes the
+patched RTL (``eco/rtl_lane_search.patch``, applied to a copy of the RTL in the
+build folder), simulates the routed netlist and the new one on the same
+random and biased words at their common sources (ports, registers, macro
+outputs, paired by name), and takes every sink (register D, clock gate enable,
+macro input, output port) whose signature differs, and every register and
+clock gate of ``u_align``, as changed. Each changed sink gets its whole cone
+copied from the new netlist. The old cones that nothing reads any more are
+swept. The new cells are placed at the mean of their neighbours and legalized
+with every cell of release 1.0 locked, which stays so through repair,
+antennas and fill. Each new register is clocked from the leaf of its nearest
+register of the same clock whose leaf holds fewer than 32 sinks, and goes
+into the scan chain just ahead of that register. Only the nets whose pins
+changed are routed again. Repair may size and buffer new cells and buffer
+nets, but moves and sizes no old cell and leaves the clock tree alone. The
+routed database is then simulated against the new netlist once more, and the
+stage fails unless every sink agrees. The scan chains are traced again from
+the ports.
+
+The following table gives the patch as the stage and the sign-off counted it
+(``edits.rpt``, ``eco_changes.txt``, sign-off of ``smi_port-eco``).
+
+============================================== ========
+Item                                           Count
+============================================== ========
+Sinks compared                                 5,711
+Sinks changed or rebuilt                       570
+Logic cells added (the new cones)              2,075
+Registers added / removed                      87 / 4
+Dead cells swept                               1,913
+Repair buffers added (hold / slew)             48 / 3
+Start cells moved or resized                   0
+Cells added / removed (sign-off ``frozen``)    2,213 / 1,917
+Nets rerouted (sign-off ``frozen``)            5,823
+Sinks that differ after routing                0
+============================================== ========
+
+The written estimate was a net growth of about 200 cells, the growth of the
+synthesized partition (12,020 cells in release 1.0, 12,374 patched, of which
+87 registers). The net growth in the layout is 296 cells, under the goal of
+300, because the copied cones keep the new netlist's buffers. The standard-cell
+area grew by 1.5 % (``make check-eco-area``), and the routed wire by 16 %
+(82,175 to 95,575 um), because the new cells stand where the locked
+placement has room.
+
+2 Timing, clocks and drop
+=========================
+
+The following table gives the partition's worst slack by mode and corner in
+the sign-off of release 1.0 (its release record) and of release 1.1
+(``signoff run signoff/smi_port_eco.toml``, section 5).
+
+====== ====== =================== ===================
+Mode   Corner Setup, 1.0 / 1.1    Hold, 1.0 / 1.1
+====== ====== =================== ===================
+func   SS     +25.3 / +26.6 ps    +17.5 / +20.0 ps
+func   TT     +119.0 / +120.0 ps  +17.2 / +19.2 ps
+func   FF     +164.3 / +163.9 ps  +11.7 / +12.3 ps
+shift  SS     +264.7 / +229.0 ps  +17.5 / +20.0 ps
+shift  TT     +495.5 / +474.3 ps  +17.2 / +19.2 ps
+shift  FF     +617.9 / +604.0 ps  +11.7 / +12.3 ps
+====== ====== =================== ===================
+
+At the partition's own final report the cclk tree went from 10.6 to 15.0 ps
+of skew at SS and from 147.8 to 153.6 ps of largest insertion, and the largest
+clock pin slew from 38.5 to 50.3 ps. IR drop is 0.63 % in both. The top's
+netlist, DEF and parasitics are release 1.0's files (``make check-eco-top``),
+and its timing with the patched partition's views is unchanged: setup
++49.8 ps at SS and hold +1.5 ps at FF on registers and macros.
+
+3 What failed on the way
+========================
+
+* The first form of the stage reused any net of the routed database whose
+  signature equalled a new net's. After routing, the second compare found 22
+  and then 62 sinks that differed. Nets of rare functions (wide compares,
+  long products) had all-zero signatures on random words and were taken for
+  one another, for example a reorder buffer tag compare for a new search
+  term. Biased patterns and a floor on the signature's ones did not remove
+  it, so no net is reused by signature any more and each changed cone is
+  copied whole. The patch grew from 753 to 2,075 cells, and sweeping the old
+  cones removes about as many.
+* Each new register first took the clock leaf of its nearest register, and one
+  leaf took 91 sinks: cclk skew 35.6 ps and a clock pin slew of 110.8 ps at the
+  partition's final report. A leaf now takes no more than 31 sinks, the
+  fullest leaf of the tree builder having 36.
+* Repair moved 14 start cells by up to 0.4 um off crowded supply rails, which
+  the frozen check reported. The start cells now stay locked until the
+  database is written, and repair moves no cell.
+* A frozen table for the top cannot start from the top's DEF, since the
+  patched top's DEF is that same file. It starts from the routed netlist of
+  release 1.0, and ``make check-eco-top`` compares the DEF, netlist and
+  parasitics file for file.
+* Twice the release 1.0 stages were redone, because an input that every stage
+  stamps changed: the partition's GDS carried new time stamps after it was
+  merged again, and a new proc went into the layout hooks that every stage
+  reads. Every redone stage gave the same DEF, netlist, parasitics and views
+  byte for byte. The GDS is now written without time stamps, and the patch's
+  hooks stand in a file of their own.
+* The search itself took four versions (design review, L1 to L5). The second
+  bounded the sequence number copy of L2. The third added the aligned IDLE
+  check and a memory of two failed offsets. A per-lane verdict from the IDLE
+  check was tried as the next step, but marker payloads on several lanes end
+  their false alignments by the CRC before any IDLE is checked, so it was not
+  kept. The model of the search then found that the second and third could
+  search forever on a single copy (L5), which the fourth fixes.
+
+4 Not done
+==========
+
+The marker payload run (``make eco-bench-lane-payload``) fails and stands in
+signoff/pending. The patch was not tried on the top's own logic, which it
+does not change. The partition's new cones were copied whole, so the patch is
+larger than a patch that reuses proven-equal nets would be; no equivalence
+proof was used to choose the nets to reuse.
