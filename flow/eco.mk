@@ -280,11 +280,11 @@ test-check-eco-area:
 	@echo "case eco_area: failed as expected"
 
 # ----------------------------------------------------------------------------
-# Pictures of the patched layouts committed under runs/
+# Picture of the patched partition committed under runs/
 # ----------------------------------------------------------------------------
+# The top's picture is release 1.0's: drawn with the patched views it came
+# out the same file, since the views draw the partition as its abstract.
 .PHONY: eco-runs-pictures
 eco-runs-pictures: eco
 	PICTURE_STEM=$(ECO_PORT_DIR)/final PICTURE_MACROS="$(smi_port_MACROS)" PICTURE_OUT=runs/smi_port_eco_routed.png \
 	    $(PICTURE) flow/common/picture.tcl > $(ECO_PORT_DIR)/runs_picture.log 2>&1
-	PICTURE_STEM=$(ECO_TOP_DIR)/final PORT_VIEWS=$(ECO_VIEWS) PICTURE_OUT=runs/gipping_smi_eco_routed.png \
-	    $(PICTURE) flow/top_image.tcl > $(ECO_TOP_DIR)/runs_picture.log 2>&1
