@@ -464,7 +464,77 @@ gives each run's cases and its results on the other forms of the search.
 3 Surviving mutants
 ===================
 
-The last sign-off runs left six mutants that no run caught. Each was applied
+3.1 Release 1.1
+---------------
+
+The sign-off runs of release 1.1 left six mutants that no entry of its list
+caught: one in the partition and five at the top. The mutants ``mode[1]`` and
+``counts_equal`` of release 1.0 (section 3.2) no longer exist, since the
+logic of ``misaligned`` is gone. Each new survivor was applied to a copy of
+the patched RTL, on its own port, and directed cases were tried on it in
+Verilator. The following table gives each survivor and the result. None has
+a test that catches it, and none is proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Mutant
+     - Result
+   * - Partition, ``req_queue.v:188``, ``arriving_select[3]`` stuck at 0
+       in ``credit_one``
+     - Survives, as in release 1.0 (section 3.2). This is an argument, not a
+       proof.
+   * - Top, ``rx_align.v:485``, ``u_port2``, lane 3, ``gray_after[3]``
+       stuck at 0 after an IDLE drop
+     - Survives, as in release 1.0 (section 3.2): the patch left the Gray
+       copies of the read pointer as they were. This is an argument, not a
+       proof.
+   * - Top, ``rx_align.v:353``, ``u_port0``, ``ahead <= 3'd3`` stuck at 0
+       for the pair of lane 0 and lane 2 only
+     - Survives. Lane 0 is then not sent on by a newer count that lane 2
+       alone holds. Lanes 1 and 3 either hold lane 2's count, and send lane 0
+       on themselves, or are older and read on until they settle newer than
+       lane 0, which releases it a few cycles late, and the stride absorbs
+       the delay. Skew and slip cases at an IDLE every 2 and 3 frames at
+       -200, 0 and +200 ppm recovered exactly as without the mutant. A lasting
+       stall would need lanes 1 and 3 at lane 0's count while more than 4
+       words past lane 2, which no case within 4 beats of skew reached; stale
+       counts after an overflow restart were not ruled out. This is an
+       argument, not a proof.
+   * - Top, ``rx_align.v:312``, ``u_port1``, ``earlier_armed`` stuck at 0
+       on a refused match
+     - Survives. Any refusal then also forgets the older of the two
+       remembered offsets. No run reached a search in which the older entry
+       decides: in 16 directed cases with the sequence number copy at every
+       phase of the IDLE interval, the release 1.1 RTL, this mutant and the
+       next gave the same recoveries (at most 39 frames). A case with two
+       copies at different offsets that alternate would be needed, and was
+       not written. The memory's second entry is therefore not covered by a
+       run that fails without it.
+   * - Top, ``rx_align.v:276``, ``u_port1``, ``checked`` stuck at 1
+     - Survives. An alignment that fails on the CRC is then not remembered,
+       and only the aligned IDLE check ends and remembers a false alignment.
+       In the same 16 cases the IDLE check or the next IDLE's count ended each
+       false alignment first. A probe that puts the copy only in the frame
+       before each IDLE, so that a CRC-failed alignment meets the same copy
+       again, would be needed, and was not written.
+   * - Top, ``tx_frame.v:263``, ``u_port3``, ``~apply_busy`` stuck at 1 in
+       ``nak_taken``
+     - Survives, equivalent by hand argument. ``apply_busy`` is set only in
+       the cycle after an acknowledge or a NAK was taken. Both come from
+       received frames through a fixed pipeline, and ``frame_take`` of the
+       lane search needs ``phase`` set and clears it, so received frames are
+       at least two cycles apart and a NAK is never seen while
+       ``apply_busy`` is set. A copy of the RTL that reported every cycle
+       with a NAK or an acknowledge seen while ``apply_busy`` was set ran the
+       whole list on all four ports and reported none. This was reasoned
+       and simulated, not proved.
+
+3.2 Release 1.0
+---------------
+
+The last sign-off runs of release 1.0 left six mutants that no run caught. Each was applied
 to a copy of the RTL and the twelve runs were run on it in Verilator. The two
 top-level mutants were applied to port 2 alone, and the partition mutants to
 every port. The following table gives each mutant with the run that catches

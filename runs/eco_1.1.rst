@@ -81,6 +81,14 @@ netlist, DEF and parasitics are release 1.0's files (``make check-eco-top``),
 and its timing with the patched partition's views is unchanged: setup
 +49.8 ps at SS and hold +1.5 ps at FF on registers and macros.
 
+The top's sign-off (``signoff run signoff/gipping_smi_eco.toml``) gives the
+same worst slack as release 1.0's in every mode and corner, but for setup
+at FF in the functional mode (+440.0 ps to +438.7 ps): setup +49.8 ps at SS
+and hold +1.5 ps at FF. IR drop is 1.83 % (1.83 % in release 1.0). The power
+of the tile came out at 138.2 mW, against 143.2 mW in release 1.0, because
+the workload run of the sign-off list now also holds seven other runs, so the
+activity is averaged over a different window.
+
 3 What failed on the way
 ========================
 
@@ -126,3 +134,25 @@ signoff/pending. The patch was not tried on the top's own logic, which it
 does not change. The partition's new cones were copied whole, so the patch is
 larger than a patch that reuses proven-equal nets would be; no equivalence
 proof was used to choose the nets to reuse.
+
+5 Sign-off
+==========
+
+Both levels were signed off on the patched layouts with ``--record``, which
+wrote their rows of runs/signoff.csv. The following lines are from those
+runs.
+
+::
+
+    SIGNOFF PASS smi_port-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 1917 changes
+            note: clock_tree: frozen.except allows 91 changes
+    PASS  mutants      2 of 2 items passed (29 of 30, 20 of 20)
+    SIGNOFF PASS gipping_smi-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  mutants      2 of 2 items passed (28 of 30, 17 of 20)
+    PASS  goals        13 of 13 items passed
+
+A clean checkout of the release commit is signed off by ``make signoff``
+(release 1.0 built, the patch applied, both sign-offs and ``make
+eco-checks``). Its results follow in a later commit of this record.

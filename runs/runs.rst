@@ -40,6 +40,8 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 17  gipping_smi  v15, 9ac00b8    routed     +49.8 ps  0          +1.5 ps 0        0     13,306.4 um2 closure_both_levels.rst
 18  smi_port     9ac00b8         sign-off   +25.3 ps  0          +11.7   0        0     3,001.5 um2  closure_both_levels.rst
                                                                  ps
+19  smi_port     release 1.1     patched,   +26.6 ps  0          +12.3   0        0     3,047.1 um2  eco_1.1.rst
+                 patch           sign-off                        ps
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
@@ -81,51 +83,59 @@ candidate change             skew schedule 18.6 ps past its limit
 Protocol models, first runs  three findings, specification changed        models_first.rst
 Mutants, first landing bench 6 survivors; 4 caught by better tests,       mutants_first.rst
                              29 of 30 and 18 of 20 caught after
+Lane search model            fails on release 1.0's rules (V4, L2);       model_lane_search.rst
+                             found the stride livelock (L5) in the new
+                             rules; passes on the rules of release 1.1
+Directed lane runs           release 1.0 fails L2, V4; the candidate      lane_search_tests.rst
+                             fails L1, L2; release 1.1 passes all but
+                             the marker payload run
+Init command assertion       fired from random starts before reset;       init_assertion.rst
+                             armed only after a reset, still fires on
+                             its failing case
+Partition sign-off of the    28 passed; frozen (table of an older patch)  eco_1.1.rst
+patch, first (search v3)     and record failed
+Partition sign-off of the    SIGNOFF PASS, 29 checks (--record)           eco_1.1.rst
+patch (search v4)
+Top sign-off of the patch   SIGNOFF PASS, 30 checks (--record); top      eco_1.1.rst
+(v15 with patched views)     figures equal release 1.0's
 ============================ ============================================ ==============================
 
 3 Open
 ======
 
 The following items are open. The project's own misses also stand in
-``signoff/pending``, which holds one row (``bench_lane_spacing``).
+``signoff/pending``, which holds one row (``bench_lane_payload``).
 
-- Lane alignment (design review V3, V4): payloads that repeat a lane marker
-  with the count of the next IDLE can make every new search settle wrongly,
-  and an IDLE every 4, 7 or 8 frames can keep the search from aligning. At a
-  spacing of 4 the RTL reads on both lanes of counts exactly 4 apart, where
-  the interface specification (section 4.3) takes the lane with more unread
-  words as the older. Recovery is therefore not bounded in these cases; the
-  bound of 1,035 frames holds only once both are fixed. The fix of the
-  spacings of 7 and 8 needs new ordering and restart rules in the search.
-  The tile testbench's run ``lane_spacing`` (``make bench-lane-spacing``,
-  outside the twelve runs of sign-off) reproduces it: 30, 53 and 17 of 192
-  faults never recover at spacings of 4, 7 and 8, and recoveries at spacings
-  of 5 and 6 take one IDLE interval more than 4 + 6 + N + 1 frames (up to 24
-  and 26 frames), within 1,035. It stands in ``signoff/pending`` under
-  ``bench_lane_spacing``. A candidate change of the search
-  (``patches/lane_order.patch``) passes the run and the twelve runs, but a
-  trial layout with it raised the partition's starting utilization to
-  55.17% at the frozen outline and missed the skew schedule by up to
-  18.6 ps, so it is not applied (lane_spacing.rst).
-- Surviving mutants with written arguments, not proofs (design review,
-  section 3): ``mode[1]`` and ``counts_equal`` of the lane search and
-  ``arriving_select[3]`` of the slot credits in the partition, ``gray_after``
-  of one lane and the reset value of ``link_state`` at the top.
+- Lane alignment under marker payloads (design review V3, L2): payloads that
+  repeat the next IDLE's lane markers on several lanes, one of them a frame
+  late, can make the search of release 1.1 settle on copies again and again,
+  so the number of false alignments in one recovery has no bound. The
+  marker payload run (``make eco-bench-lane-payload``) fails: at full size,
+  of 28 faults 2 never recover, 3 need more searches than the run allows
+  and 4 see a later search. The sequence number
+  copy of ordinary traffic recovers within 38 frames. Three designs were
+  tried (eco_1.1.rst, section 3). The interface specification, section 4.3,
+  states the bound that holds and where it does not.
+- Surviving mutants of release 1.1 with written arguments, not proofs
+  (design review, section 3.1): ``arriving_select[3]`` of the slot credits
+  in the partition; at the top ``gray_after[3]`` of one lane, one pair's
+  count compare in the lane order, the second entry of the failed-offset
+  memory, ``checked`` of the same memory, and ``apply_busy`` in the NAK
+  path, which is argued equivalent. The memory of failed offsets has no run
+  that fails without it.
 - The top's hold margin at FF is thin (+1.5 ps at sign-off, on the write data
   into a counter SRAM whose view is typical only), and the skew schedule's
-  loop groups pass by 0.4 ps. The balance behind the schedule is fragile: in
-  the trial layout with the candidate lane search change, whose top netlist
-  was unchanged, a counter SRAM pin came out 27.8 ps and the loop registers
-  of bank 2 38.6 ps from the mean (lane_spacing.rst, section 4).
-- Sign-off counts 97,548 synthesized cells over all levels, in line with the
-  specification's estimate of 98,000, but 84,996 placed instances at the top
-  and 15,647 in each partition (its figure ``placed_cells``), so layout adds
-  many buffers, most of them on the long crossbar wires.
+  loop registers and top SRAM pins pass at 20.0 and 19.6 ps against 20 ps.
+  Release 1.1 leaves the top's tree as it was, and the patch moved no
+  figure of the schedule.
+- Sign-off counts 98,964 synthesized cells over all levels, in line
+  with the specification's estimate, but 84,996 placed instances at the top
+  and 15,943 in each patched partition, so layout adds many buffers, most of
+  them on the long crossbar wires. The patch copied whole cones and grew the
+  partition's routed wire by 16%.
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had
   six cycles.
-- With a random start state (``+verilator+rand+reset+2``) and seeds 4 or 5,
-  an assertion at ``core_regs.v:355`` fires at 1 ns in every run; sign-off's
-  start state passes. With ``+verilator+seed+3`` the run ``ppm_fast`` fails
-  on a lane that stopped on a request header word that looks like a marker
-  (V3).
+- The lane search model leaves out copies on lanes other than lane 2,
+  copies that pass the CRC, bit errors in markers and clock drift, and two
+  copies with any skew did not finish in its time limit (models, section 8).

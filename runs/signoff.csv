@@ -29,6 +29,109 @@ gipping_smi,setup_slack_ns,0.049833
 gipping_smi,synth_cells,49599
 gipping_smi,timed_endpoints,71414
 gipping_smi,wire_length_um,1.04663e+06
+gipping_smi-eco,bench_bank_inc_pct,100
+gipping_smi-eco,bench_bank_read_one_pct,100
+gipping_smi-eco,bench_bank_read_pct,100
+gipping_smi-eco,bench_clear_all_loaded_ns,1791
+gipping_smi-eco,bench_clear_all_ns,564
+gipping_smi-eco,bench_forward_inc_pct,100
+gipping_smi-eco,bench_hot_read_cycles,28
+gipping_smi-eco,bench_init_under_load_ns,164.3
+gipping_smi-eco,bench_lane_gaps_extra_searches,0
+gipping_smi-eco,bench_lane_gaps_failed,0
+gipping_smi-eco,bench_lane_gaps_faults,8
+gipping_smi-eco,bench_lane_gaps_late,0
+gipping_smi-eco,bench_lane_gaps_lost,0
+gipping_smi-eco,bench_lane_gaps_realigned,0
+gipping_smi-eco,bench_lane_gaps_worst_frames,10
+gipping_smi-eco,bench_lane_header_extra_searches,0
+gipping_smi-eco,bench_lane_header_failed,0
+gipping_smi-eco,bench_lane_header_faults,8
+gipping_smi-eco,bench_lane_header_late,0
+gipping_smi-eco,bench_lane_header_lost,0
+gipping_smi-eco,bench_lane_header_realigned,0
+gipping_smi-eco,bench_lane_header_worst_frames,38
+gipping_smi-eco,bench_lane_restart_extra_searches,0
+gipping_smi-eco,bench_lane_restart_failed,0
+gipping_smi-eco,bench_lane_restart_faults,16
+gipping_smi-eco,bench_lane_restart_late,0
+gipping_smi-eco,bench_lane_restart_lost,0
+gipping_smi-eco,bench_lane_restart_realigned,0
+gipping_smi-eco,bench_lane_restart_worst_frames,12
+gipping_smi-eco,bench_lane_spacing_faults,264
+gipping_smi-eco,bench_lane_spacing_faults_16,24
+gipping_smi-eco,bench_lane_spacing_faults_2,24
+gipping_smi-eco,bench_lane_spacing_faults_3,24
+gipping_smi-eco,bench_lane_spacing_faults_4,48
+gipping_smi-eco,bench_lane_spacing_faults_5,24
+gipping_smi-eco,bench_lane_spacing_faults_6,24
+gipping_smi-eco,bench_lane_spacing_faults_7,48
+gipping_smi-eco,bench_lane_spacing_faults_8,48
+gipping_smi-eco,bench_lane_spacing_late,0
+gipping_smi-eco,bench_lane_spacing_late_16,0
+gipping_smi-eco,bench_lane_spacing_late_2,0
+gipping_smi-eco,bench_lane_spacing_late_3,0
+gipping_smi-eco,bench_lane_spacing_late_4,0
+gipping_smi-eco,bench_lane_spacing_late_5,0
+gipping_smi-eco,bench_lane_spacing_late_6,0
+gipping_smi-eco,bench_lane_spacing_late_7,0
+gipping_smi-eco,bench_lane_spacing_late_8,0
+gipping_smi-eco,bench_lane_spacing_lost,0
+gipping_smi-eco,bench_lane_spacing_lost_16,0
+gipping_smi-eco,bench_lane_spacing_lost_2,0
+gipping_smi-eco,bench_lane_spacing_lost_3,0
+gipping_smi-eco,bench_lane_spacing_lost_4,0
+gipping_smi-eco,bench_lane_spacing_lost_5,0
+gipping_smi-eco,bench_lane_spacing_lost_6,0
+gipping_smi-eco,bench_lane_spacing_lost_7,0
+gipping_smi-eco,bench_lane_spacing_lost_8,0
+gipping_smi-eco,bench_lane_spacing_masked,0
+gipping_smi-eco,bench_lane_spacing_masked_16,0
+gipping_smi-eco,bench_lane_spacing_masked_2,0
+gipping_smi-eco,bench_lane_spacing_masked_3,0
+gipping_smi-eco,bench_lane_spacing_masked_4,0
+gipping_smi-eco,bench_lane_spacing_masked_5,0
+gipping_smi-eco,bench_lane_spacing_masked_6,0
+gipping_smi-eco,bench_lane_spacing_masked_7,0
+gipping_smi-eco,bench_lane_spacing_masked_8,0
+gipping_smi-eco,bench_lane_spacing_worst_frames,20
+gipping_smi-eco,bench_lane_spacing_worst_frames_16,20
+gipping_smi-eco,bench_lane_spacing_worst_frames_2,10
+gipping_smi-eco,bench_lane_spacing_worst_frames_3,13
+gipping_smi-eco,bench_lane_spacing_worst_frames_4,13
+gipping_smi-eco,bench_lane_spacing_worst_frames_5,14
+gipping_smi-eco,bench_lane_spacing_worst_frames_6,16
+gipping_smi-eco,bench_lane_spacing_worst_frames_7,16
+gipping_smi-eco,bench_lane_spacing_worst_frames_8,16
+gipping_smi-eco,bench_lane_traces_extra_searches,0
+gipping_smi-eco,bench_lane_traces_failed,0
+gipping_smi-eco,bench_lane_traces_faults,31
+gipping_smi-eco,bench_lane_traces_late,0
+gipping_smi-eco,bench_lane_traces_lost,0
+gipping_smi-eco,bench_lane_traces_realigned,0
+gipping_smi-eco,bench_lane_traces_worst_frames,20
+gipping_smi-eco,bench_latency_cycles,20.8
+gipping_smi-eco,bench_nak_replay_cycles_port0,14.5
+gipping_smi-eco,bench_nak_replay_cycles_port1,14.5
+gipping_smi-eco,bench_nak_replay_cycles_port2,14.5
+gipping_smi-eco,bench_nak_replay_cycles_port3,14.5
+gipping_smi-eco,bench_payload_search_frames,59
+gipping_smi-eco,bench_starved_read_cycles,28
+gipping_smi-eco,bench_tile_rate_pct,99.76
+gipping_smi-eco,cell_area_um2,13306.4
+gipping_smi-eco,core_area_um2,62141.9
+gipping_smi-eco,die_area_um2,63288.7
+gipping_smi-eco,excepted_endpoints,6876
+gipping_smi-eco,exceptions,18
+gipping_smi-eco,hold_slack_ns,0.00148
+gipping_smi-eco,max_delays_ns,8.3
+gipping_smi-eco,multicycles,3
+gipping_smi-eco,period_ns,1.0666
+gipping_smi-eco,power_mw,138.164
+gipping_smi-eco,setup_slack_ns,0.049833
+gipping_smi-eco,synth_cells,49599
+gipping_smi-eco,timed_endpoints,71414
+gipping_smi-eco,wire_length_um,1.04663e+06
 smi_port,bench_bank_inc_pct,100
 smi_port,bench_bank_read_one_pct,100
 smi_port,bench_bank_read_pct,100
@@ -58,3 +161,106 @@ smi_port,setup_slack_ns,0.024279
 smi_port,synth_cells,12020
 smi_port,timed_endpoints,21389
 smi_port,wire_length_um,82241.9
+smi_port-eco,bench_bank_inc_pct,100
+smi_port-eco,bench_bank_read_one_pct,100
+smi_port-eco,bench_bank_read_pct,100
+smi_port-eco,bench_clear_all_loaded_ns,1791
+smi_port-eco,bench_clear_all_ns,564
+smi_port-eco,bench_forward_inc_pct,100
+smi_port-eco,bench_hot_read_cycles,28
+smi_port-eco,bench_init_under_load_ns,164.3
+smi_port-eco,bench_lane_gaps_extra_searches,0
+smi_port-eco,bench_lane_gaps_failed,0
+smi_port-eco,bench_lane_gaps_faults,8
+smi_port-eco,bench_lane_gaps_late,0
+smi_port-eco,bench_lane_gaps_lost,0
+smi_port-eco,bench_lane_gaps_realigned,0
+smi_port-eco,bench_lane_gaps_worst_frames,10
+smi_port-eco,bench_lane_header_extra_searches,0
+smi_port-eco,bench_lane_header_failed,0
+smi_port-eco,bench_lane_header_faults,8
+smi_port-eco,bench_lane_header_late,0
+smi_port-eco,bench_lane_header_lost,0
+smi_port-eco,bench_lane_header_realigned,0
+smi_port-eco,bench_lane_header_worst_frames,38
+smi_port-eco,bench_lane_restart_extra_searches,0
+smi_port-eco,bench_lane_restart_failed,0
+smi_port-eco,bench_lane_restart_faults,16
+smi_port-eco,bench_lane_restart_late,0
+smi_port-eco,bench_lane_restart_lost,0
+smi_port-eco,bench_lane_restart_realigned,0
+smi_port-eco,bench_lane_restart_worst_frames,12
+smi_port-eco,bench_lane_spacing_faults,264
+smi_port-eco,bench_lane_spacing_faults_16,24
+smi_port-eco,bench_lane_spacing_faults_2,24
+smi_port-eco,bench_lane_spacing_faults_3,24
+smi_port-eco,bench_lane_spacing_faults_4,48
+smi_port-eco,bench_lane_spacing_faults_5,24
+smi_port-eco,bench_lane_spacing_faults_6,24
+smi_port-eco,bench_lane_spacing_faults_7,48
+smi_port-eco,bench_lane_spacing_faults_8,48
+smi_port-eco,bench_lane_spacing_late,0
+smi_port-eco,bench_lane_spacing_late_16,0
+smi_port-eco,bench_lane_spacing_late_2,0
+smi_port-eco,bench_lane_spacing_late_3,0
+smi_port-eco,bench_lane_spacing_late_4,0
+smi_port-eco,bench_lane_spacing_late_5,0
+smi_port-eco,bench_lane_spacing_late_6,0
+smi_port-eco,bench_lane_spacing_late_7,0
+smi_port-eco,bench_lane_spacing_late_8,0
+smi_port-eco,bench_lane_spacing_lost,0
+smi_port-eco,bench_lane_spacing_lost_16,0
+smi_port-eco,bench_lane_spacing_lost_2,0
+smi_port-eco,bench_lane_spacing_lost_3,0
+smi_port-eco,bench_lane_spacing_lost_4,0
+smi_port-eco,bench_lane_spacing_lost_5,0
+smi_port-eco,bench_lane_spacing_lost_6,0
+smi_port-eco,bench_lane_spacing_lost_7,0
+smi_port-eco,bench_lane_spacing_lost_8,0
+smi_port-eco,bench_lane_spacing_masked,0
+smi_port-eco,bench_lane_spacing_masked_16,0
+smi_port-eco,bench_lane_spacing_masked_2,0
+smi_port-eco,bench_lane_spacing_masked_3,0
+smi_port-eco,bench_lane_spacing_masked_4,0
+smi_port-eco,bench_lane_spacing_masked_5,0
+smi_port-eco,bench_lane_spacing_masked_6,0
+smi_port-eco,bench_lane_spacing_masked_7,0
+smi_port-eco,bench_lane_spacing_masked_8,0
+smi_port-eco,bench_lane_spacing_worst_frames,20
+smi_port-eco,bench_lane_spacing_worst_frames_16,20
+smi_port-eco,bench_lane_spacing_worst_frames_2,10
+smi_port-eco,bench_lane_spacing_worst_frames_3,13
+smi_port-eco,bench_lane_spacing_worst_frames_4,13
+smi_port-eco,bench_lane_spacing_worst_frames_5,14
+smi_port-eco,bench_lane_spacing_worst_frames_6,16
+smi_port-eco,bench_lane_spacing_worst_frames_7,16
+smi_port-eco,bench_lane_spacing_worst_frames_8,16
+smi_port-eco,bench_lane_traces_extra_searches,0
+smi_port-eco,bench_lane_traces_failed,0
+smi_port-eco,bench_lane_traces_faults,31
+smi_port-eco,bench_lane_traces_late,0
+smi_port-eco,bench_lane_traces_lost,0
+smi_port-eco,bench_lane_traces_realigned,0
+smi_port-eco,bench_lane_traces_worst_frames,20
+smi_port-eco,bench_latency_cycles,20.8
+smi_port-eco,bench_nak_replay_cycles_port0,14.5
+smi_port-eco,bench_nak_replay_cycles_port1,14.5
+smi_port-eco,bench_nak_replay_cycles_port2,14.5
+smi_port-eco,bench_nak_replay_cycles_port3,14.5
+smi_port-eco,bench_payload_search_frames,59
+smi_port-eco,bench_starved_read_cycles,28
+smi_port-eco,bench_tile_rate_pct,99.76
+smi_port-eco,cell_area_um2,3053.3
+smi_port-eco,core_area_um2,5598.25
+smi_port-eco,die_area_um2,5926.25
+smi_port-eco,eco_net_cells,296
+smi_port-eco,excepted_endpoints,1290
+smi_port-eco,exceptions,10
+smi_port-eco,hold_slack_ns,0.01229
+smi_port-eco,max_delays_ns,2.3
+smi_port-eco,period_ns,1.0666
+smi_port-eco,power_mw,9.13999
+smi_port-eco,setup_slack_ns,0.026621
+smi_port-eco,synth_cells,12374
+smi_port-eco,timed_endpoints,21721
+smi_port-eco,wire_length_um,95575.3

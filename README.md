@@ -13,85 +13,106 @@ SEC-DED in sixteen 256x64 SRAMs, and the AHB-Lite register block.
 
 ## Status
 
-Both levels pass their whole sign-off run (SIGNOFF PASS at `smi_port` and at
-`gipping_smi`) from one `make signoff` on a clean checkout of commit
-`20b9b46`, and `make checks` passes on the same layouts. The layouts are those
-of commit `9ac00b8` (partition, and top layout v15, RTL of commit `55914fd`),
-which every later commit rebuilds unchanged; the figures below come from
-those runs unless the run named says otherwise. `signoff/pending` holds one
-row of the project's own, the lane spacing run (below).
-The design still has open functional items (below), so it is signed off
-against the sign-off command and the project's checks, not free of known
-faults.
+Release 1.1 is the current release: release 1.0's layouts with a functional
+patch of the port partition's lane search (section Release 1.1). Both levels
+pass their release 1.1 sign-off (SIGNOFF PASS at `smi_port-eco` and
+`gipping_smi-eco`), and `make eco-checks` passes on the patched layouts.
+The figures below come from runs on the commit named in their row, on the
+layouts that `make eco` builds from release 1.0 (layouts of commit `9ac00b8`,
+RTL of commit `55914fd`, with the patches in `eco/`). `signoff/pending` holds
+one row of the project's own: the marker payload run, which fails
+(section Release 1.1). The tile is signed off against the sign-off command
+and the project's checks, with the open items below known.
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Tile rate | at least 99% | 99.76% | bench `+test=workload` | RTL `55914fd`, sign-off run at `20b9b46` |
-| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | RTL `55914fd`, sign-off run at `20b9b46` |
-| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | RTL `55914fd`, sign-off run at `20b9b46` |
-| Partition setup / hold, all modes and corners | 0 ps | +25.3 / +11.7 ps | sign-off of `smi_port`, runs/closure_both_levels.rst | layouts `9ac00b8`, sign-off run at `20b9b46` |
-| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi`, runs/closure_both_levels.rst | layouts `9ac00b8`, sign-off run at `20b9b46` |
-| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make check-flat-timing` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.37 ps at FF | `make check-views` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make check-clocks` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 120.2 / 9.3 ps | `make check-clocks` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (top SRAM pin), 19.6 ps (loop registers) | `make check-skew-schedule` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Starting utilization, partition / top | 54% | 54.00% / 53.97% | `make check-utilization` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | layouts `9ac00b8`, sign-off run at `20b9b46` |
-| Hold-buffer area, partition / top / tile | under 10% | 5.83% / 5.68% / 5.75% | `make check-hold-buffers`, doc/hold_buffers.rst | layouts `9ac00b8`, checks run at `20b9b46` |
-| SLVT share, partition / top | at most 25% | 3.96% / 12.58% (the top's own cells) | `make check-slvt` | layouts `9ac00b8`, checks run at `20b9b46` |
-| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make check-grid-vias` | layouts `9ac00b8`, checks run at `20b9b46` |
-| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` | layouts `9ac00b8`, sign-off run at `20b9b46` |
-| Mutants caught, partition / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 29 of 30, 19 of 20 | sign-off `mutants` | RTL `55914fd`, sign-off run at `20b9b46` |
-| Line and branch coverage | 90% | 98.9%, 98.4% / 99.1%, 98.8% | sign-off `coverage` | RTL `55914fd`, sign-off run at `20b9b46` |
+| Tile rate | at least 99% | 99.76% | bench `+test=workload` | release 1.1 sign-off runs (below) |
+| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | release 1.1 sign-off runs (below) |
+| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | release 1.1 sign-off runs (below) |
+| Lane recovery, IDLE every N frames | 4 + 6 + N + 1 frames, 0 lost | 0 late, 0 lost (worst 20 frames at N = 16) | bench `+test=lane_spacing` and the directed lane runs | release 1.1 sign-off runs (below) |
+| Partition setup / hold, all modes and corners | 0 ps | +26.6 / +12.3 ps | sign-off of `smi_port-eco` | release 1.1 sign-off runs (below) |
+| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi-eco` | release 1.1 sign-off runs (below) |
+| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make eco-checks` | release 1.1 checks run (below) |
+| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.36 ps at FF | `make eco-checks` | release 1.1 checks run (below) |
+| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make eco-checks` | release 1.1 checks run (below) |
+| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 122.2 / 8.4 ps | `make eco-checks` | release 1.1 checks run (below) |
+| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (loop registers), 19.6 ps (top SRAM pin) | `make eco-checks` | release 1.1 checks run (below) |
+| Starting utilization, partition / top | 54% | 54.00% / 53.97% (frozen floorplans) | `make eco-checks` | release 1.1 checks run (below) |
+| Area the patch adds, final density of the partition | written estimate, 2% | +1.52% (+45.6 um2), 60.88% (release 1.0: 60.07%) | `make eco-checks` (`check-eco-area`) | release 1.1 checks run (below) |
+| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | release 1.1 sign-off runs (below) |
+| Hold-buffer area, partition / top / tile | under 10% | 5.84% / 5.68% / 5.76% | `make eco-checks`, doc/hold_buffers.rst | release 1.1 checks run (below) |
+| SLVT share, partition / top | at most 25% | 3.82% / 12.58% (the top's own cells) | `make eco-checks` | release 1.1 checks run (below) |
+| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make eco-checks` | release 1.1 checks run (below) |
+| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` | release 1.1 sign-off runs (below) |
+| Mutants caught, partition / top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` | release 1.1 sign-off runs (below) |
+| Line and branch coverage | 90% | 99.0%, 99.1% / 99.3%, 99.3% | sign-off `coverage` | release 1.1 sign-off runs (below) |
 
-Closed: the specification, review table, protocol models, reference model,
-RTL (frozen at commit 60d3086, with one change since for a timing report),
-bench of twelve runs with mutants and coverage in CI, constraints of both
-modes, both levels routed to GDS with their hand-off views (`make handoff`),
-the DRC fault of the SRAM grids (rule M4.W.3, counted to zero in both
-databases), partition views that agree with flat timing, flat timing, the
-skew schedule and every other project check (`make checks`). Open: the lane
-search can fail to recover under payloads that repeat a lane marker and with
-an IDLE every 4, 7 or 8 frames (design review V3 and V4), three partition
-mutants and two top mutants survive with written arguments, not proofs, and
-the items in [runs/runs.rst](runs/runs.rst) section 3. The bench run
-`lane_spacing` (`make bench-lane-spacing`, outside sign-off's twelve runs)
-reproduces V4 and fails. A candidate change of the search
-(`patches/lane_order.patch`, [runs/lane_spacing.rst](runs/lane_spacing.rst))
-passes it and the twelve runs, but in a trial layout it raised the
-partition's starting utilization to 55.17% at the frozen outline and missed
-the skew schedule, so it is not applied. A fresh clone of commit `63fe339`
-passes CI with an empty HOME (`ci: 10 passed, 0 failed`, 14 minutes), and
-`make checks` passes in the clean checkout of commit `20b9b46`.
+Closed: the specification, review table, protocol models (now with the lane
+search), reference model, RTL, bench with mutants and coverage in CI,
+constraints of both modes, both levels routed to GDS with their hand-off views
+(`make handoff`), the DRC fault of the SRAM grids, partition views that agree
+with flat timing, flat timing, the skew schedule and every other project
+check, and the lane search's recovery at every IDLE spacing (design review V4,
+L1, L3 to L5). Open: payloads that repeat lane markers on several lanes can
+keep the search from recovering in a bounded time (design review V3 and L2,
+`make eco-bench-lane-payload`, which fails); one partition mutant and five top mutants
+survive with written arguments, not proofs, and the memory of failed offsets
+has no run that fails without it (design review, section 3.1); and the items in [runs/runs.rst](runs/runs.rst)
+section 3. CI results are in the Release 1.1 section.
+
+## Release 1.1
+
+Release 1.1 is the commit that [runs/eco_1.1.rst](runs/eco_1.1.rst), section 5,
+names. It fixes the lane search, whose release 1.0
+form could stay unaligned with an IDLE every 4, 7 or 8 frames (design review
+V4: 100 of 576 faults lost in the lane spacing run) and could settle on a copy
+of a marker in ordinary traffic (L2), which chip integration cannot accept.
+The rules are in the interface specification, section 4.3, the findings in
+doc/design_review.rst (L1 to L5), the model of the search in doc/models.rst,
+and the patch in [runs/eco_1.1.rst](runs/eco_1.1.rst).
+
+- The change: lanes are ordered by their read pointers with six pair
+  subtractors; a lane with an older count strides a frame a cycle until it
+  catches up with the writer, so it leaves no backlog; no fill figure enters
+  the match; every IDLE read while aligned must show the four markers with
+  one count; and the lane offsets of the last two failed alignments are
+  refused once each in the next search. The `core_regs` two-cycle assertion
+  now judges only samples taken after a reset, and still fires on the failing
+  case (`make eco-test-init-command`).
+- How it is built: the released RTL, bench and scripts are unchanged, and
+  `make` still rebuilds the release 1.0 databases (the partition's DEF,
+  netlist, parasitics and views were rebuilt byte for byte). The RTL and
+  bench changes are patches in `eco/` that `make eco` applies to a copy in
+  the build folder. It synthesizes the patched partition, copies the changed
+  cones into the routed partition of release 1.0 (2,075 logic cells and 87
+  registers added, 1,913 cells and 4 registers removed, no start cell moved),
+  routes the touched nets, and proves the result equal to the new netlist at
+  every sink by simulation and, at sign-off, by equivalence. The top is
+  release 1.0's file for file, timed with the patched partition's views and
+  merged with its GDS.
+- Signed off: both patched levels pass their whole sign-off, SIGNOFF PASS at
+  `smi_port-eco` with 29 checks and at `gipping_smi-eco` with 30, in runs
+  with `--record` on this content, and `make eco-checks` passes on the same
+  layouts. The runs of a clean checkout are in runs/eco_1.1.rst, section 5.
+- Hand-off: `make handoff` builds release 1.1's views into `build/handoff/`
+  (manifest `release 1.1`), `make handoff-1.0` release 1.0's.
+- Open: `bench_lane_payload` in signoff/pending. With payloads that repeat the
+  next IDLE's markers on three lanes, one of them a frame late, the number of
+  false alignments in one recovery has no bound (2 of 28 faults never
+  recover at full size). Three designs were tried (runs/eco_1.1.rst,
+  section 3). The interface specification states the bound that holds and
+  where it does not.
 
 ## Release 1.0
 
-Release 1.0 is commit `feba352`, tagged `v1.0`. It ships the layouts of
-commit `9ac00b8`, which it rebuilds unchanged, and the figures above come
-from them. Later commits add the lane spacing run, the candidate change of
-the search as a patch, and a partition floorplan that holds the frozen
-outline by setting, and leave the RTL, constraints and layouts as released
-(the partition rebuilds the same DEF, netlist, parasitics and views).
-
-- Signed off: both levels pass sign-off with the release bars
-  (`signoff run --release`), SIGNOFF PASS at `smi_port` with 28 checks and
-  at `gipping_smi` with 29, in a clean clone of commit `b54d9c1` with no stage
-  rebuilt ([runs/release_1.0.rst](runs/release_1.0.rst)). `make signoff` on a
-  clean checkout of `feba352` gave the same verdicts and figures, `make
-  handoff-readback` passed there, `make checks` passes on the same layouts,
-  and `signoff/pending` was empty at the tag.
-- Hand-off: `make handoff` builds both levels' views into `build/handoff/`
-  (doc/integration.rst section 5), with the skew schedule, the hold-buffer
-  report and the integration notes in the tile's folder.
-- Open: the lane search does not recover in a bounded time under payloads
-  that repeat a lane marker, nor with an IDLE every 4, 7 or 8 frames (design
-  review V3 and V4, interface specification section 4.3). Five mutants
-  survive with written arguments. The top's hold margin at FF is +1.5 ps on
-  the write data of a counter SRAM whose view is typical only. The rest is in
-  runs/runs.rst section 3. The tile is therefore signed off against the
-  sign-off command and the project's checks, with these functional faults
-  known.
+Release 1.0 is commit `feba352` (tagged `v1.0` where the tag is present). It
+ships the layouts of commit `9ac00b8`. Both levels passed sign-off with the
+release bars in a clean clone of commit `b54d9c1`, SIGNOFF PASS at `smi_port`
+with 28 checks and at `gipping_smi` with 29, and `make signoff` on a clean
+checkout of `feba352` gave the same verdicts
+([runs/release_1.0.rst](runs/release_1.0.rst)). Its lane search fails the
+lane spacing run (`make bench-lane-spacing`), which release 1.1 fixes.
+`make signoff-1.0` signs off its layouts again.
 
 ## Use
 
@@ -102,18 +123,22 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, the init command check's failing case, and the bench with the candidate lane search change |
-| `make bench-verilator`, `make bench` | the twelve bench runs in Verilator or in the simulator |
-| `make bench-lane-spacing`, `make bench-lane-spacing-patched` | the lane alignment run at short IDLE spacings (outside sign-off; it fails on the present search), on the RTL or on a copy with `patches/lane_order.patch` and the twelve runs |
-| `make model` | the Murphi models of the link and the bank pipeline (outside CI) |
-| `make place-smi_port`, `make views-smi_port` | the partition through placement, or through routing to its timing views |
-| `make place-gipping_smi`, `make finish-gipping_smi` | the top level through placement, or through routing |
-| `make` (`make handoff`) | both levels to GDS and their hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC per mode and corner, skew schedule, manifest) |
+| `make ci` | the test command: function checks of both levels of release 1.1 (lock, design, bench, coverage, mutants on the patched RTL and bench), the partition's flow through global placement with its equivalence proof, the early constraint checks of both levels, the floorplan and scan target check, the init command check's failing case on both RTL forms, and the full-size lane runs with `ppm_fast` over six seeds |
+| `make bench-verilator`, `make bench` | release 1.0's twelve bench runs in Verilator or in the simulator |
+| `make eco-bench`, `make eco-bench-lane-search` | release 1.1's sign-off list in Verilator, and its lane runs at full size with `ppm_fast` over six seeds |
+| `make eco-bench-lane-payload` | the marker payload runs, which fail (signoff/pending) |
+| `make bench-lane-spacing` | the lane spacing run on release 1.0's search, which fails there |
+| `make model` | the Murphi models of the link, the bank pipeline and the lane search; `make model-lane-search-released` shows the model failing on release 1.0's search |
+| `make place-smi_port`, `make views-smi_port` | release 1.0's partition through placement, or through routing to its timing views |
+| `make place-gipping_smi`, `make finish-gipping_smi` | release 1.0's top level through placement, or through routing |
+| `make eco` | release 1.1: the lane search patch on release 1.0's routed partition, its views, and the top timed and merged with them (in `build/eco/`) |
+| `make` (`make handoff`), `make handoff-1.0` | release 1.1's, or release 1.0's, hand-off views in `build/handoff/` or `build/handoff_1.0/` (GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC per mode and corner, skew schedule, manifest) |
 | `make handoff-readback` | each hand-off folder read back in a fresh session per corner, failing on any unmatched object |
-| `make checks`, `make test-checks` | the project's own checks of the targets that sign-off does not measure, and each check's failing case |
-| `make test-init-command` | the failing case of the init command's two-cycle check in the bench |
-| `make signoff` | both levels to GDS and the whole sign-off |
-| `make runs-pictures` | the layout pictures committed under `runs/` |
+| `make eco-checks`, `make checks`, `make test-checks` | the project's own checks of the targets that sign-off does not measure, on release 1.1's or release 1.0's layouts, and each check's failing case |
+| `make test-init-command`, `make eco-test-init-command` | the failing case of the init command's two-cycle check, on release 1.0's or 1.1's RTL |
+| `make signoff` | release 1.0 built, the patch applied, the whole sign-off of both patched levels and `make eco-checks` |
+| `make signoff-1.0` | the whole sign-off of release 1.0's layouts |
+| `make runs-pictures`, `make eco-runs-pictures` | the layout pictures committed under `runs/` |
 
 `build/` holds every result and is never committed.
 
@@ -127,4 +152,4 @@ platform under `$FLOW_HOME`.
 - doc/integration.rst: integration notes
 - doc/skew_schedule.rst: the skew schedule
 - doc/hold_buffers.rst: the hold buffers of both levels
-- runs/: the table of runs and a record of each run that decided something
+- runs/: the table of runs and a record of each run that decided something, among them runs/eco_1.1.rst (the patch of release 1.1)
