@@ -560,7 +560,7 @@ Port                      Dir    Function
 ``rsp_data[56:0]``        in     its value
 ``rsp_status[1:0]``       in     its status
 ``cfg_enable``            in     link enable
-``cfg_replay_timeout[15:0]`` in  replay timeout in cycles
+``cfg_replay_timeout``    in     replay timeout in cycles, 16 bits
 ``stat_crc_error``        out    one-cycle event, count k = 0 of section 6.4
 ``stat_seq_error``        out    k = 1
 ``stat_nak_sent``         out    k = 2
@@ -568,7 +568,8 @@ Port                      Dir    Function
 ``stat_replay``           out    k = 4
 ``stat_realign``          out    k = 5
 ``stat_link_up``          out    k = 6
-``scan_en``, ``test_mode`` in    test controls
+``scan_en``               in     scan shift enable (test control)
+``test_mode``             in     test mode (test control)
 ``scan_in[11:0]``         in     scan chain inputs
 ``scan_out[11:0]``        out    scan chain outputs
 ========================= ====== ==================================================
@@ -588,12 +589,12 @@ The outlines in the following table were derived from the RTL at freeze at
 54% starting utilization (design plan, section 8.4). They are limits from
 then on: a level that needs more room is a change to this specification.
 
-============== ===================== ==================================
-Level          Outline               Pins
-============== ===================== ==================================
-``gipping_smi`` 354.618 x 178.47 um  as in section 7.1
-``smi_port``   75.168 x 78.84 um     as in section 7.2
-============== ===================== ==================================
+================ ===================== ==================================
+Level            Outline               Pins
+================ ===================== ==================================
+``gipping_smi``  354.618 x 178.47 um   as in section 7.1
+``smi_port``     75.168 x 78.84 um     as in section 7.2
+================ ===================== ==================================
 
 8 Latency and rate
 ==================

@@ -744,17 +744,17 @@ The synthesis counts include buffers, ties and clock gates, and the top's
 excludes the partitions. The figures are from the RTL of commit 60d3086, the
 RTL at freeze (section 8.4).
 
-============================================= ================== ==========================
-Item                                          Measured           Run
-============================================= ================== ==========================
-partition standard cells after synthesis      12,020             ``make synth-smi_port``
-partition flops (cclk, rxclk)                 3,978, 1,210       ``make synth-smi_port``
-top standard cells after synthesis            49,454             ``make synth-gipping_smi``
-top flops (cclk, hclk)                        16,454, 101        ``make synth-gipping_smi``
-partition outline                             75.168 x 78.84 um  ``make floorplan-smi_port``
+============================================= =================== ==========================
+Item                                          Measured            Run
+============================================= =================== ==========================
+partition standard cells after synthesis      12,020              ``make synth-smi_port``
+partition flops (cclk, rxclk)                 3,978, 1,210        ``make synth-smi_port``
+top standard cells after synthesis            49,454              ``make synth-gipping_smi``
+top flops (cclk, hclk)                        16,454, 101         ``make synth-gipping_smi``
+partition outline                             75.168 x 78.84 um   ``make floorplan-smi_port``
 die                                           354.618 x 178.47 um ``make floorplan-gipping_smi``
-channels between partitions                   10.789 um          ``make floorplan-gipping_smi``
-============================================= ================== ==========================
+channels between partitions                   10.789 um           ``make floorplan-gipping_smi``
+============================================= =================== ==========================
 
 On the layouts of commit 9ac00b8 the channels between partitions measure
 10.8 um (``make check-utilization``).
@@ -795,12 +795,12 @@ utilization away from 54% and not as a new outline.
 
 The following table gives the outline.
 
-========== ====================== ======================
-Level      Core                   Outline
-========== ====================== ======================
-smi_port   73.008 x 76.68 um      75.168 x 78.84 um
-gipping_smi 352.458 x 176.31 um   354.618 x 178.47 um
-========== ====================== ======================
+=========== ====================== ======================
+Level       Core                   Outline
+=========== ====================== ======================
+smi_port    73.008 x 76.68 um      75.168 x 78.84 um
+gipping_smi 352.458 x 176.31 um    354.618 x 178.47 um
+=========== ====================== ======================
 
 9 Power grid and IR drop
 ========================

@@ -48,13 +48,17 @@ Nets rerouted (sign-off ``frozen``)            5,823
 Sinks that differ after routing                0
 ============================================== ========
 
-The written estimate was a net growth of about 200 cells, the growth of the
-synthesized partition (12,020 cells in release 1.0, 12,374 patched, of which
-87 registers). The net growth in the layout is 296 cells, under the goal of
-300, because the copied cones keep the new netlist's buffers. The standard-cell
-area grew by 1.5 % (``make check-eco-area``), and the routed wire by 16 %
-(82,175 to 95,575 um), because the new cells stand where the locked
-placement has room.
+The RTL change was estimated at about 200 added cells in its second
+version, and that version synthesized to 204 more cells than release 1.0.
+The third and fourth versions added the aligned IDLE check, the second
+memory entry and the end of the stride, and the patched partition
+synthesizes to 12,374 cells against 12,020 (+354, of which 83 registers
+net). The sign-off goals were set from the patch stage's own counts of the
+third version: at most 2,300 cells added and a net growth of at most 300. The
+fourth version's patch adds 2,213 and grows by 296, so both hold, the second
+with little room. The standard-cell area grew by 1.5 % (``make
+check-eco-area``, limit 2 %), and the routed wire by 16 % (82,175 to 95,575
+um), because the new cells stand where the locked placement has room.
 
 2 Timing, clocks and drop
 =========================
@@ -88,6 +92,22 @@ and hold +1.5 ps at FF. IR drop is 1.83 % (1.83 % in release 1.0). The power
 of the tile came out at 138.2 mW, against 143.2 mW in release 1.0, because
 the workload run of the sign-off list now also holds seven other runs, so the
 activity is averaged over a different window.
+
+The following table gives the tile's figures from ``make checks`` on release
+1.0's layouts (README of release 1.0) and ``make eco-checks`` on release 1.1's.
+
+=================================== ======================= =======================
+Figure                              Release 1.0             Release 1.1
+=================================== ======================= =======================
+flat setup at SS / hold at FF       +34.5 / +5.9 ps         +34.5 / +5.9 ps
+partition views against flat        0.66 / 0.37 ps          0.66 / 0.36 ps
+cclk insertion / skew at SS         420.3 / 36.8 ps         420.3 / 36.8 ps
+rxclk insertion / skew at SS        120.2 / 9.3 ps          122.2 / 8.4 ps
+skew schedule, worst of 20 ps       20.0 ps                 20.0 ps
+hold buffers, partition / top       5.83 / 5.68 %           5.84 / 5.68 %
+SLVT share, partition / top         3.96 / 12.58 %          3.82 / 12.58 %
+longest partition scan chain        442 flops               502 flops
+=================================== ======================= =======================
 
 3 What failed on the way
 ========================
@@ -153,6 +173,28 @@ runs.
     PASS  mutants      2 of 2 items passed (28 of 30, 17 of 20)
     PASS  goals        13 of 13 items passed
 
-A clean checkout of the release commit is signed off by ``make signoff``
-(release 1.0 built, the patch applied, both sign-offs and ``make
-eco-checks``). Its results follow in a later commit of this record.
+Release 1.1 is commit 3459d78. ``make signoff`` ran once on a clean checkout
+of it, whose build folder held release 1.0's layouts as ``make`` builds them:
+it applied the patch (the same counts as above, and the compare after
+routing agreed at all 5,711 sinks), signed off both levels and ran ``make
+eco-checks``, in 4,455 s. The figures equal those of the runs with
+``--record``, as the record check of each run confirms. Lines from its log:
+
+::
+
+    eco: 2075 cells and 87 registers added, 4 registers removed, 1913 dead cells swept
+    eco_patch: the netlists agree at all 5711 sinks
+    eco: the frozen table matches the patch's change record
+    PASS  record       105 of 105 items passed, 0 s
+    SIGNOFF PASS smi_port-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 2988 s
+    SIGNOFF PASS gipping_smi-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    scan_shift: all 12 chains passed
+    scan_shift: all 80 chains passed
+    flat_timing: all passed
+    check_skew_schedule: all passed
+    check_eco_area: all passed
+    check_eco_top: all passed
+
+Lock is not applicable in a clone, which holds no locked files to compare;
+``signoff lock`` in the repository gives LOCK PASS.

@@ -9,13 +9,13 @@ Both Murphi models were written from the plan before the link and bank RTL
 was final, and run with ``make model``. The following table gives the sizes
 and results of the runs that now pass (4 threads).
 
-============== ===================================== ============ =========
-Run            Size                                  States       Time
-============== ===================================== ============ =========
-link_resets    2 requests, 2 resets                  2,534,385    47 s
-link_credits   3 requests, no reset                  3,272,445    64 s
-bank_pipeline  2 requesters, 2 counters, 1-bit values 28,050,606  151 s
-============== ===================================== ============ =========
+============== ====================================== ============ =========
+Run            Size                                   States       Time
+============== ====================================== ============ =========
+link_resets    2 requests, 2 resets                   2,534,385    47 s
+link_credits   3 requests, no reset                   3,272,445    64 s
+bank_pipeline  2 requesters, 2 counters, 1-bit values 28,050,606   151 s
+============== ====================================== ============ =========
 
 2 Findings
 ==========

@@ -96,8 +96,11 @@ Partition sign-off of the    28 passed; frozen (table of an older patch)  eco_1.
 patch, first (search v3)     and record failed
 Partition sign-off of the    SIGNOFF PASS, 29 checks (--record)           eco_1.1.rst
 patch (search v4)
-Top sign-off of the patch   SIGNOFF PASS, 30 checks (--record); top      eco_1.1.rst
+Top sign-off of the patch    SIGNOFF PASS, 30 checks (--record); top      eco_1.1.rst
 (v15 with patched views)     figures equal release 1.0's
+Release 1.1, make signoff    SIGNOFF PASS at both levels (29 and 30       eco_1.1.rst
+on a clean checkout of       checks) and every check of make eco-checks,
+3459d78                      74 minutes
 ============================ ============================================ ==============================
 
 3 Open

@@ -133,9 +133,9 @@ max = 0
 figure = "bench_lane_traces_lost"
 max = 0
 
-# The patch copies the new search's cones whole and sweeps the old ones:
-# written estimate about 2,150 cells added and 1,950 removed, a net growth
-# of about 200 cells, as the synthesized partition grows
+# The patch copies the new search's cones whole and sweeps the old ones.
+# Bounds from the patch stage's counts of the search's third version, with
+# some room (release 1.1 record, section 1)
 [[goal]]
 figure = "cells_added"
 max = 2300

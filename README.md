@@ -13,39 +13,40 @@ SEC-DED in sixteen 256x64 SRAMs, and the AHB-Lite register block.
 
 ## Status
 
-Release 1.1 is the current release: release 1.0's layouts with a functional
-patch of the port partition's lane search (section Release 1.1). Both levels
-pass their release 1.1 sign-off (SIGNOFF PASS at `smi_port-eco` and
-`gipping_smi-eco`), and `make eco-checks` passes on the patched layouts.
-The figures below come from runs on the commit named in their row, on the
-layouts that `make eco` builds from release 1.0 (layouts of commit `9ac00b8`,
-RTL of commit `55914fd`, with the patches in `eco/`). `signoff/pending` holds
+Release 1.1 is the current release, commit `3459d78`: release 1.0's layouts
+with a functional patch of the port partition's lane search (section Release
+1.1). One `make signoff` on a clean checkout of `3459d78` built release 1.0,
+applied the patch, gave SIGNOFF PASS at `smi_port-eco` (29 checks) and at
+`gipping_smi-eco` (30 checks), and passed `make eco-checks` on the patched
+layouts. The figures below come from that run, on the layouts that `make eco`
+builds from release 1.0 (layouts of commit `9ac00b8`, RTL of commit
+`55914fd`, with the patches in `eco/`). `signoff/pending` holds
 one row of the project's own: the marker payload run, which fails
 (section Release 1.1). The tile is signed off against the sign-off command
 and the project's checks, with the open items below known.
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Tile rate | at least 99% | 99.76% | bench `+test=workload` | release 1.1 sign-off runs (below) |
-| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | release 1.1 sign-off runs (below) |
-| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | release 1.1 sign-off runs (below) |
-| Lane recovery, IDLE every N frames | 4 + 6 + N + 1 frames, 0 lost | 0 late, 0 lost (worst 20 frames at N = 16) | bench `+test=lane_spacing` and the directed lane runs | release 1.1 sign-off runs (below) |
-| Partition setup / hold, all modes and corners | 0 ps | +26.6 / +12.3 ps | sign-off of `smi_port-eco` | release 1.1 sign-off runs (below) |
-| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi-eco` | release 1.1 sign-off runs (below) |
-| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make eco-checks` | release 1.1 checks run (below) |
-| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.36 ps at FF | `make eco-checks` | release 1.1 checks run (below) |
-| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make eco-checks` | release 1.1 checks run (below) |
-| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 122.2 / 8.4 ps | `make eco-checks` | release 1.1 checks run (below) |
-| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (loop registers), 19.6 ps (top SRAM pin) | `make eco-checks` | release 1.1 checks run (below) |
-| Starting utilization, partition / top | 54% | 54.00% / 53.97% (frozen floorplans) | `make eco-checks` | release 1.1 checks run (below) |
-| Area the patch adds, final density of the partition | written estimate, 2% | +1.52% (+45.6 um2), 60.88% (release 1.0: 60.07%) | `make eco-checks` (`check-eco-area`) | release 1.1 checks run (below) |
-| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | release 1.1 sign-off runs (below) |
-| Hold-buffer area, partition / top / tile | under 10% | 5.84% / 5.68% / 5.76% | `make eco-checks`, doc/hold_buffers.rst | release 1.1 checks run (below) |
-| SLVT share, partition / top | at most 25% | 3.82% / 12.58% (the top's own cells) | `make eco-checks` | release 1.1 checks run (below) |
-| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make eco-checks` | release 1.1 checks run (below) |
-| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` | release 1.1 sign-off runs (below) |
-| Mutants caught, partition / top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` | release 1.1 sign-off runs (below) |
-| Line and branch coverage | 90% | 99.0%, 99.1% / 99.3%, 99.3% | sign-off `coverage` | release 1.1 sign-off runs (below) |
+| Tile rate | at least 99% | 99.76% | bench `+test=workload` | `3459d78`, `make signoff` on a clean checkout |
+| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | `3459d78`, `make signoff` on a clean checkout |
+| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | `3459d78`, `make signoff` on a clean checkout |
+| Lane recovery, IDLE every N frames | 4 + 6 + N + 1 frames, 0 lost | 0 late, 0 lost (worst 20 frames at N = 16) | bench `+test=lane_spacing` and the directed lane runs | `3459d78`, `make signoff` on a clean checkout |
+| Partition setup / hold, all modes and corners | 0 ps | +26.6 / +12.3 ps | sign-off of `smi_port-eco` | `3459d78`, `make signoff` on a clean checkout |
+| Top setup / hold, all modes and corners | 0 ps | +49.8 / +1.5 ps | sign-off of `gipping_smi-eco` | `3459d78`, `make signoff` on a clean checkout |
+| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +5.9 ps (SS setup, FF hold) | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.36 ps at FF | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Tile CCLK insertion / skew at SS | 600 / 100 ps | 420.3 / 36.8 ps | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 122.2 / 8.4 ps | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Skew schedule (no offset) matched | within 20 ps | 20.0 ps (loop registers), 19.6 ps (top SRAM pin) | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Starting utilization, partition / top | 54% | 54.00% / 53.97% (frozen floorplans) | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Area the patch adds, final density of the partition | written estimate, 2% | +1.52% (+45.6 um2), 60.88% (release 1.0: 60.07%) | `make eco-checks` (`check-eco-area`) | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | `3459d78`, `make signoff` on a clean checkout |
+| Hold-buffer area, partition / top / tile | under 10% | 5.84% / 5.68% / 5.76% | `make eco-checks`, doc/hold_buffers.rst | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| SLVT share, partition / top | at most 25% | 3.82% / 12.58% (the top's own cells) | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make eco-checks` | `3459d78`, `make signoff` (`make eco-checks`) on a clean checkout |
+| IR drop, partition / top | 1% / 2% | 0.63% / 1.83% | sign-off `ir` | `3459d78`, `make signoff` on a clean checkout |
+| Mutants caught, partition / top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` | `3459d78`, `make signoff` on a clean checkout |
+| Line and branch coverage | 90% | 99.0%, 99.1% / 99.3%, 99.3% | sign-off `coverage` | `3459d78`, `make signoff` on a clean checkout |
 
 Closed: the specification, review table, protocol models (now with the lane
 search), reference model, RTL, bench with mutants and coverage in CI,
@@ -58,13 +59,14 @@ keep the search from recovering in a bounded time (design review V3 and L2,
 `make eco-bench-lane-payload`, which fails); one partition mutant and five top mutants
 survive with written arguments, not proofs, and the memory of failed offsets
 has no run that fails without it (design review, section 3.1); and the items in [runs/runs.rst](runs/runs.rst)
-section 3. CI results are in the Release 1.1 section.
+section 3. A fresh clone of commit `a6c65f2` passes CI with an empty HOME
+(`ci: 11 passed, 0 failed`, 18.9 minutes); the later commits change
+documents, runs/signoff.csv and a comment in a sign-off configuration only.
 
 ## Release 1.1
 
-Release 1.1 is the commit that [runs/eco_1.1.rst](runs/eco_1.1.rst), section 5,
-names. It fixes the lane search, whose release 1.0
-form could stay unaligned with an IDLE every 4, 7 or 8 frames (design review
+Release 1.1 is commit `3459d78` (no tag is set on it). It fixes the lane
+search, whose release 1.0 form could stay unaligned with an IDLE every 4, 7 or 8 frames (design review
 V4: 100 of 576 faults lost in the lane spacing run) and could settle on a copy
 of a marker in ordinary traffic (L2), which chip integration cannot accept.
 The rules are in the interface specification, section 4.3, the findings in
@@ -79,9 +81,13 @@ and the patch in [runs/eco_1.1.rst](runs/eco_1.1.rst).
   refused once each in the next search. The `core_regs` two-cycle assertion
   now judges only samples taken after a reset, and still fires on the failing
   case (`make eco-test-init-command`).
-- How it is built: the released RTL, bench and scripts are unchanged, and
-  `make` still rebuilds the release 1.0 databases (the partition's DEF,
-  netlist, parasitics and views were rebuilt byte for byte). The RTL and
+- How it is built: the released RTL and bench are unchanged, and so are the
+  scripts of release 1.0's stages but for the GDS merge, which now writes no
+  time stamps. `make` still rebuilds the release 1.0 databases: while release 1.1 was
+  made, the partition's whole flow and the top's stages from floorplan to
+  clock tree and its finish were redone and gave the same DEF, netlist,
+  parasitics and views byte for byte (runs/eco_1.1.rst, section 3); the top's
+  routing stage was not redone. The RTL and
   bench changes are patches in `eco/` that `make eco` applies to a copy in
   the build folder. It synthesizes the patched partition, copies the changed
   cones into the routed partition of release 1.0 (2,075 logic cells and 87
@@ -90,10 +96,14 @@ and the patch in [runs/eco_1.1.rst](runs/eco_1.1.rst).
   every sink by simulation and, at sign-off, by equivalence. The top is
   release 1.0's file for file, timed with the patched partition's views and
   merged with its GDS.
-- Signed off: both patched levels pass their whole sign-off, SIGNOFF PASS at
-  `smi_port-eco` with 29 checks and at `gipping_smi-eco` with 30, in runs
-  with `--record` on this content, and `make eco-checks` passes on the same
-  layouts. The runs of a clean checkout are in runs/eco_1.1.rst, section 5.
+- Signed off: `make signoff` on a clean checkout of `3459d78`, whose build
+  folder held release 1.0's layouts as `make` builds them, applied the patch
+  and gave SIGNOFF PASS at `smi_port-eco` with 29 checks and at
+  `gipping_smi-eco` with 30 (lock is not applicable in a clone; `signoff
+  lock` in the repository gives LOCK PASS), and every check of `make
+  eco-checks` passed, in 74 minutes ([runs/eco_1.1.rst](runs/eco_1.1.rst),
+  section 5). `make handoff` and `make handoff-readback` (12 of 12 cases)
+  passed on the same layouts in the working tree.
 - Hand-off: `make handoff` builds release 1.1's views into `build/handoff/`
   (manifest `release 1.1`), `make handoff-1.0` release 1.0's.
 - Open: `bench_lane_payload` in signoff/pending. With payloads that repeat the
