@@ -16,3 +16,4 @@ include flow/eco.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk
+include scripts/diagnosis.mk
