@@ -14,3 +14,9 @@ proc route_nets_on_layers {nets layers} {
 proc repair_design_spaced {slew_margin cap_margin spacing} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports -max_wire_length $spacing
 }
+
+# Hold repair that moves no standing cell
+proc repair_hold_in_place {hold_margin hold_buffer_share} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again \
+        -max_buffer_percent $hold_buffer_share
+}
