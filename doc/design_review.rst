@@ -11,7 +11,10 @@ finding names a case that fails, and the plan was corrected. Findings V1 to V3
 came from directed bench runs after the first sign-off. Findings L1 to L4 came
 from a review of the candidate change of the lane search against the interface
 specification (sections 3.3 and 4.3), and L5 from the lane search model, before
-release 1.1. Each was checked against the RTL before it was fixed. The following table
+release 1.1. Each was checked against the RTL before it was fixed. Findings G1
+to G5 came from a review of release 1.2's top layout plan (design plan,
+section 11), given the statement of work and the plan alone, before the
+layout that release 1.2 ships. The following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
 name of the rule, assertion or property.
@@ -374,6 +377,62 @@ name of the rule, assertion or property.
        written after the copy.
      - ``+test=lane_traces`` (the model's counterexamples, this case on all
        four ports), sign-off list; ``model/lane_search.m``
+   * - G1
+     - Hold at FF into an SRAM write data pin. An SDFHx1 with 9 fF of load
+       gives 60.4 ps of clock to QN with the early derate, against the SRAM's
+       50 ps hold and the 8 ps uncertainty, and the divergent leaves below
+       the common tap cost 3.5 ps, so the path starts at -1.1 ps. The flow
+       repairs it to its 5 ps margin, and sign-off, which read 3.5 ps less
+       than the flow on release 1.1, then reads +1.5 ps against the +5 ps
+       target.
+     - serious
+     - A last stage on the routed top repairs hold to 9 ps on extracted
+       routes with hold buffers alone (design plan, section 11.5).
+     - Sign-off timing with the goal ``hold_slack_ns`` of at least 0.005,
+       ``make check-flat-timing`` at FF
+   * - G2
+     - IR drop at the east end of the SRAM row. With VDD and VSS M7 straps
+       taken 10.8 um apart, the last SRAM's M6 straps are fed from the west
+       only, over 16 to 21.6 um, and drop 12.8 to 26.4 mV against the top's
+       12.6 mV share. At the 5.65 mW that sign-off gives each SRAM, the row
+       drops 13 to 21 mV throughout.
+     - none
+     - No change. The grid pairs VDD and VSS M7 straps 2.7 um apart on a
+       21.6 um pitch, and the last pair stands at x = 349.38 um (VSS) and
+       352.08 um (VDD), 4.2 and 1.5 um from the core's east edge (from the
+       floorplan DEF), which gives under 1 mV there by the same model. Sign-off read 1.83% on release 1.1's top with the 5.65 mW
+       SRAMs, and the grid is unchanged in release 1.2.
+     - Sign-off ``ir`` on release 1.2's top
+   * - G3
+     - The parts of the plan's table of causes (9,507.5 + 2,279.6 + 756.4 +
+       669.0 + 295.9 um2) add up to 13,508.4 um2, not to the stated
+       13,306.4, and the frozen netlist's 9,507.5 um2 differs from the
+       9,497.0 um2 of the plan's outline derivation.
+     - minor
+     - The table gives each class's growth (flops and synthesized logic
+       included) and adds up to 13,306.4 um2. The 10.5 um2 are the
+       initialization requester's change after the RTL freeze, which the
+       outline derivation predates.
+     - Design plan, section 11.1, ``make diagnosis-1.1``
+   * - G4
+     - The port request nets start at partition pins whose shapes reach down
+       to y = 81.996 um, under the strip's lower bound of 82.08 um, so the
+       rule of the wire plan leaves them on M2 to M7, against the plan's
+       table, and a quarter to a third of their length returns to M2 and M3.
+     - moderate
+     - The strip's lower bound is 81.9 um. The global placement then holds
+       1,185 nets to M4 to M7 in place of 694.
+     - The global stage's log (nets held), release 1.2 layout record
+   * - G5
+     - The repeater stage delay is taken with the intrinsic delay at a 20 ps
+       input slew. The slew that a 137 um stage hands on is about 133 ps,
+       and the SS tables then give 143 ps a stage, 1.05 ps/um in place of
+       0.84, and 320 to 363 ps for a 330 um bus.
+     - minor
+     - Figures corrected in the design plan, section 11.3. The paths still
+       fit the cycle (the worst, queue head to arbiter to output register,
+       about 650 ps against 1,036.6 ps).
+     - Sign-off timing at SS
 
 2 Results of the directed runs
 ==============================

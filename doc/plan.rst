@@ -921,3 +921,165 @@ simulation in which no control output is unknown after reset, flat timing
 across the two levels, and the floorplan check, which holds the placed
 design to the utilization, keep-outs, pin sides, macro orientations, chains
 and routing layers of this plan.
+
+11 Release 1.2 top level
+========================
+
+Release 1.2 lays the top level out again on the frozen RTL and release 1.1's
+partition views, to take back the area, wire and hold repair that the first
+layout added and to buy hold and skew margin. The outline, the partition and
+SRAM placements, the pins, the power grid, the starting utilization of 54%
+and the ``cclk`` trunk stay as in section 8.2. The diagnosis of release 1.1's
+top (run record "Gipping-SMI release 1.1: what layout added to the top
+level") gives the causes below.
+
+11.1 Causes
+-----------
+
+The frozen netlist holds 9,507.5 um2 of standard cells, counting its flops as
+the scan twins that the floorplan makes of them. That is 10.5 um2 more than
+the 9,497.0 um2 of section 8.4, which was counted before the initialization
+requester's change after the RTL freeze. The following table gives what
+layout added to it in release 1.1, and the cause of each part.
+
+==================================  =========  =====================================================
+Part                                um2        Cause
+==================================  =========  =====================================================
+repair buffers                       2,279.6   19,011 of 23,277 made by the timing-driven global
+                                               placement and kept, sized for wires that later moved
+hold buffers                           756.4   7,842 on scan shift pairs whose flops hang on
+                                               different leaves of the tree, 16 ps of OCV each
+clock tree                             565.0   the trunk, its taps and the tap trees
+remapped gates                         166.9   timing repair
+clock gate copies                       40.7   155 copies, one for each region of a gate's registers
+flop sizing                             69.8   timing repair
+synthesized logic                      -79.5   sizing and the repair's rebuilt cones
+total                                3,798.9   13,306.4 um2 at sign-off
+==================================  =========  =====================================================
+
+Of the 16,509 chain neighbours of release 1.1, 4,569 share a leaf clock net
+and none of them has a hold buffer, since the reconvergence credit takes all
+but 0.4 ps of the derate. Across leaf nets the derate on the unshared tree
+costs 16 ps on average, which with the 8 ps uncertainty and the hold time
+equals a neighbour pair's clock-to-QN delay.
+
+The long buses of the strip carry a quarter to a third of their length on M2
+and M3, at 36 to 46 ohm/um, while the estimate that sized their repeaters took
+32 ohm/um for every signal wire. M4 is the strip's busiest layer, at 56% of
+its tracks.
+
+11.2 Floorplan
+--------------
+
+The released floorplan database is taken as it stands. The bank regions of
+section 8.2 hold each bank's pipeline and scheduler under its pair. The
+request slots, response queues and arbiters stay free, because holding
+them by bank failed on the placement (section 11.6). Global placement runs
+at a target density of 0.72 in place of 0.62, so that the free logic packs
+closer to its bank and partition, and the placer keeps none of its own
+buffers.
+
+11.3 Wire plan
+--------------
+
+The following table gives the bus classes of the strip, the span of their
+nets and the layers that the rule below gives them.
+
+========================================= ============ ============ ==========================
+Bus class                                 Span         Layers       Repeater
+========================================= ============ ============ ==========================
+port requests to the request slots        100-330 um   M4 to M7     BUFx4, at most 137 um apart
+request slot heads to the schedulers      under 100 um M2 to M7     by slew and timing
+bank responses to the response queues     under 100 um M2 to M7     by slew and timing
+response queue heads to the arbiters      100-330 um   M4 to M7     BUFx4, at most 137 um apart
+arbiters to the partition pins            under 100 um M2 to M7     by slew and timing
+initialization and register data          100-350 um   M4 to M7     BUFx4, at most 137 um apart
+========================================= ============ ============ ==========================
+
+A net is held to M4 to M7 if its pins span over 100 um and all lie in the
+strip, from the partitions' pins on their top edge (y = 81.9 um, the pins
+reach down to 81.996 um) to the SRAM row's halo (y = 134.28 um). Nets with a
+pin inside a partition's channel or beside an SRAM keep the full range,
+because held to the upper layers their estimate was led round the blocked
+layers (section 11.6).
+
+The repeater spacing minimizes the delay per length of a BUFx4 stage on M4 at
+SS, L = sqrt(2 (t + R C) / (r c)), with the cell's intrinsic delay t = 35 ps,
+drive resistance R = 1.63 kohm and input capacitance C = 0.51 fF, and M4's
+r = 20.3 ohm/um and c = 0.189 fF/um. That gives 137 um and a stage load of
+27 fF. With the slew that such a stage hands on (about 133 ps, against the
+320 ps limit), the SS tables give 143 ps a stage, or 1.05 ps/um, so a 330 um
+bus takes 320 to 363 ps with the late derate, well within the cycle. The
+curve is flat near its minimum (1.04 ps/um at 172 um). On M6 the same cell
+gives 185 um, so M4 sets the spacing. It is given to design repair as the longest
+unbuffered wire, and the layer ranges to the estimates, repair and routers,
+so that repair sizes the repeaters for the layers the nets will use.
+
+11.4 Clock plan
+---------------
+
+The ``cclk`` trunk, its taps and the tap trees are built as in section 6.2,
+and the SRAM pins and loop gates are balanced to the register mean as
+before. After the tree is built the top's scan chains are stitched again
+along it. Each chain keeps its ports and clock. The flops of a clock are
+toured leaf net by leaf net, each leaf from flop to nearest flop and then to
+the nearest leaf not yet visited, and the tour is cut into equal chains. A
+scan shift pair then shares the whole clock path but the last net, so the
+OCV on it is under 1 ps, and the chain changes leaf only where a leaf's
+flops end. The stage checks that every other input pin keeps its source.
+The hold buffers that the first stitch needed are removed with the pins they
+served, and hold is repaired again.
+
+Functional hold paths keep the trunk's divergence. They are few (section 3 of
+the diagnosis: 212 chains into SRAM pins, 144 register to register, 294 from
+the partitions to the SerDes ports).
+
+11.5 Hold and the sink balance on extracted routes
+--------------------------------------------------
+
+Hold is repaired with the released 5 ps margin after the tree and on global
+and extracted routes. Sign-off's extraction reads the worst hold up to
+3.5 ps lower than the flow's, at the SRAM write data pins (release 1.1:
++5 ps in the flow, +1.5 ps at sign-off), so a 5 ps repair margin leaves the
++5 ps target short. The routed top therefore gets a last stage on extracted
+routes, which repairs hold to 9 ps by hold buffers alone and routes only the
+nets that they touch.
+
+The same stage brings the SRAM buffers and loop gates back to the register
+mean, since detailed routing moved them up to 19 ps off it on the first
+trial of this plan. A group more than 8 ps late loses the delay buffer ahead
+of its cells, and one more than 8 ps early gains one, where that lands
+nearer the mean. A delay buffer is worth about 18 ps at SS.
+
+11.6 Estimates and the runs behind them
+---------------------------------------
+
+The following table gives release 1.1's figures, the release 1.2 floors and
+the plan's estimates, which come from the trial layouts of the release 1.2
+layout record, timed in the flow.
+
+======================================== =========== =========== ==============
+Figure                                   Release 1.1 Floor       Estimate
+======================================== =========== =========== ==============
+top standard-cell area                   13,306.4    12,240 um2  11,850 um2
+top wire length                          1,046,630   890,000 um  860,000 um
+top power at sign-off                    138.164     131.2 mW    137 mW
+top hold-buffer area                     756.4       454 um2     230 um2
+top hold slack at FF                     +1.5        +5 ps       +5 ps
+skew schedule match, every group         20.0        15 ps       15 ps
+======================================== =========== =========== ==============
+
+Trial layouts that held the request slots and response queues in the bank
+columns (30 um deep regions under each pair, with the arbiters above the
+partitions) missed setup by 146 ps after the tree, on the register block's
+per-bank initialization paths, which the regions stretched between the west
+end and the banks. With those paths held by bank too, nets held to M4 to M7
+whose pins lay beside the SRAMs were estimated round the blocked layers, and
+repair strung repeaters along the detours (a 3 ns miss). Those trials are
+not kept.
+
+The power floor cannot be reached by layout. The top's own cells take 11.2 mW
+of the 138.2 mW, and the rest is the partitions' own 9.1 mW each and the
+SRAMs, whose Liberty power of 2.65 mW each is raised by a fixed 3 mW each in
+the sign-off limits. A 5% cut would take 62% of the top's own cell power, of
+which the clock tree and the registers alone hold 8.5 mW.
