@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include flow/eco.mk
+include flow/r12.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk

@@ -5,15 +5,27 @@
 
 LEVELS      := smi_port gipping_smi
 ECO_LEVELS  := smi_port_eco gipping_smi_eco
+R12_LEVELS  := smi_port_eco gipping_smi_r12
 export CI_OUT := $(BUILD)/ci
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
-# Sign-off of release 1.1: release 1.0 is built, the patch is applied, and
-# each level's patched layout is signed off, partition first, and then the
-# project's checks run on it. Every step runs, and any failure fails the target.
-.PHONY: signoff signoff-1.0 eco-frozen-check
-signoff: eco eco-frozen-check
+# Sign-off of release 1.2: release 1.0 is built, release 1.1's patch is
+# applied to the partition, the top is laid out again, and the partition of
+# release 1.1 and the new top are signed off, partition first. The project's
+# checks and the release goals then run on the release 1.2 layouts. Every
+# step runs, and any failure fails the target.
+.PHONY: signoff signoff-1.1 signoff-1.0 eco-frozen-check
+signoff: eco eco-frozen-check r12 $(R12_PORT)
+	@status=0; \
+	for level in $(R12_LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory r12-checks || status=1; \
+	exit $$status
+
+# Sign-off of release 1.1's layouts
+signoff-1.1: eco eco-frozen-check
 	@status=0; \
 	for level in $(ECO_LEVELS); do \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
@@ -37,12 +49,14 @@ eco-frozen-check: $(ECO_PORT_DIR)/final.odb
 eco-frozen-table: $(ECO_PORT_DIR)/final.odb
 	python3 flow/eco/frozen_table.py $(ECO_PORT_DIR)/eco_changes.txt signoff/smi_port_eco_frozen.toml
 
-# Function checks of each level, on the patched RTL and bench that ship
+# Function checks of each level, on the patched RTL and bench that ship.
+# The two levels run side by side.
 .PHONY: ci-function
 ci-function: eco-rtl
-	@status=0; for level in $(ECO_LEVELS); do \
-	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || status=1; \
-	done; exit $$status
+	@status=0; for level in $(R12_LEVELS); do \
+	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j 7 --out $(CI_OUT)/$$level.function & \
+	  pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Constraints and taps before routing
 .PHONY: ci-early
