@@ -1045,11 +1045,18 @@ and extracted routes. Sign-off's extraction reads the worst hold up to
 routes, which repairs hold to 9 ps by hold buffers alone and routes only the
 nets that they touch.
 
-The same stage brings the SRAM buffers and loop gates back to the register
-mean, since detailed routing moved them up to 19 ps off it on the first
-trial of this plan. A group more than 8 ps late loses the delay buffer ahead
-of its cells, and one more than 8 ps early gains one, where that lands
-nearer the mean. A delay buffer is worth about 18 ps at SS.
+Ahead of it, a stage on the routed top brings the SRAM buffers and loop
+gates back to the register mean, since detailed routing moved them up to
+19 ps off it on the first trial of this plan. The routed top is finished and
+timed flat at SS, as the skew schedule's check times it, and each group's
+offset is the middle of its sinks' arrivals less the mean over every ``cclk``
+register. Each SRAM buffer and each loop gate, copies apart, whose furthest
+sink lies more than 9 ps from the mean moves up past the buffer ahead of it
+if late (a delay buffer is then removed), or gets a delay buffer ahead of it
+if early, where that brings its furthest sink at least 1 ps nearer. A delay buffer is worth about
+18 ps at SS. The layout tool's own arrivals at the gated bank registers, on
+its own extraction, were up to 38 ps off the flat timing, so they are not
+used for this.
 
 11.6 Estimates and the runs behind them
 ---------------------------------------
@@ -1061,13 +1068,17 @@ layout record, timed in the flow.
 ======================================== =========== =========== ==============
 Figure                                   Release 1.1 Floor       Estimate
 ======================================== =========== =========== ==============
-top standard-cell area                   13,306.4    12,240 um2  11,850 um2
-top wire length                          1,046,630   890,000 um  860,000 um
+top standard-cell area                   13,306.4    12,240 um2  12,050 um2
+top wire length                          1,046,630   890,000 um  870,000 um
 top power at sign-off                    138.164     131.2 mW    137 mW
-top hold-buffer area                     756.4       454 um2     230 um2
-top hold slack at FF                     +1.5        +5 ps       +5 ps
-skew schedule match, every group         20.0        15 ps       15 ps
+top hold-buffer area                     756.4       454 um2     270 um2
+top hold slack at FF                     +1.5        +5 ps       +7 ps
+skew schedule match, every group         20.0        15 ps       14 ps
 ======================================== =========== =========== ==============
+
+Where the estimate is better than the floor, it is the release's goal, in
+the top's sign-off configuration (area, wire, power, hold slack) and in the
+project's goal check (hold-buffer area, skew match).
 
 Trial layouts that held the request slots and response queues in the bank
 columns (30 um deep regions under each pair, with the arbiters above the

@@ -209,13 +209,13 @@ check-eco-area:
 	python3 scripts/eco_area.py $(ECO_DIR)/checks/eco_area_start.log $(ECO_DIR)/checks/eco_area_final.log \
 	    $(ECO_DIR)/checks/eco_area.txt
 
-# Release 1.1's hand-off goes to $(BUILD)/handoff, where make
-# handoff-readback reads it, and release 1.0's to $(BUILD)/handoff_1.0.
-.PHONY: handoff handoff-1.0
-handoff: eco-handoff
+# Release 1.1's hand-off goes to $(BUILD)/handoff_1.1 and release 1.0's to
+# $(BUILD)/handoff_1.0. make handoff gives release 1.2's (flow/r12.mk).
+.PHONY: handoff-1.1 handoff-1.0
+handoff-1.1: eco-handoff
 
 eco-handoff: eco
-	$(MAKE) --no-print-directory handoff-release $(ECO_MADE) BUILD=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff \
+	$(MAKE) --no-print-directory handoff-release $(ECO_MADE) BUILD=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff_1.1 \
 	    HANDOFF_RELEASE=$(ECO_RELEASE)
 
 handoff-1.0:

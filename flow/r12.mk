@@ -93,7 +93,8 @@ $(R12_TOP)/cts.odb: $(R12_TOP)/cts.inputs
 	$(call r12_stage,flow/gipping_smi_r12/scan.tcl,scan,cts)
 
 # ----------------------------------------------------------------------------
-# Routing as released, then the hold mend on extracted routes
+# Routing as released, then the sink balance and the hold mend on extracted
+# routes
 # ----------------------------------------------------------------------------
 R12_ROUTING := $(R12_TOP)/routing
 
@@ -108,17 +109,61 @@ $(R12_ROUTING)/route.odb: $(R12_ROUTING)/route.inputs
 	LEVEL_DIR=$(R12_ROUTING) PORT_VIEWS=$(ECO_VIEWS) \
 	    $(call run_layout,flow/top_route.tcl,$(R12_ROUTING)/route.log) || { tail -n 20 $(R12_ROUTING)/route.log; exit 1; }
 
-$(R12_TOP)/route.inputs: FORCE
-	@$(call stamp,$(R12_ROUTING)/route.odb $(R12_PORT_IN) $(R12_COMMON) \
-	    $(filter-out flow/gipping_smi/settings.tcl,$(TOP_LATE)) $(wildcard $(TOP_SDC)) flow/gipping_smi_r12/eco.tcl)
+# The routed top is finished as released in the routing folder and timed
+# flat at SS, as the skew schedule's check times it, for the sink balance.
+$(R12_ROUTING)/final.inputs: FORCE
+	@$(call stamp,$(R12_ROUTING)/route.odb $(R12_PORT_IN) $(TOP_LATE) $(wildcard $(TOP_SDC)) flow/top_finish.tcl)
 
-$(R12_TOP)/route.inputs: $(R12_ROUTING)/route.odb
+$(R12_ROUTING)/final.inputs: $(R12_ROUTING)/route.odb
+
+$(R12_ROUTING)/final.odb: FLOW_THREADS = $(TOP_THREADS)
+$(R12_ROUTING)/final.odb: $(R12_ROUTING)/final.inputs
+	LEVEL_DIR=$(R12_ROUTING) PORT_VIEWS=$(ECO_VIEWS) \
+	    $(call run_layout,flow/top_finish.tcl,$(R12_ROUTING)/finish.log) || { tail -n 20 $(R12_ROUTING)/finish.log; exit 1; }
+
+R12_MEASURE := $(R12_TOP)/measure
+
+$(R12_ROUTING)/sink_arrivals.txt: FLOW_THREADS = $(CHECK_THREADS)
+$(R12_ROUTING)/sink_arrivals.txt: $(R12_ROUTING)/final.odb $(ECO_PORT_DIR)/final.odb \
+        flow/gipping_smi_r12/sink_arrivals.tcl scripts/flat_load.tcl
+	@mkdir -p $(R12_MEASURE) && ln -sfn ../routing $(R12_MEASURE)/gipping_smi && \
+	    ln -sfn $(abspath $(ECO_PORT_DIR)) $(R12_MEASURE)/smi_port
+	BUILD_DIR=$(R12_MEASURE) SINK_ARRIVALS=$@.new $(LAYOUT) flow/gipping_smi_r12/sink_arrivals.tcl \
+	    > $(R12_ROUTING)/sink_arrivals.log 2>&1 || { tail -n 20 $(R12_ROUTING)/sink_arrivals.log; exit 1; }
+	@grep '^sink arrivals' $(R12_ROUTING)/sink_arrivals.log
+	@mv $@.new $@
+
+# The sink balance runs with the slow corner alone, in a folder of its own
+R12_BALANCE := $(R12_TOP)/balance
+R12_ECO     := $(R12_COMMON) $(filter-out flow/gipping_smi/settings.tcl,$(TOP_LATE)) $(wildcard $(TOP_SDC)) \
+               flow/gipping_smi_r12/eco_route.tcl
+
+$(R12_BALANCE)/route.inputs: FORCE
+	@$(call stamp,$(R12_ROUTING)/route.odb $(R12_ROUTING)/sink_arrivals.txt $(R12_PORT_IN) $(R12_ECO) \
+	    flow/gipping_smi_r12/balance.tcl)
+
+$(R12_BALANCE)/route.inputs: $(R12_ROUTING)/route.odb $(R12_ROUTING)/sink_arrivals.txt
+
+$(R12_BALANCE)/route.odb: FLOW_THREADS = $(TOP_THREADS)
+$(R12_BALANCE)/route.odb: $(R12_BALANCE)/route.inputs
+	@mkdir -p $(R12_BALANCE)
+	LEVEL_DIR=$(R12_BALANCE) PORT_VIEWS=$(ECO_VIEWS) ROUTED_DB=$(R12_ROUTING)/route.odb \
+	SINK_ARRIVALS=$(R12_ROUTING)/sink_arrivals.txt \
+	    $(call run_layout,flow/gipping_smi_r12/balance.tcl,$(R12_BALANCE)/balance.log) || \
+	    { tail -n 20 $(R12_BALANCE)/balance.log; exit 1; }
+	@grep '^balance:' $(R12_BALANCE)/balance.log
+
+$(R12_TOP)/route.inputs: FORCE
+	@$(call stamp,$(R12_BALANCE)/route.odb $(R12_PORT_IN) $(R12_ECO) flow/gipping_smi_r12/eco.tcl)
+
+$(R12_TOP)/route.inputs: $(R12_BALANCE)/route.odb
 
 $(R12_TOP)/route.odb: FLOW_THREADS = $(TOP_THREADS)
 $(R12_TOP)/route.odb: $(R12_TOP)/route.inputs
 	@mkdir -p $(R12_TOP)
-	LEVEL_DIR=$(R12_TOP) PORT_VIEWS=$(ECO_VIEWS) ROUTED_DB=$(R12_ROUTING)/route.odb \
+	LEVEL_DIR=$(R12_TOP) PORT_VIEWS=$(ECO_VIEWS) ROUTED_DB=$(R12_BALANCE)/route.odb \
 	    $(call run_layout,flow/gipping_smi_r12/eco.tcl,$(R12_TOP)/eco.log) || { tail -n 20 $(R12_TOP)/eco.log; exit 1; }
+	@grep '^eco:' $(R12_TOP)/eco.log
 	PICTURE_STEM=$(R12_TOP)/routed PORT_VIEWS=$(ECO_VIEWS) \
 	    $(PICTURE) flow/top_image.tcl > $(R12_TOP)/routed.picture.log 2>&1
 
@@ -190,6 +235,11 @@ test-check-goals:
 	test $$status -ne 0 && grep -q '^check_goals: 1 FAILED' $(R12_DIR)/checks/case_goals.log || \
 	    { echo "case goals: the check did not fail"; exit 1; }
 	@echo "case goals: failed as expected"
+
+# Release 1.2's hand-off goes to $(BUILD)/handoff, where make
+# handoff-readback reads it.
+.PHONY: handoff
+handoff: r12-handoff
 
 r12-handoff: r12-final $(R12_PORT)
 	$(MAKE) --no-print-directory handoff-release $(R12_MADE) BUILD=$(R12_DIR) HANDOFF_DIR=$(BUILD)/handoff \

@@ -174,14 +174,15 @@ max = 0
 figure = "bench_lane_traces_lost"
 max = 0
 
-# Release 1.2 goals of the new top layout
+# Release 1.2 goals of the new top layout: the release's floors, or the
+# plan's estimates where these are better
 [[goal]]
 figure = "cell_area_um2"
-max = 12240
+max = 12050
 
 [[goal]]
 figure = "wire_length_um"
-max = 890000
+max = 870000
 
 [[goal]]
 figure = "power_mw"
@@ -189,4 +190,4 @@ max = 131.2
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.005
+min = 0.007

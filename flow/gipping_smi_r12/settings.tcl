@@ -33,5 +33,6 @@ set repeater_spacing 137.0
 # ----------------------------------------------------------------------------
 # Mend on extracted routes
 # ----------------------------------------------------------------------------
-set eco_hold_margin 9
-set eco_skew_limit  8.0
+set eco_hold_margin     9
+set eco_sram_hold_extra 6.0
+set eco_skew_limit      9.0

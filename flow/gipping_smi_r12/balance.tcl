@@ -1,0 +1,213 @@
+# ============================================================================
+# balance.tcl
+# Release 1.2 sink balance on the routed top
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/gipping_smi_r12/settings.tcl
+source flow/top_report.tcl
+source flow/top_sinks.tcl
+source flow/gipping_smi_r12/eco_route.tcl
+set out   $::env(LEVEL_DIR)
+set start [clock seconds]
+
+# The slow corner alone is loaded. With both corners in the session, the
+# extracted arrivals read at the slow corner came out at the fast corner's
+# values, and the balance went the wrong way.
+read_lef $tech_lef
+foreach file $cell_lefs {
+    read_lef $file
+}
+foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+}
+define_corners slow
+foreach file [cell_libs SS] {
+    read_liberty -corner slow $file
+}
+foreach macro $macros {
+    read_liberty -corner slow $lib_dir/$macro.lib
+}
+read_lef $port_views/$port_master.lef
+read_liberty -corner slow $port_views/${port_master}_SS.lib
+read_db $::env(ROUTED_DB)
+
+set scan_free 1
+set clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM and loop gate balance
+# ----------------------------------------------------------------------------
+# The tree balanced these sinks to the register mean on estimated and global
+# routes, and detailed routing moved them up to 19 ps off it. Their offsets
+# are taken from the flat timing of the routed tile at SS (SINK_ARRIVALS),
+# as the skew schedule's check times them: this stage's own arrivals at the
+# gated bank registers were up to 38 ps off those. Each SRAM buffer and each
+# loop gate, copies apart, whose sinks lie further than the limit from the
+# mean moves up past the buffer ahead of it if late, or gets a delay buffer
+# ahead of it if early, where that brings its furthest sink nearer.
+set rules $platform_dir/rcx_patterns.rules
+remove_fillers
+extract_parasitics -ext_model_file $rules
+
+proc sink_groups {} {
+    set block   [ord::get_db_block]
+    set handles [sink_handles]
+    set sinks   [dict create]
+    set members [dict create]
+    set others  {}
+    foreach pin [all_registers -clock cclk -rise_clock cclk -edge_triggered -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set handle [sink_handle_of [$iterm getNet] $handles]
+        if {$handle ne ""} {
+            set group $handle
+            dict lappend sinks $group $pin
+            if {![dict exists $members $group] || $handle ni [dict get $members $group]} {
+                dict lappend members $group $handle
+            }
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend others $pin
+        }
+    }
+    list $handles $sinks $members $others
+}
+
+# Earliest and latest offset of each group's sinks from the mean of every
+# cclk register
+proc sink_errors {sinks file} {
+    set channel [open $file]
+    set arrivals [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            dict set arrivals {*}$line
+        } elseif {[string trim $line] ne ""} {
+            error "balance: line not understood in $file: $line"
+        }
+    }
+    close $channel
+    set reference [dict get $arrivals reference]
+    set errors [dict create]
+    dict for {group pins} $sinks {
+        set values {}
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $arrivals $name]} {
+                error "balance: no flat arrival of $name in $file"
+            }
+            lappend values [dict get $arrivals $name]
+        }
+        set values [lsort -real $values]
+        dict set errors $group [list [expr {[lindex $values 0] - $reference}] [expr {[lindex $values end] - $reference}]]
+    }
+    return $errors
+}
+
+lassign [sink_groups] handles sinks members others
+set errors  [sink_errors $sinks $::env(SINK_ARRIVALS)]
+set touched [dict create]
+set steps   {}
+
+# The hand-placed clock cells are held from the tree on, and are freed while
+# they move.
+dict for {group names} $members {
+    foreach handle $names {
+        unset_dont_touch [get_cells $handle]
+    }
+}
+# Worst offset of a group after a shift
+proc worst_after {range shift} {
+    lassign $range early late
+    expr {max(abs($early + $shift), abs($late + $shift))}
+}
+
+dict for {group range} $errors {
+    set worst [worst_after $range 0.0]
+    set error [expr {[tcl::mathop::+ {*}$range] / 2.0}]
+    if {$worst <= $eco_skew_limit} {
+        continue
+    }
+    if {$error > 0} {
+        foreach handle [dict get $members $group] {
+            set input  [[$block findInst $handle] findITerm [dict get $handles $handle]]
+            set below  [$input getNet]
+            set driver [sink_net_driver $below]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+                [string match clk_tap_* [$driver getName]]} {
+                continue
+            }
+            set gain [expr {[clock_arrival [get_pins [$driver getName]/Y] cclk slow] -
+                            [clock_arrival [get_pins [$driver getName]/A] cclk slow]}]
+            if {[worst_after $range -$gain] >= $worst - 1.0} {
+                continue
+            }
+            set driver_name [$driver getName]
+            set above [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $above
+            dict set touched [$above getName] 1
+            if {[llength [$below getITerms]] == 1} {
+                unset_dont_touch [get_cells $driver_name]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $below
+            } else {
+                dict set touched [$below getName] 1
+            }
+            lappend steps [format "balance: %-40s %+6.1f to %+6.1f ps, up past %s (%.1f ps)" $group {*}$range \
+                $driver_name $gain]
+        }
+    } elseif {[worst_after $range $sink_delay_step] < $worst - 1.0} {
+        foreach handle [dict get $members $group] {
+            set pin  [get_pins $handle/[dict get $handles $handle]]
+            set box  [[$block findInst $handle] getBBox]
+            set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set name clk_eco_delay_[string map {. _} $handle]
+            insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+                -buffer_name $name -net_name clknet_$name
+            set input [[$block findInst $handle] findITerm [dict get $handles $handle]]
+            set inserted [sink_net_driver [$input getNet]]
+            foreach iterm [$inserted getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+            lappend steps [format "balance: %-40s %+6.1f to %+6.1f ps, %s ahead" $group {*}$range \
+                [$inserted getName]]
+        }
+    }
+}
+puts [join $steps \n]
+dict for {group names} $members {
+    foreach handle $names {
+        if {[string match clk_sram_* $handle]} {
+            set_dont_touch [get_cells $handle]
+        }
+    }
+}
+
+route_touched $touched
+
+# ----------------------------------------------------------------------------
+# Checks and outputs
+# ----------------------------------------------------------------------------
+count_route_violations $out/route_drc.rpt $route_bottom $route_top
+set channel [open $out/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$violations} {
+    write_db $out/route_failed.odb
+    error "balance: $violations routing violations left, listed in $out/route_drc.rpt"
+}
+write_db $out/route.odb

@@ -1,0 +1,25 @@
+# ============================================================================
+# eco_route.tcl
+# Routing of the edits on the routed top
+# ============================================================================
+
+# The nets of the edits lose their wires and are routed again, with the new
+# cells placed first
+proc route_touched {touched} {
+    global out route_bottom route_top routed_time_limit rules
+    if {![dict size $touched]} {
+        return
+    }
+    set block [ord::get_db_block]
+    detailed_placement
+    global_route -start_incremental
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_details $out/route_drc.rpt $route_bottom $route_top $routed_time_limit
+    extract_parasitics -ext_model_file $rules
+}

@@ -1,0 +1,98 @@
+===============================================================================
+Gipping-SMI release 1.2: the top laid out again
+===============================================================================
+
+Release 1.2 lays out the top level ``gipping_smi`` again on the frozen RTL,
+with release 1.1's partition views, to take back what the first layout added
+(run record "Gipping-SMI release 1.1: what layout added to the top level")
+and to buy hold and skew margin. The plan is the design plan, section 11,
+and its review findings G1 to G5 stand in the design review. The trials
+below were run with the stage scripts as they stood at the time, on copies
+of the released floorplan outside the build folder, at four threads. The
+release's own layout is built by ``make r12`` at eight threads, and the
+first stages of trial 6 and the release gave the same DEF and netlist at
+both thread counts.
+
+1 Trials
+========
+
+Each trial changed one thing against the one before, unless the table says
+otherwise. Setup is at SS and hold at FF, both from the flow's final timing
+of the routed top (``flow/top_timing.tcl``, extracted and timed in OpenROAD
+one corner a session). Area is the top's own standard cells, as sign-off
+counts them, and wire the routed length of every signal net in the final
+DEF (``scripts/diagnosis/read_nets.py``). The skew figure is the worst group
+of ``make check-skew-schedule`` on the trial's layout. The following table
+gives the trials.
+
+====== ========================================== ======== ======= ======== ========== ====== ======== =====================================
+Trial  Change                                     Setup    Hold    Area     Wire       Hold   Skew     Outcome
+                                                  ps       ps      um2      um         bufs   ps
+                                                                                       um2
+====== ========================================== ======== ======= ======== ========== ====== ======== =====================================
+1.1    released layout (for reference)            +49.8    +1.5    13,306.4 1,046,630  756.4  20.0     sign-off of release 1.1
+T1     placer keeps none of its buffers (first    +56.5    +6.1    13,015.5 1,079,699  225.3  --       kept: chains along the leaves; the
+       call), chains stitched along the leaves                                                         first version of the stitch moved a
+       after the tree                                                                                  functional input, found by reading
+                                                                                                       a failing path; a source check now
+                                                                                                       guards the stage
+T2     T1 with request slots, response queues     -145.6   --      13,631.1 --         --     --       dropped at the tree stage: the
+       and arbiters held in bank and partition                                                         register block's per-bank paths were
+       regions, nets over 50 um on M4 to M7                                                            stretched between the west end and
+                                                                                                       the banks
+T3     T2 with the register block's per-bank      -3,064   --      13,507.8 --         --     --       dropped at the tree stage: a net with
+       registers in the bank regions                                                                   a pin beside the SRAMs, held to M4 to
+                                                                                                       M7, was estimated round the blocked
+                                                                                                       layers and took 40 repeaters
+T4     released regions, no kept buffers in       +63.0    +1.9    12,308.5 888,145    206.8  --       kept: strip nets over 100 um alone on
+       either placement call, strip nets over                                                          M4 to M7
+       100 um on M4 to M7, density 0.62
+T5     T4 at density 0.72                         +71.4    +2.6    11,836.0 858,577    220.2  16.2     kept
+T6     T5 with repeaters at most 137 um apart     +103.3   +2.2    12,051.7 858,045    324.3  19.2     kept, as the plan asks; hold and skew
+                                                                                                       left to a stage on the routed top
+T6e    T6 with a routed stage: sink balance on    +104.5   +3.2    --       --         --     38.6     dropped: the layout tool's arrivals at
+       the layout tool's own arrivals, hold to                                                         the gated bank registers were 20 to
+       9 ps                                                                                            38 ps off the flat timing, so the
+                                                                                                       balance moved the loop gates the wrong
+                                                                                                       way; hold came out 6 ps under the
+                                                                                                       stage's own figure at the SRAM pins
+T7     T6 with the strip's lower bound at the     +75.1    +8.5    12,029.1 866,530    260.5  --       kept: 1,185 nets held in place of
+       partition pins (G4), 6 ps more hold                                                             694, hold +8.5 ps
+       uncertainty at the SRAM clock pins in the
+       routed stage
+T8     T7 with the balance on flat arrivals at    --       --      --       --         --     19.4     kept: SRAM pins within 8.8 ps; a
+       SS, groups of a gate and its copies                                                             loop gate's copy stood 22 ps from its
+       moved together                                                                                  gate, so moving the pair together
+                                                                                                       could not close the group
+====== ========================================== ======== ======= ======== ========== ====== ======== =====================================
+
+2 Causes and fixes
+==================
+
+The placer's own buffering and the scan stitch made most of release 1.1's
+growth. With the timing-driven placer leaving its buffers out, placement
+repair sized buffers for the wires that stand after placement, and the cell
+area after the tree fell from 12,605.7 um2 to 11,645.6 um2 (T5). Stitching
+the chains again after the tree, leaf net by leaf net, left 14,903 of the
+16,509 chain neighbours on one leaf net (4,245 before), with 38,579 um of
+scan wire against 40,700 um, and the hold buffers after the tree fell from
+2,744 to 171 on T1.
+
+A first version of the stitch took the chain's old tail through every buffer
+up to the last flop, and one of those buffers also fed logic: the register
+address bit that ``u_core_regs.word[1]`` samples came from the AHB
+acknowledge synchronizer after the stitch, and setup there missed by
+258.6 ps. The stage now moves only the port buffer's input and compares the
+source of every input pin but the scan inputs before and after
+(``make test-scan-leaves`` shows it failing on a moved pin).
+
+Holding the crossbar's slots and queues in the bank columns (T2, T3) broke
+paths that the plan had not counted, and was dropped. A denser placement of
+the free logic (T5) cut the wire by 3.3% more than T4 and the area by 3.8%.
+
+Detailed routing moved the SRAM buffers and loop gates up to 19 ps off the
+register mean (T5, T6), against the 15 ps goal. The layout tool's arrivals
+on its own extraction placed the gated bank registers 20 to 38 ps away from
+where the flat timing that the check uses puts them (T6e), so the routed
+stage now reads the flat arrivals of the routed top at SS and balances each
+buffer and gate on them.
