@@ -254,3 +254,11 @@ test-scan-leaves: $(R12_TREE)/cts.odb
 	    $(LAYOUT) tests/cases/scan_leaves/moved_pin.tcl > $(R12_TOP)/case_moved_pin.log 2>&1 || \
 	    { grep '^case' $(R12_TOP)/case_moved_pin.log; tail -n 5 $(R12_TOP)/case_moved_pin.log; exit 1; }
 	@grep '^case' $(R12_TOP)/case_moved_pin.log
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.2's routed top committed under runs/
+# ----------------------------------------------------------------------------
+.PHONY: r12-runs-pictures
+r12-runs-pictures: r12-final
+	PICTURE_STEM=$(R12_TOP)/final PORT_VIEWS=$(ECO_VIEWS) PICTURE_OUT=runs/gipping_smi_r12_routed.png \
+	    $(PICTURE) flow/top_image.tcl > $(R12_TOP)/runs_picture.log 2>&1

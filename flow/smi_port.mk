@@ -87,6 +87,11 @@ $(PORT_VIEWS)/final_%.done: $(PORT_DIR)/views_final.inputs
 	@rm -f $(PORT_VIEWS)/placed_$*.done
 	@touch $@
 
+# The LEF and Liberty files that the top reads come with the routed views,
+# which a build from an empty folder makes first.
+$(PORT_VIEWS)/smi_port.lef $(foreach c,$(PORT_CORNERS),$(PORT_VIEWS)/smi_port_$(c).lib): \
+        $(foreach c,$(PORT_CORNERS),$(PORT_VIEWS)/final_$(c).done) ;
+
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
 # ----------------------------------------------------------------------------
