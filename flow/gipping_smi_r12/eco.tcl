@@ -33,6 +33,26 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# Limits on extracted routes
+# ----------------------------------------------------------------------------
+# The functional constraints hold test_mode at 0, so no repair sees a slew on
+# the nets behind it, while sign-off judges those slews too: the inverter of
+# test_mode drove 133 um at 490 ps against 320. The case analysis is taken
+# off for a design repair with a 5% slew margin and none on load, which
+# buffers only the few nets near or over a limit, and with the planned
+# repeater spacing, which the scan wires that the chain stitch made after
+# placement never had (one ran 186 um to a scan input at 330 ps).
+remove_fillers
+extract_parasitics -ext_model_file $rules
+unset_case_analysis [get_ports test_mode]
+set names [cell_names]
+repair_design_spaced 5 0 $repeater_spacing
+set_case_analysis 0 [get_ports test_mode]
+lassign [nets_of_new_cells $names] added touched
+puts "eco: $added buffers for slew and load limits on extracted routes"
+route_touched $touched
+
+# ----------------------------------------------------------------------------
 # Hold on extracted routes
 # ----------------------------------------------------------------------------
 # The route stage mends hold to 5 ps on its own extraction, and the final
@@ -41,27 +61,10 @@ set rules $platform_dir/rcx_patterns.rules
 # alone, to 9 ps, with 6 ps more hold uncertainty at the SRAM clock pins. A
 # full repair round on these routes moved a thousand repeaters and lost
 # 150 ps of setup.
-remove_fillers
-extract_parasitics -ext_model_file $rules
 set_clock_uncertainty -hold [expr {8 + $eco_sram_hold_extra}] [get_pins u_bank*.u_rmw.u_sram*.u_macro/clk]
-set names [dict create]
-foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
-}
+set names [cell_names]
 repair_hold_in_place $eco_hold_margin $hold_buffer_share
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-    if {[dict exists $names [$inst getName]]} {
-        continue
-    }
-    incr added
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-            dict set touched [[$iterm getNet] getName] 1
-        }
-    }
-}
+lassign [nets_of_new_cells $names] added touched
 puts "eco: $added hold buffers on extracted routes"
 route_touched $touched
 

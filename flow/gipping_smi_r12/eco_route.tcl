@@ -23,3 +23,30 @@ proc route_touched {touched} {
     route_details $out/route_drc.rpt $route_bottom $route_top $routed_time_limit
     extract_parasitics -ext_model_file $rules
 }
+
+# Names of the standing cells
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Count of the cells that are not among the names, and the nets on their pins
+proc nets_of_new_cells {names} {
+    set touched [dict create]
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names [$inst getName]]} {
+            continue
+        }
+        incr added
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    list $added $touched
+}
