@@ -38,16 +38,43 @@ set rules $platform_dir/rcx_patterns.rules
 # The functional constraints hold test_mode at 0, so no repair sees a slew on
 # the nets behind it, while sign-off judges those slews too: the inverter of
 # test_mode drove 133 um at 490 ps against 320. The case analysis is taken
-# off for a design repair with a 5% slew margin and none on load, which
-# buffers only the few nets near or over a limit, and with the planned
-# repeater spacing, which the scan wires that the chain stitch made after
-# placement never had (one ran 186 um to a scan input at 330 ps).
+# off for a design repair with a 10% slew margin and none on load, which
+# buffers only the few nets near or over a limit.
 remove_fillers
 extract_parasitics -ext_model_file $rules
 unset_case_analysis [get_ports test_mode]
 set names [cell_names]
-repair_design_spaced 5 0 $repeater_spacing
+repair_design_all_ports 10 0
 set_case_analysis 0 [get_ports test_mode]
+
+# A scan wire of the chain stitch, made after placement, that runs further
+# than the repeater spacing gets a repeater (BUFx4) halfway. The layout tool
+# read one such wire of 186 um under the slew limit that sign-off found it
+# over.
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set units [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach inst [$block getInsts] {
+    set input [$inst findITerm SI]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set net [$input getNet]
+    set box [$net getTermBBox]
+    if {[llength [$net getITerms]] != 2 || ([$box dx] + [$box dy]) / double($units) <= $repeater_spacing} {
+        continue
+    }
+    incr repeaters
+    set buffer [odb::dbInst_create $block $repeater scan_repeater_$repeaters]
+    set middle [odb::dbNet_create $block scan_repeater_net_$repeaters]
+    $input disconnect
+    $input connect $middle
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $middle
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+puts "eco: $repeaters repeaters on long scan wires"
 lassign [nets_of_new_cells $names] added touched
 puts "eco: $added buffers for slew and load limits on extracted routes"
 route_touched $touched
