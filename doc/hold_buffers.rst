@@ -22,21 +22,21 @@ the design plan is 10% of the standard-cell area at each level.
 2 Figures
 =========
 
-The following table gives the hold buffers of release 1.1, by cell type, from
-``make eco-checks`` (``check-hold-buffers`` on the patched layouts). The top
-is the routed top of release 1.0 (commit 9ac00b8, layout v15). The partition
-is release 1.0's with the lane search patch, whose repair added 48 hold
-buffers while 2 went with the old search's dead logic (release 1.1 record).
-Release 1.0's partition held 1,935 and 333 of the two types, 5.83% of its
-standard-cell area.
+The following table gives the hold buffers of release 1.2, by cell type, from
+``make r12-checks`` (``check-hold-buffers`` on release 1.2's layouts). The top
+is release 1.2's new layout, whose scan chains run along the clock leaves, so
+that a shift pair no longer needs a hold buffer (design plan, section 11.4).
+The partition is release 1.1's. Release 1.1's top held 6,765 and 2,579 of
+the two types, 756.4 um2 or 5.68% of its standard-cell area.
 
 ============ ================== ======= ============
 Level        Cell               Count   Area (um2)
 ============ ================== ======= ============
 smi_port     BUFx2_ASAP7_75t_R  1,981   144.41
 smi_port     BUFx4_ASAP7_75t_R  333     33.99
-gipping_smi  BUFx2_ASAP7_75t_R  6,765   493.17
-gipping_smi  BUFx4_ASAP7_75t_R  2,579   263.21
+gipping_smi  BUFx2_ASAP7_75t_R  2,074   151.19
+gipping_smi  BUFx2_ASAP7_75t_L  2       0.15
+gipping_smi  BUFx4_ASAP7_75t_R  1,054   107.57
 ============ ================== ======= ============
 
 The following table gives the share of each level and of the whole tile,
@@ -47,8 +47,8 @@ Level                           Buffers  Buffer area  Standard-cell  Share
                                          (um2)        area (um2)
 =============================== ======== ============ ============== =======
 smi_port, one copy              2,314    178.4        3,053.3        5.84%
-gipping_smi, own cells          9,344    756.4        13,306.4       5.68%
-tile, top and four partitions   18,600   1,470.0      25,519.6       5.76%
+gipping_smi, own cells          3,130    258.9        12,030.3       2.15%
+tile, top and four partitions   12,386   972.5        24,243.5       4.01%
 =============================== ======== ============ ============== =======
 
 3 Hold slack
@@ -61,12 +61,12 @@ bought, on the same layouts.
 Timing                             Slack      Run
 ================================== ========== ==========================================
 partition alone, sign-off          +12.3 ps   whole sign-off of smi_port-eco (release 1.1)
-top through the partition's views  +1.5 ps    final timing of the flow (equal to sign-off's
-                                              slack check on the same layout)
-flat tile                          +5.9 ps    ``make eco-checks``, flat timing, FF session
+top through the partition's views  +8.6 ps    final timing of the flow on release 1.2's
+                                              top
+flat tile                          +9.4 ps    ``make r12-checks``, flat timing, FF session
 ================================== ========== ==========================================
 
-The top's worst hold path is the write data into a counter SRAM
-(``u_bank1.u_rmw.sram_wdata[42]`` into ``u_bank1.u_rmw.u_sram0``), whose
-timing rests on the SRAM's typical-only view. The repair aims at 5 ps on
-extracted routes, and the last routing round took part of it back.
+The top's worst hold paths are the write data into the counter SRAMs, whose
+timing rests on the SRAM's typical-only view. The last stage of release 1.2's
+layout mends hold to 9 ps on its own extraction and to 15 ps at the SRAM
+clock pins, because the final timing reads those pins up to 6 ps lower.

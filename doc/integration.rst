@@ -11,13 +11,12 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
-Every figure below names the run that measured it. Release 1.1 is the layout
-of commit 9ac00b8 (partition, and top layout v15) with a functional patch of
-the partition's lane search. The top's netlist, DEF and parasitics are
-release 1.0's files, and the partition keeps its pins, outline, LEF and clock
-tree. Figures of commit 9ac00b8 below therefore hold for release 1.1 unless
-section 1.4 gives another, and the hand-off views of section 5 are release
-1.1's.
+Every figure below names the run that measured it. Release 1.2 is release
+1.1's partition (the layout of commit 9ac00b8 with a functional patch of its
+lane search) under a top laid out again on the same RTL, outline, pins,
+partition and SRAM placements and power grid (design plan, section 11).
+Figures of commit 9ac00b8 below hold for release 1.2 unless section 1.4 or
+1.5 gives another, and the hand-off views of section 5 are release 1.2's.
 
 1.1 Outline and placement
 -------------------------
@@ -94,6 +93,28 @@ longest partition scan chain            442 flops       502 flops       ``make e
 top setup / hold, registers             +49.8 / +1.5 ps +49.8 / +1.5 ps the top's final timing with patched views
 flat setup at SS / hold at FF           +34.5 / +5.9 ps +34.5 / +5.9 ps ``make eco-checks``
 cclk insertion / skew at SS             420.3 / 36.8 ps 420.3 / 36.8 ps ``make eco-checks``
+======================================= =============== =============== ==========================================
+
+1.5 Release 1.2
+---------------
+
+The following table gives the figures of the top that release 1.2's layout
+moved, and the runs that measured them on release 1.2's layouts. The pins,
+their layers and places, the outline and the partition are unchanged.
+
+======================================= =============== =============== ==========================================
+Figure                                  Release 1.1     Release 1.2     Run
+======================================= =============== =============== ==========================================
+top setup / hold, all modes and corners +49.8 / +1.5 ps +74.4 / +8.6 ps sign-off of ``gipping_smi-r12``
+flat setup at SS / hold at FF           +34.5 / +5.9 ps +54.8 / +9.4 ps ``make r12-checks``
+cclk insertion / skew at SS             420.3 / 36.8 ps 422.5 / 49.5 ps ``make r12-checks``
+skew schedule, worst group              20.0 ps         13.1 ps         ``make r12-checks``
+top standard-cell area                  13,306.4 um2    12,030.3 um2    sign-off of ``gipping_smi-r12``
+top placed cells                        84,996          65,757          sign-off of ``gipping_smi-r12``
+top wire length                         1,046,630 um    866,400 um      sign-off of ``gipping_smi-r12``
+top hold buffers                        756.4 um2       258.9 um2       ``make r12-checks``
+tile power on the workload              138.164 mW      137.880 mW      sign-off of ``gipping_smi-r12``
+IR drop at the top                      1.83%           1.83%           sign-off of ``gipping_smi-r12``
 ======================================= =============== =============== ==========================================
 
 2 Clocks and resets
@@ -435,7 +456,10 @@ Every scan flop has only an inverted output, and each chain is stitched from
 it to the next flop's scan input, so a chain of odd length delivers its bits
 inverted. The RTL ties ``scan_out`` to 0, so test patterns must be generated
 from the layout netlist of the hand-off views, together with the chain order
-that the layout writes to ``build/<level>/scan_chains.txt``.
+that the layout writes to ``build/<level>/scan_chains.txt``. Release 1.2's
+top stitches its chains again after the clock tree, along the leaves of the
+tree, with the same ports, clocks and lengths; its order is in
+``build/r12/gipping_smi/scan_chains.txt``.
 
 4.3 Shift figures
 -----------------

@@ -149,33 +149,46 @@ the SRAM clock pins are hooked to the tree, on placement parasitics, and once
 on the global routes, because the routes put these sinks up to 15 ps from the
 placement estimate.
 
+Release 1.2's top adds a stage on the routed top. The routed top is timed
+flat at SS, as the check of section 4 times it, and each SRAM buffer and each
+gate copy whose furthest sink lies more than 9 ps from the mean of every
+``cclk`` register is moved up past the buffer ahead of it, or gets a delay
+buffer ahead of it, where that brings its furthest sink nearer. The layout
+tool's own arrivals at the gated bank registers were up to 38 ps off the flat
+timing, so the stage does not use them.
+
 3.3 Routed figures
 ------------------
 
 The following table gives the routed offsets of the candidates at SS, flat,
-on the layouts of commit 9ac00b8 (partition and top layout v15), from
-``make check-skew-schedule``, with the tile's CCLK figures from ``make
-check-clocks`` beside them. With no offset scheduled, the skew over the tile
-is the skew with the offsets removed.
+on release 1.2's layouts (release 1.1's partition and release 1.2's top),
+from ``make r12-checks``, with the tile's CCLK figures from ``check-clocks``
+beside them. With no offset scheduled, the skew over the tile is the skew
+with the offsets removed. Release 1.2's goal is a match within 14 ps in
+every group.
 
 =============================== =========== ============= ===================
 Group                           Scheduled   Worst routed  Limit
 =============================== =========== ============= ===================
-top SRAM clock pins (16)        0 ps        +20.0 ps      within 20 ps
-partition SRAM clock pins (4)   0 ps        +6.4 ps       within 20 ps
-``result_value``                0 ps        -19.6 ps      within 20 ps
-``result_uncorrectable``        0 ps        +14.5 ps      within 20 ps
-``result_status``               0 ps        -19.0 ps      within 20 ps
-``s4_forward``                  0 ps        +10.3 ps      within 20 ps
-``s4_value``                    0 ps        +12.7 ps      within 20 ps
-``s4_addend``                   0 ps        +12.7 ps      within 20 ps
-``s4_status``                   0 ps        +11.0 ps      within 20 ps
-CCLK skew over the tile         --          36.8 ps       100 ps
-CCLK insertion                  --          420.3 ps      600 ps
+top SRAM clock pins (16)        0 ps        +9.2 ps       within 20 ps
+partition SRAM clock pins (4)   0 ps        +13.1 ps      within 20 ps
+``result_value``                0 ps        +10.9 ps      within 20 ps
+``result_uncorrectable``        0 ps        +11.8 ps      within 20 ps
+``result_status``               0 ps        +11.9 ps      within 20 ps
+``s4_forward``                  0 ps        -9.1 ps       within 20 ps
+``s4_value``                    0 ps        -10.0 ps      within 20 ps
+``s4_addend``                   0 ps        -9.8 ps       within 20 ps
+``s4_status``                   0 ps        -9.5 ps       within 20 ps
+CCLK skew over the tile         --          49.5 ps       100 ps
+CCLK insertion                  --          422.5 ps      600 ps
 =============================== =========== ============= ===================
 
-The top SRAM pin of ``u_bank7.u_rmw.u_sram0`` and the ``result_value``
-registers of bank 1 stand at the edge of the match.
+The partition's replay SRAM in ``u_port1`` stands furthest from the mean. It
+follows the partition's own tree, which the top reaches through the
+partition's clock pin, and the top's balance moves none of it. Release 1.1's
+layouts gave +20.0 ps at a top SRAM pin and -19.6 ps at ``result_value``. The
+tile's CCLK skew over every register rose from 36.8 ps in release 1.1 to
+49.5 ps, within its 100 ps limit.
 
 4 Check
 =======

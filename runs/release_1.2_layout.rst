@@ -64,6 +64,10 @@ T8     T7 with the balance on flat arrivals at    --       --      --       --  
        SS, groups of a gate and its copies                                                             loop gate's copy stood 22 ps from its
        moved together                                                                                  gate, so moving the pair together
                                                                                                        could not close the group
+T9     T8 with each gate copy and SRAM buffer     +74.4    +8.6    12,030.3 866,400    258.9  13.1     release 1.2 (``make r12``); the
+       balanced alone on its furthest sink, and                                                        routed stage also mends slew: 43
+       slew and load repaired on extracted                                                             buffers, and a repeater on each of
+       routes with test_mode's case analysis off                                                       the 5 scan wires over 137 um
 ====== ========================================== ======== ======= ======== ========== ====== ======== =====================================
 
 2 Causes and fixes
@@ -96,3 +100,79 @@ on its own extraction placed the gated bank registers 20 to 38 ps away from
 where the flat timing that the check uses puts them (T6e), so the routed
 stage now reads the flat arrivals of the routed top at SS and balances each
 buffer and gate on them.
+
+A whole sign-off of T8's layout (``signoff run signoff/gipping_smi_r12.toml``
+in the working tree) passed 27 checks and failed three. The electrical check
+found four pins over the 320 ps slew limit at SS: the inverter of
+``test_mode`` drove two gates 133 um apart at 490 ps, since the functional
+constraints hold ``test_mode`` constant and no repair looked at that net, and
+a scan wire of the stitch ran 186 um to a scan input at 330 ps, which the
+layout tool's extraction read under the limit. The routed stage now repairs
+slew and load with the case analysis taken off, and puts a repeater halfway
+along each scan wire over the repeater spacing (T9). A first form of that fix
+gave the repair the spacing as a longest wire, and it buffered 4,458 routed
+nets; it was replaced before any release run. The goals check failed on
+power (137.88 mW against 131.2 mW, section 4), and the record check on the
+missing row of ``gipping_smi-r12`` in runs/signoff.csv.
+
+3 Release 1.2's layout
+======================
+
+The following table gives the figures of the work order's targets before and
+after, from the sign-off runs of each release (release 1.2: ``signoff run signoff/gipping_smi_r12.toml --record`` on the layouts of ``make r12``, commit 8c258a1) and
+the project's checks (``make r12-checks``).
+
+======================================= ============= ============== ============== ======
+Figure                                  Release 1.1   Release 1.2    Goal           Met
+======================================= ============= ============== ============== ======
+top own standard-cell area              13,306.4 um2  12,030.3 um2   12,050 um2     yes
+top wire length                         1,046,630 um  866,400 um     870,000 um     yes
+top power at sign-off, workload         138.164 mW    137.880 mW     131.2 mW       no
+top hold-buffer area                    756.4 um2     258.9 um2      270 um2        yes
+top hold slack at FF                    +1.5 ps       +8.6 ps        +7 ps          yes
+skew schedule match, worst group        20.0 ps       13.1 ps        14 ps          yes
+top setup slack at SS                   +49.8 ps      +74.4 ps       0 ps           yes
+top placed cells                        84,996        65,757         --             --
+tile placed cells (top and four         148,768       129,529        98,000         no
+partitions)                                                          planned
+======================================= ============= ============== ============== ======
+
+The top's wire moved up the stack: M2 and M3 carry 254,406 um against
+379,463 um in release 1.1, and M6 carries 163,874 um against 156,874 um.
+
+4 Power
+=======
+
+The power goal is not met. The top's own standard cells draw 10.9 mW of
+the 137.88 mW, against 11.2 mW in release 1.1: the repair buffers fell from
+1.43 to 0.88 mW and the hold buffers from 0.48 to 0.13 mW, while the
+registers rose from 3.30 to 3.71 mW and the clock tree from 5.25 to
+5.42 mW. The remaining 127.0 mW is the macros': each partition's own
+sign-off figure (9.14 mW) and the SRAMs, which sign-off counts at their
+Liberty power (2.65 mW each on the workload) plus the 3.0 mW a macro that the
+locked limits add. The floor would take 6.7 mW more from the top's own cells,
+62% of them, where the registers and the clock tree alone hold 9.1 mW. The
+miss stands in signoff/pending, and so does the locked SRAM power, which
+counts each SRAM about twice against the statement of work's 3 mW a macro.
+
+5 Rebuild of the earlier releases
+=================================
+
+``make signoff`` on a clean checkout built every release from an empty build
+folder: a clone of commit 1d3fc93, brought to 8c258a1 while it ran (the later
+commits change the routed top's last stage, which was redone, and
+signoff/pending and runs/signoff.csv, which were read after they came). It
+gave SIGNOFF PASS at ``smi_port-eco`` (29 checks), SIGNOFF OPEN at
+``gipping_smi-r12`` (28 checks passed, the power goal open) and passed
+``make r12-checks``, with the same figures as the ``--record`` run, and its
+routed top's DEF equals the working tree's. Its release 1.0 and release 1.1 files equal those that
+the earlier releases shipped, byte for byte. The following table gives them.
+
+================================ ============================================
+Level                            Files compared (md5)
+================================ ============================================
+release 1.0 partition            final.def, final.v, final_SS.spef, final_FF.spef
+release 1.0 top                  final.def, final.v, final_SS.spef, final_FF.spef
+release 1.1 partition (patched)  final.def, final.v, final_SS.spef, final_FF.spef
+release 1.1 top                  final.def, final.v (release 1.0's files)
+================================ ============================================

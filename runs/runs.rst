@@ -42,6 +42,11 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
                                                                  ps
 19  smi_port     release 1.1     patched,   +26.6 ps  0          +12.3   0        0     3,047.1 um2  eco_1.1.rst
                  patch           sign-off                        ps
+20  gipping_smi  release 1.2,    routed     +103.3 ps 0          +2.2 ps 0        0     12,051.7 um2 release_1.2_layout.rst
+                 trial T6
+21  gipping_smi  release 1.2     routed     +74.4 ps  0          +8.6 ps 0        0     12,030.3 um2 release_1.2_layout.rst
+                 (T9)
+22  gipping_smi  release 1.2     sign-off   +74.4 ps  0          +8.6 ps 0        0     12,030.3 um2 release_1.2_layout.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
@@ -98,6 +103,16 @@ Partition sign-off of the    SIGNOFF PASS, 29 checks (--record)           eco_1.
 patch (search v4)
 Top sign-off of the patch    SIGNOFF PASS, 30 checks (--record); top      eco_1.1.rst
 (v15 with patched views)     figures equal release 1.0's
+Diagnosis of release 1.1's   placer buffers 2,060 um2, hold buffers on    diagnosis_1.1.rst
+top                          scan pairs across leaves 631 um2, the top's
+                             own cells 11.2 of 138.2 mW
+Release 1.2 trials T1 to T9  regions by bank dropped (T2, T3); placer     release_1.2_layout.rst
+                             buffers, leaf chains, density 0.72, planned
+                             repeaters and the routed stage kept
+Top sign-off of T8 (working  27 passed; electrical (two slews), goals     release_1.2_layout.rst
+tree)                        (power) and record failed
+Top sign-off of release 1.2  SIGNOFF OPEN, 28 checks passed, the power    release_1.2_layout.rst
+                             goal open (--record; clean checkout: same)
 Release 1.1, make signoff    SIGNOFF PASS at both levels (29 and 30       eco_1.1.rst
 on a clean checkout of       checks) and every check of make eco-checks,
 3459d78                      74 minutes
@@ -107,7 +122,8 @@ on a clean checkout of       checks) and every check of make eco-checks,
 ======
 
 The following items are open. The project's own misses also stand in
-``signoff/pending``, which holds one row (``bench_lane_payload``).
+``signoff/pending``, which holds three rows (``bench_lane_payload``,
+``limits_sram_power`` and release 1.2's power goal).
 
 - Lane alignment under marker payloads (design review V3, L2): payloads that
   repeat the next IDLE's lane markers on several lanes, one of them a frame
@@ -126,16 +142,16 @@ The following items are open. The project's own misses also stand in
   memory, ``checked`` of the same memory, and ``apply_busy`` in the NAK
   path, which is argued equivalent. The memory of failed offsets has no run
   that fails without it.
-- The top's hold margin at FF is thin (+1.5 ps at sign-off, on the write data
-  into a counter SRAM whose view is typical only), and the skew schedule's
-  loop registers and top SRAM pins pass at 20.0 and 19.6 ps against 20 ps.
-  Release 1.1 leaves the top's tree as it was, and the patch moved no
-  figure of the schedule.
-- Sign-off counts 98,964 synthesized cells over all levels, in line
-  with the specification's estimate, but 84,996 placed instances at the top
-  and 15,943 in each patched partition, so layout adds many buffers, most of
-  them on the long crossbar wires. The patch copied whole cones and grew the
-  partition's routed wire by 16%.
+- Release 1.2's top misses its power goal: about 137.9 mW at sign-off against
+  131.2 mW (signoff/pending). The top's own cells draw 10.9 mW, and the rest
+  is the partitions' and SRAMs'. The locked limits add 3.0 mW to each SRAM's
+  own Liberty power, so the SRAMs count about twice against the statement of
+  work's 3 mW a macro (signoff/pending, ``limits_sram_power``).
+- Sign-off counts 98,964 synthesized cells over all levels, in line with the
+  specification's estimate, and release 1.2 places 65,757 at the top and
+  15,943 in each partition, 129,529 in the tile (release 1.1: 148,768). The
+  partition's patch copied whole cones and grew its routed wire by 16%. The
+  tile's CCLK skew rose from 36.8 to 49.5 ps (limit 100 ps).
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had
   six cycles.
