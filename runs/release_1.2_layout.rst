@@ -118,7 +118,7 @@ missing row of ``gipping_smi-r12`` in runs/signoff.csv.
 3 Release 1.2's layout
 ======================
 
-The following table gives the figures of the work order's targets before and
+The following table gives the figures of release 1.2's targets before and
 after, from the sign-off runs of each release (release 1.2: ``signoff run signoff/gipping_smi_r12.toml --record`` on the layouts of ``make r12``, commit 8c258a1) and
 the project's checks (``make r12-checks``).
 
