@@ -1042,8 +1042,12 @@ and extracted routes. Sign-off's extraction reads the worst hold up to
 3.5 ps lower than the flow's, at the SRAM write data pins (release 1.1:
 +5 ps in the flow, +1.5 ps at sign-off), so a 5 ps repair margin leaves the
 +5 ps target short. The routed top therefore gets a last stage on extracted
-routes, which repairs hold to 9 ps by hold buffers alone and routes only the
-nets that they touch.
+routes, which repairs hold to 9 ps by hold buffers alone, with 6 ps more
+uncertainty at the SRAM clock pins, and routes only the nets that they touch.
+The same stage repairs slew and load with ``test_mode``'s case analysis
+taken off, since sign-off judges the slews of the nets behind it, and puts a
+repeater halfway along each scan wire of the chain stitch longer than the
+repeater spacing.
 
 Ahead of it, a stage on the routed top brings the SRAM buffers and loop
 gates back to the register mean, since detailed routing moved them up to
