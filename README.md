@@ -61,7 +61,7 @@ lane markers on several lanes can keep the search from recovering in a
 bounded time (design review V3 and L2, `make eco-bench-lane-payload`, which
 fails); one partition mutant and five top mutants survive with written
 arguments, not proofs (design review, section 3.1); and the items in
-[runs/runs.rst](runs/runs.rst) section 3. A fresh clone of commit `8c258a1` passes CI with an empty HOME (`ci: 11 passed, 0 failed`, 16.0 minutes, with the function checks of both levels side by side); the later commits change documents only.
+[runs/runs.rst](runs/runs.rst) section 3. A fresh clone of commit `8c258a1` passes CI with an empty HOME (`ci: 11 passed, 0 failed`, 16.0 minutes, with the function checks of both levels side by side); the later commits change documents and the wording of a pending row only.
 
 ## Release 1.2
 
