@@ -106,13 +106,15 @@ set port_clock_pin    cclk
 # tap's gets delay buffers ahead of it.
 set trim_limit        7.0
 
-# SRAM buffers and forwarding-loop gates are brought within this much of the
-# mean register arrival at SS. One delay buffer ahead of a gate or SRAM
-# buffer adds about sink_delay_step.
+# SRAM buffers and the gates in loop_gates are brought within this much of
+# the mean register arrival at SS. One delay buffer ahead of a gate or SRAM
+# buffer adds about sink_delay_step. The list holds the forwarding-loop
+# gates and the SRAM clock gates, which exist from release 1.3 on; a pattern
+# that names no cell adds nothing.
 set sink_trim_limit   6.0
 set sink_delay_step   18.0
 set sink_rounds       6
-set loop_gates        {u_bank*.u_rmw.u_gate_result.* u_bank*.u_rmw.u_gate_s4.*}
+set loop_gates        {u_bank*.u_rmw.u_gate_result.* u_bank*.u_rmw.u_gate_s4.* u_bank*.u_rmw.u_gate_sram*.*}
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
