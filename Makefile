@@ -14,6 +14,7 @@ include flow/flow.mk
 include tb/bench.mk
 include flow/eco.mk
 include flow/r12.mk
+include flow/r13.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk

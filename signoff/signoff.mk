@@ -6,17 +6,28 @@
 LEVELS      := smi_port gipping_smi
 ECO_LEVELS  := smi_port_eco gipping_smi_eco
 R12_LEVELS  := smi_port_eco gipping_smi_r12
+R13_LEVELS  := smi_port_eco gipping_smi_r13
 export CI_OUT := $(BUILD)/ci
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
-# Sign-off of release 1.2: release 1.0 is built, release 1.1's patch is
-# applied to the partition, the top is laid out again, and the partition of
-# release 1.1 and the new top are signed off, partition first. The project's
-# checks and the release goals then run on the release 1.2 layouts. Every
-# step runs, and any failure fails the target.
-.PHONY: signoff signoff-1.1 signoff-1.0 eco-frozen-check
-signoff: eco eco-frozen-check r12 $(R12_PORT)
+# Sign-off of release 1.3: release 1.0's partition is built and release
+# 1.1's patch applied to it, the top is synthesized from release 1.3's
+# patched RTL and laid out, and the partition of release 1.1 and the new top
+# are signed off, partition first. The project's checks and the release goals
+# then run on the release 1.3 layouts. Every step runs, and any failure fails
+# the target.
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 eco-frozen-check
+signoff: eco-views eco-frozen-check r13 $(R13_PORT)
+	@status=0; \
+	for level in $(R13_LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory r13-checks || status=1; \
+	exit $$status
+
+# Sign-off of release 1.2's layouts
+signoff-1.2: eco eco-frozen-check r12 $(R12_PORT)
 	@status=0; \
 	for level in $(R12_LEVELS); do \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
@@ -52,8 +63,8 @@ eco-frozen-table: $(ECO_PORT_DIR)/final.odb
 # Function checks of each level, on the patched RTL and bench that ship.
 # The two levels run side by side.
 .PHONY: ci-function
-ci-function: eco-rtl
-	@status=0; for level in $(R12_LEVELS); do \
+ci-function: eco-rtl r13-rtl
+	@status=0; for level in $(R13_LEVELS); do \
 	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j 7 --out $(CI_OUT)/$$level.function & \
 	  pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

@@ -1,0 +1,91 @@
+# ============================================================================
+# r13.mk
+# Release 1.3: the top level with gated counter SRAM clocks
+# ============================================================================
+
+# Release 1.3 gates each counter SRAM's clock with its access enable. The
+# change is a patch (eco/r13/*.patch) to a copy of release 1.1's patched RTL,
+# so that releases 1.0 to 1.2 still build from their own sources. The top is
+# synthesized again from the copy and floorplanned by the released floorplan
+# script, which gives release 1.2's outline, pins, partitions, SRAM places
+# and grid, with release 1.1's partition views. Release 1.2's stages
+# (flow/release_layout.mk) then lay it out in $(R13_DIR), which mirrors the
+# layout of $(BUILD).
+R13_DIR       := $(BUILD)/r13
+R13_SRC       := $(R13_DIR)/src
+R13_TOP       := $(R13_DIR)/gipping_smi
+R13_PORT      := $(R13_DIR)/smi_port
+R13_TREE      := $(R13_TOP)/tree
+R13_RELEASE   := 1.3
+R13_NAME      := r13
+R13_FLOORPLAN := $(R13_TOP)/floorplan.odb
+R13_PATCHES   := $(sort $(wildcard eco/r13/*.patch))
+R13_TOP_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(gipping_smi_FILES))
+R13_GOALS     := flow/gipping_smi_r13/goals.txt
+R13_HANDOFF   := $(HANDOFF_DIR)
+
+.PHONY: r13-rtl r13-synth r13-floorplan
+r13-rtl: $(R13_SRC)/done
+r13-synth: $(R13_TOP)/synth.v
+r13-floorplan: $(R13_FLOORPLAN)
+
+# ----------------------------------------------------------------------------
+# Patched RTL and bench
+# ----------------------------------------------------------------------------
+# Release 1.1's patched sources, bench included, with release 1.3's patch
+$(R13_SRC)/src.inputs: FORCE
+	@$(call stamp,$(R13_PATCHES) $(ECO_SRC)/src.inputs)
+
+$(R13_SRC)/src.inputs: $(ECO_SRC)/done
+
+$(R13_SRC)/done: $(R13_SRC)/src.inputs
+	@rm -rf $(R13_SRC)/rtl $(R13_SRC)/tb && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R13_SRC)/
+	@for patch in $(R13_PATCHES); do \
+	    patch -s -d $(R13_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "r13: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched top
+# ----------------------------------------------------------------------------
+$(R13_TOP)/synth.inputs: FORCE
+	@$(call stamp,$(R13_TOP_FILES) constraints/gipping_smi.$(SYNTH_MODE).sdc constraints/gipping_smi.sdc \
+	    constraints/common.sdc tools/synth.tcl flow/common/platform.tcl)
+
+$(R13_TOP)/synth.inputs: $(R13_SRC)/done
+
+$(R13_TOP)/synth.v: $(R13_TOP)/synth.inputs
+	SYNTH_TOP=gipping_smi SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_FILES="$(R13_TOP_FILES)" SYNTH_BLACKBOX="$(gipping_smi_BLACKBOX)" \
+	SYNTH_SDC=constraints/gipping_smi.$(SYNTH_MODE).sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_MACROS="$(gipping_smi_MACROS)" \
+	$(SYNTH_COMMAND)
+	@cat $(@D)/cell_count.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, as released, on the patched netlist
+# ----------------------------------------------------------------------------
+$(R13_TOP)/floorplan.inputs: FORCE
+	@$(call stamp,$(R13_TOP)/synth.v $(ECO_VIEWS)/smi_port.lef $(ECO_VIEWS)/smi_port_SS.lib $(TOP_SCRIPTS) \
+	    $(wildcard $(TOP_SDC)) flow/top_floorplan.tcl)
+
+$(R13_TOP)/floorplan.inputs: $(R13_TOP)/synth.v $(ECO_VIEWS)/final_SS.done
+
+$(R13_FLOORPLAN): FLOW_THREADS = $(TOP_THREADS)
+$(R13_FLOORPLAN): $(R13_TOP)/floorplan.inputs
+	LEVEL_DIR=$(R13_TOP) PORT_VIEWS=$(ECO_VIEWS) \
+	    $(call run_layout,flow/top_floorplan.tcl,$(R13_TOP)/floorplan.log) || \
+	    { tail -n 20 $(R13_TOP)/floorplan.log; exit 1; }
+	PICTURE_STEM=$(R13_TOP)/floorplan PORT_VIEWS=$(ECO_VIEWS) \
+	    $(PICTURE) flow/top_image.tcl > $(R13_TOP)/floorplan.picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Release 1.2's stages, checks, goals and hand-off
+# ----------------------------------------------------------------------------
+$(eval $(call release_layout,R13))
+$(eval $(call release_checks,R13))
+
+# make handoff builds release 1.3's hand-off in $(BUILD)/handoff, where make
+# handoff-readback reads it.
+.PHONY: handoff
+handoff: r13-handoff
