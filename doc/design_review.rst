@@ -14,7 +14,10 @@ specification (sections 3.3 and 4.3), and L5 from the lane search model, before
 release 1.1. Each was checked against the RTL before it was fixed. Findings G1
 to G5 came from a review of release 1.2's top layout plan (design plan,
 section 11), given the statement of work and the plan alone, before the
-layout that release 1.2 ships. The following table
+layout that release 1.2 ships. Findings H1 to H6 came from a review of
+release 1.3's gated SRAM clocks (design plan, section 12), given the
+statement of work and the plan alone, before release 1.3's layout. The
+following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
 name of the rule, assertion or property.
@@ -433,6 +436,76 @@ name of the rule, assertion or property.
        fit the cycle (the worst, queue head to arbiter to output register,
        about 650 ps against 1,036.6 ps).
      - Sign-off timing at SS
+
+   * - H1
+     - Hold at FF into an SRAM pin behind its gate. The layout tool's
+       arrivals at gated sinks were 20 to 38 ps off the flat timing in
+       release 1.2, and its hold repair at the SRAM pins works on them with
+       9 ps of margin and 6 ps of extra uncertainty. If it reads the SRAM
+       clock 20 to 38 ps early, sign-off reads -8.5 to -26.5 ps at
+       ``ce_in``; if late, the extra buffers on the 212 chains into SRAM
+       pins take the hold-buffer area to about 279 um2 against 270.
+     - serious
+     - Hold into the SRAM pins is judged on the flat FF timing of the
+       routed tile and at sign-off, and a shortfall raises the extra
+       uncertainty at the SRAM pins by the measured difference (design
+       plan, section 12.4).
+     - Sign-off timing with the goal ``hold_slack_ns`` of at least 0.007,
+       ``make check-flat-timing`` at FF, release 1.3 layout record
+   * - H2
+     - The tree stage balances each SRAM gate on the tool's arrivals, which
+       can be 38 ps off the flat timing. A pin left 44 ps off by the tree
+       stage is 26 ps off after the routed balance's single step of 18 ps,
+       against the 14 ps match. The tree stage's 6 ps window cannot be met
+       with 18 ps steps.
+     - serious
+     - The window that steps of 18 ps reach (about 9 ps) is stated, the
+       skew schedule's check judges every SRAM pin on the routed tile, and
+       the routed balance is run again on new flat arrivals while a gate is
+       off (design plan, section 12.5).
+     - ``make check-skew-schedule`` with the goal of 14 ps, release 1.3
+       layout record
+   * - H3
+     - Enable hold at FF with a delay buffer ahead of the gate. The gate's
+       clock comes up to 18 ps after ``sram_ce``'s, and with 16 ps of OCV
+       on the unshared tree and 8 ps of uncertainty the requirement at
+       ``ENA`` is at least 42 ps against about 35 ps of clock to output and
+       wire. Unrepaired, the falling enable cuts the access edge, so a READ
+       returns another counter's value.
+     - moderate
+     - The ICG's hold check on ``ENA`` is a timed check that the flow's hold
+       repair buffers and that sign-off and the flat FF timing judge. The
+       run record gives the worst ``ENA`` hold slack of the sixteen gates
+       at FF (design plan, section 12.4).
+     - Sign-off timing, ``make check-flat-timing`` at FF, release 1.3 layout
+       record
+   * - H4
+     - The plan put each gate beside its SRAM's clock pin on the west edge.
+       ``u_sram0`` is mirrored with its pins east, and the pin channel has
+       no rows, so no gate can stand within 20 um of a pin that lies high
+       up the macro's edge.
+     - moderate
+     - The clock pin lies at the macro's north end (41.7 um up its pin
+       edge, from the LEF). The gate stands in the bank's region at the
+       channel's mouth and drives about 45 um up the channel, as the SRAM
+       buffers of release 1.2 did (design plan, section 12.3).
+     - The global stage's gate distances, release 1.3 layout record
+   * - H5
+     - The plan named a capture mode of sign-off, which has only the
+       functional and shift modes.
+     - minor
+     - The functional mode times the gates with ``scan_en`` at 0 (design
+       plan, section 12.6).
+     - Sign-off timing in both modes
+   * - H6
+     - The power table's totals differ from the sums of its rows by 0.003
+       and 0.002 mW, the change from release 1.1 to 1.2 is 0.284 mW, the
+       clock branch saving is about 0.23 mW at the access rates, and the
+       replay SRAM's saving is 8.96 mW with mixed bases.
+     - minor
+     - Figures corrected in the design plan, sections 12.7 and 12.9. The
+       power goal stays 101.0 mW.
+     - Sign-off ``power`` on release 1.3's top
 
 2 Results of the directed runs
 ==============================

@@ -1098,3 +1098,238 @@ of the 138.2 mW, and the rest is the partitions' own 9.1 mW each and the
 SRAMs, whose Liberty power of 2.65 mW each is raised by a fixed 3 mW each in
 the sign-off limits. A 5% cut would take 62% of the top's own cell power, of
 which the clock tree and the registers alone hold 8.5 mW.
+
+12 Release 1.3 top level: gated counter SRAM clocks
+===================================================
+
+12.1 Cause
+----------
+
+Release 1.2 met its area, wire, hold-buffer, hold and skew goals and missed
+its power goal (137.88 mW against 131.2 mW). Section 4 of the release 1.1
+diagnosis record shows why: the top's own cells draw 11.2 mW, while the
+sixteen counter SRAMs draw 42.4 mW of Liberty power on the workload, 40.4 mW
+of it internal power. The ``fakeram_256x64`` Liberty charges 1.345 pJ on
+each rise and each fall of ``clk``, whatever ``ce_in`` is, which at 937.5 MHz
+is 2.52 mW a macro. In ``bank_rmw`` both SRAMs take ``clk`` every cycle,
+while under the workload each is accessed in 3 to 19% of the cycles. Release
+1.3 gates each SRAM's clock with its access enable.
+
+12.2 The gates and their enables
+--------------------------------
+
+In each ``bank_rmw``, ``u_gate_sram0`` and ``u_gate_sram1`` (the project's
+``clock_gate`` wrapper, one latch-based ICG cell each) take ``clk`` and give
+the clock of ``u_sram0`` and ``u_sram1``. Their enables are the registers
+that drive the SRAMs' chip enables, ``sram_ce0`` and ``sram_ce1``, and their
+test enable is ``scan_en``, as for the bank's other gates. Nothing else
+changes: ``ce_in`` stays connected to the same register.
+
+``sram_ce0`` is loaded at edge N with ``issue_read[0]`` or an S5 write to the
+lower half, and the SRAM samples it at edge N+1. The gate's latch is open
+while ``clk`` is low, between edges N and N+1, so it holds ``sram_ce0``'s new
+value when edge N+1 rises, and passes that edge exactly when the SRAM
+samples ``ce_in`` high, as it does today. Every edge that it stops is one at
+which the SRAM samples ``ce_in`` low; the macro then does nothing and holds
+``rd_out`` (its model: "output held while idle"), so the SRAM's state and
+outputs follow the same sequence as in release 1.2. The read data are
+captured in ``read_code`` by ``s2_read`` one cycle after the access, when
+the SRAM has had its edge; a skipped edge never comes between an access and
+that capture, since both follow from the same ``sram_ce`` value. The patch
+(``eco/r13/rtl_sram_clock_gate.patch``) adds the two instances and their two
+wires to ``bank_rmw`` and changes the two SRAM clock connections; nothing
+else.
+
+12.3 Placement
+--------------
+
+A gate drives only its SRAM's clock pin, which lies on the macro's pin edge
+(east for the mirrored ``u_sram0``, west for ``u_sram1``) at its north end,
+41.7 um above the macro's south edge, inside the pin channel. The channel
+has no rows, so the gate stands in the bank's region at the channel's mouth,
+under its SRAM, and drives about 45 um of wire up the channel to the pin, as
+release 1.2's SRAM buffers drove 30 to 80 um. Global placement puts it there,
+since its only other nets are ``clk``, which is ignored before the tree, and
+``scan_en``. Each gate's distance from its pin is read after global
+placement.
+
+12.4 Timing
+-----------
+
+*Enable path at SS.* ``sram_ce`` (a scan flop, clocked at a leaf of the
+register tree) drives the gate's ``ENA`` through at most an inverter and
+repair buffers. The ICG checks ``ENA`` against the rising edge of its own
+``CLK``. The gate's clock input is moved up the tree to come about one leaf
+buffer earlier than its enable register's (section 12.5), so the check has
+the period less that difference, the flop's clock to output, the wire and
+the ICG's set-up: about 0.9 ns of slack against 1.0666 ns.
+
+*Enable hold at FF.* The new value of ``sram_ce`` must not reach ``ENA``
+before the gate's clock has risen and its hold time has passed. With the
+gate's clock earlier than its register's, hold has the flop's clock to
+output and the wire as margin. Where the balance puts a delay buffer ahead
+of a gate (its SRAM early), the gate's clock comes up to about 18 ps later
+than the launch, and with the OCV of the unshared tree (about 16 ps) and the
+8 ps hold uncertainty the requirement exceeds the flop's clock to output
+(about 25 ps at FF) and the wire. The ICG's hold check on ``ENA`` is timed
+like any other hold check, so the flow's hold repair (9 ps margin in the
+last stage) buffers the enable where it falls short, and sign-off and the
+flat FF timing judge it. A missed enable hold would cut the access edge, so
+the run record gives the worst ``ENA`` hold slack of the sixteen gates at FF.
+
+*SRAM pins at FF.* ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` are
+launched by ungated and gated bank registers as today and captured at the
+SRAM's clock, now the gate's output. The balance holds the SRAM clock pins
+within the skew schedule's match of the register mean, as it held release
+1.2's SRAM buffers, and the last stage keeps its 6 ps of extra uncertainty
+at the SRAM clock pins. The layout tool's arrivals at gated sinks were 20 to
+38 ps off the flat timing in release 1.2, and its hold repair works on
+them, so hold into the SRAM pins is judged on the flat FF timing of the
+routed tile and at sign-off; a shortfall there raises the extra uncertainty
+at the SRAM pins by the measured difference.
+
+*SRAM read at SS.* ``rd_out`` goes through the half select into
+``read_code``; its clock to output counts from the SRAM's clock pin, whose
+arrival the balance keeps at the register mean, so the path keeps its
+release 1.2 slack.
+
+12.5 Skew schedule and the balance
+----------------------------------
+
+The SRAM clock pins stay the skew schedule's candidate sinks ("top SRAM
+clock pins", offset 0, match 14 ps). Each SRAM now has its gate as its
+clock handle, as each loop gate is for its registers: the layout settings'
+list of balanced gates (``loop_gates``) takes the pattern
+``u_bank*.u_rmw.u_gate_sram*.*``, which names no cell in releases 1.0 to
+1.2. At the tree stage the released balance moves a late gate's clock input
+up past the leaf buffer ahead of it, or puts a delay buffer (about 18 ps)
+ahead of an early one, while that brings its SRAM pin nearer the register
+mean; with steps of that size a pin ends within about 9 ps of the mean on
+the tool's arrivals. The tree's own SRAM buffers (``clk_sram_*``) are no
+longer made, since no SRAM clock pin is on ``cclk`` when the tree is built.
+
+On the routed top, release 1.2's balance stage reads every sink's arrival
+from the flat SS timing, as the skew schedule's check does, and moves each
+gate one step if its SRAM pin is more than 9 ps off. The layout tool's own
+arrivals at gated bank registers were 20 to 38 ps off the flat timing, and
+the tree stage's balance uses them, so a gate can leave the tree stage more
+than one step off. One routed step then leaves it off by up to the error
+less 18 ps. The skew schedule's check on the routed tile judges every SRAM
+pin against the 14 ps match; if one misses, the routed balance is run again
+on new flat arrivals until no gate moves.
+
+12.6 Scan shift, reset and power-up
+-----------------------------------
+
+*Shift.* ``scan_en`` high opens every gate, so in shift mode each SRAM takes
+every edge, as today, with ``ce_in`` and ``we_in`` from flops that are
+shifting; the SRAMs' contents are not defined after shift, as in release
+1.2. No gate is in a chain, and no chain changes. Sign-off's shift mode holds
+``scan_en`` at 1, through which the gates pass every edge, and its
+functional mode times the gates with ``scan_en`` at 0. Capture at the test
+clock has no mode of its own, as before.
+
+*Reset.* ``sram_ce0`` and ``sram_ce1`` are reset synchronously to 0 with the
+bank's reset. A reset that comes while an access is pending still lets the
+access's edge pass, since the gate caught ``sram_ce`` = 1 before that edge,
+exactly as the SRAM samples ``ce_in`` = 1 at it today. The first access
+after reset loads ``sram_ce`` at edge M and the gate passes edge M+1, as
+the SRAM samples it today.
+
+*Power-up.* Before the first reset edge ``sram_ce`` and the latch are
+unknown, so the gate's output is unknown and an unknown ``ce_in`` is
+sampled, which the model treats as no access, as it does today. The
+project's four-state reset check runs on the patched RTL.
+
+12.7 Power estimate
+-------------------
+
+The estimate scales each SRAM's clock-pin energy by its access rate on
+sign-off's workload, read from release 1.2's sign-off activity (the share
+of cycles with ``ce_in`` high) and its instance power table. The other pins'
+internal power, the switching power at the SRAM pins and the leakage stay.
+
+==============  =========  ========  ===========  ===========
+SRAM            ce_in high  clock mW  release 1.2  release 1.3
+==============  =========  ========  ===========  ===========
+bank 0 SRAM 0       8.65%     2.522        2.653        0.350
+bank 0 SRAM 1       3.11%     2.522        2.651        0.208
+bank 1 SRAM 0       7.85%     2.522        2.654        0.330
+bank 1 SRAM 1       3.11%     2.522        2.651        0.208
+bank 2 SRAM 0       7.70%     2.522        2.654        0.326
+bank 2 SRAM 1       3.11%     2.522        2.651        0.208
+bank 3 SRAM 0      18.98%     2.522        2.657        0.614
+bank 3 SRAM 1       4.34%     2.522        2.652        0.239
+bank 4 SRAM 0       8.72%     2.522        2.654        0.352
+bank 4 SRAM 1       3.12%     2.522        2.651        0.208
+bank 5 SRAM 0       8.48%     2.522        2.654        0.346
+bank 5 SRAM 1       3.57%     2.522        2.651        0.219
+bank 6 SRAM 0       8.77%     2.522        2.654        0.353
+bank 6 SRAM 1       3.12%     2.522        2.651        0.208
+bank 7 SRAM 0      10.02%     2.522        2.654        0.385
+bank 7 SRAM 1       3.11%     2.522        2.651        0.208
+total                  -     40.35       42.443        4.762
+==============  =========  ========  ===========  ===========
+
+The upper SRAMs (``u_sram1``) are accessed almost only during the
+initialization sweep of the run, 3.1% of its cycles. The rows add to 0.003
+and 0.002 mW less than the table's totals, which are sign-off's sums
+before rounding. The Liberty power of the SRAMs falls by 37.69 mW. The SRAM
+clock branches (release 1.2's buffer, wire and the 25 fF pin, about 0.25 mW
+at full rate) switch at the access rates, so about 0.23 mW of them is saved,
+and the sixteen gates add their clock pins (under 0.05 mW). From release
+1.2's 137.88 mW the estimate is 137.88 - 37.69 - 0.23 + 0.05 = 100.01 mW.
+The top's other cells are synthesized and laid out again; between releases
+1.1 and 1.2 they moved by 0.28 mW, so the estimate is given as at most
+101.0 mW, which is release 1.3's power goal (the floor is 124.1 mW).
+
+Most of this saving rests on the ``fakeram_256x64`` Liberty, which charges
+its clock-pin energy on every edge whatever ``ce_in`` is. A compiled SRAM
+that gates its own internal clock on its chip enable would save only the
+clock pin's and the branch's switching, about 0.23 mW, so the figure is an
+estimate on this model, and the integration notes say so.
+
+12.8 Power accounting and IR drop
+---------------------------------
+
+Sign-off adds the locked fixed figure (3.0 mW for each ``fakeram_256x64``)
+to each macro's Liberty power, in ``power_mw`` and in the static IR drop.
+The specification's IR drop assumes 3 mW per 256x64 macro and 2 mW per
+128x64 macro at full rate, whatever the workload's activity; since sign-off
+can add only a fixed figure, the fixed figure is the full-rate allowance,
+and ``power_mw`` and the IR drop come out conservative by the Liberty's
+share, which the gates make small (4.76 mW of the SRAMs' 52.76 mW). The
+integration notes state this with the split of ``power_mw``, and the release
+1.2 pending row that called it a misstatement is withdrawn. Sign-off's IR
+drop loads each macro with its Liberty power on the workload plus 3.0 mW,
+at least the specification's full-rate figure. With every gate open the
+Liberty power would be about 2.69 mW a macro, below the allowance.
+
+12.9 The partition's replay SRAM
+--------------------------------
+
+Each partition's replay SRAM (``u_tx.u_replay.u_sram``, ``fakeram7_128x64``)
+has the same Liberty clock energy (2.53 mW of its 2.66 mW Liberty power on
+the workload) and ``ce_in`` high in 11.2% of the cycles (release 1.1's
+partition sign-off activity). Gated the same way its clock pin would draw
+about 0.28 mW, saving about 2.24 mW a partition and 8.96 mW for the tile.
+The partition is release 1.1's and does not change in release 1.3; this is
+for a later release.
+
+12.10 Goals
+-----------
+
+======================================== =========== ============ ==============
+Figure                                   Release 1.2 Floor        Goal
+======================================== =========== ============ ==============
+top power at sign-off                    137.88      124.1 mW     101.0 mW
+SRAM Liberty power on the workload       42.4        reported     4.76 mW est.
+top standard-cell area                   12,030.3    12,150 um2   12,150 um2
+top wire length                          866,400     875,000 um   875,000 um
+top hold-buffer area                     258.9       270 um2      270 um2
+top hold slack at FF                     +8.6        +7 ps        +7 ps
+skew schedule match, every group         13.1        14 ps        14 ps
+======================================== =========== ============ ==============
+
+The power goal is the estimate; the others are the floors, since the new
+synthesis and layout give no better estimate than release 1.2's figures.
