@@ -53,7 +53,7 @@ set block [ord::get_db_block]
 # as the skew schedule's check times them: this stage's own arrivals at the
 # gated bank registers were up to 38 ps off those. Each SRAM buffer and each
 # loop gate, copies apart, whose sinks lie further than the limit from the
-# mean moves up past the buffer ahead of it if late, or gets a delay buffer
+# mean moves up past the buffer ahead of it if late, or gets delay buffers
 # ahead of it if early, where that brings its furthest sink nearer.
 set rules $platform_dir/rcx_patterns.rules
 remove_fillers
@@ -168,23 +168,33 @@ dict for {group range} $errors {
                 $driver_name $gain]
         }
     } elseif {[worst_after $range $sink_delay_step] < $worst - 1.0} {
+        # A gate that the route stage's balance moved up too far can be
+        # several steps early, so it gets as many delay buffers as bring
+        # its sinks nearest the mean.
+        set count 1
+        while {[worst_after $range [expr {($count + 1) * $sink_delay_step}]] <
+               [worst_after $range [expr {$count * $sink_delay_step}]]} {
+            incr count
+        }
         foreach handle [dict get $members $group] {
             set pin  [get_pins $handle/[dict get $handles $handle]]
             set box  [[$block findInst $handle] getBBox]
             set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
             set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
             set name clk_eco_delay_[string map {. _} $handle]
-            insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
-                -buffer_name $name -net_name clknet_$name
-            set input [[$block findInst $handle] findITerm [dict get $handles $handle]]
-            set inserted [sink_net_driver [$input getNet]]
-            foreach iterm [$inserted getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-                    dict set touched [[$iterm getNet] getName] 1
+            for {set step 0} {$step < $count} {incr step} {
+                insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+                    -buffer_name $name -net_name clknet_$name
+                set input [[$block findInst $handle] findITerm [dict get $handles $handle]]
+                set inserted [sink_net_driver [$input getNet]]
+                foreach iterm [$inserted getITerms] {
+                    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                        dict set touched [[$iterm getNet] getName] 1
+                    }
                 }
+                lappend steps [format "balance: %-40s %+6.1f to %+6.1f ps, %s ahead" $group {*}$range \
+                    [$inserted getName]]
             }
-            lappend steps [format "balance: %-40s %+6.1f to %+6.1f ps, %s ahead" $group {*}$range \
-                [$inserted getName]]
         }
     }
 }
