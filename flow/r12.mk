@@ -23,6 +23,7 @@ R12_ECO      := $(R12_COMMON) $(filter-out flow/gipping_smi/settings.tcl,$(TOP_L
                 flow/gipping_smi_r12/eco_route.tcl
 R12_FLOORPLAN := $(TOP_DIR)/floorplan.odb
 R12_NAME     := r12
+R12_OVERLAY  :=
 
 include flow/release_layout.mk
 $(eval $(call release_layout,R12))

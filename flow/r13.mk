@@ -18,6 +18,7 @@ R13_PORT      := $(R13_DIR)/smi_port
 R13_TREE      := $(R13_TOP)/tree
 R13_RELEASE   := 1.3
 R13_NAME      := r13
+R13_OVERLAY   := flow/gipping_smi_r13/settings.tcl
 R13_FLOORPLAN := $(R13_TOP)/floorplan.odb
 R13_PATCHES   := $(sort $(wildcard eco/r13/*.patch))
 R13_TOP_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(gipping_smi_FILES))

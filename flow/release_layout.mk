@@ -17,6 +17,8 @@
 #                       it holds the netlist, outline, pins, partitions,
 #                       SRAMs, grid and scan flops
 #     PREFIX_NAME       stem of the phony targets (r12 gives r12-global ...)
+#     PREFIX_OVERLAY    the release's own layout settings, which release 1.2's
+#                       settings source last (empty for release 1.2)
 #
 # The stage scripts take the folders and the floorplan database by their
 # environment variables, so that every release runs the same scripts.
@@ -27,7 +29,7 @@
 define release_stage
 	@mkdir -p $($(1)_TOP)
 	LEVEL_DIR=$($(1)_TOP) PORT_VIEWS=$(ECO_VIEWS) RELEASED_FLOORPLAN=$($(1)_FLOORPLAN) \
-	TREE_DB=$($(1)_TREE)/cts.odb FIRST_CHAINS=$($(1)_TOP)/first_chains.txt \
+	TREE_DB=$($(1)_TREE)/cts.odb FIRST_CHAINS=$($(1)_TOP)/first_chains.txt RELEASE_SETTINGS=$($(1)_OVERLAY) \
 	    $(call run_layout,$(2),$($(1)_TOP)/$(3).log) || { tail -n 20 $($(1)_TOP)/$(3).log; exit 1; }
 	PICTURE_STEM=$($(1)_TOP)/$(4) PORT_VIEWS=$(ECO_VIEWS) \
 	    $(PICTURE) flow/top_image.tcl > $($(1)_TOP)/$(4).picture.log 2>&1
@@ -45,7 +47,7 @@ $($(1)_NAME)-final: $($(1)_TOP)/final.gds
 # Global placement, first chains and bus layers
 $($(1)_TOP)/global.inputs: FORCE
 	@$$(call stamp,$($(1)_FLOORPLAN) $$(R12_PORT_IN) $$(R12_COMMON) $$(wildcard $$(TOP_SDC)) \
-	    flow/gipping_smi_r12/global.tcl)
+	    flow/gipping_smi_r12/global.tcl $($(1)_OVERLAY))
 
 $($(1)_TOP)/global.inputs: $($(1)_FLOORPLAN) $$(ECO_VIEWS)/final_SS.done
 
@@ -58,7 +60,7 @@ $($(1)_TOP)/global.odb: $($(1)_TOP)/global.inputs
 # Placement repair with planned repeaters
 $($(1)_TOP)/place.inputs: FORCE
 	@$$(call stamp,$($(1)_TOP)/global.odb $$(R12_PORT_IN) $$(R12_COMMON) $$(wildcard $$(TOP_SDC)) \
-	    flow/gipping_smi_r12/place.tcl)
+	    flow/gipping_smi_r12/place.tcl $($(1)_OVERLAY))
 
 $($(1)_TOP)/place.inputs: $($(1)_TOP)/global.odb
 
@@ -83,7 +85,7 @@ $($(1)_TREE)/cts.odb: $($(1)_TREE)/cts.inputs
 $($(1)_TOP)/cts.inputs: FORCE
 	@$$(call stamp,$($(1)_TREE)/cts.odb $($(1)_TOP)/first_chains.txt $$(R12_PORT_IN) $$(R12_COMMON) \
 	    $$(filter-out flow/gipping_smi/settings.tcl,$$(TOP_LATE)) $$(wildcard $$(TOP_SDC)) \
-	    flow/gipping_smi_r12/scan.tcl flow/gipping_smi_r12/scan_leaves.tcl)
+	    flow/gipping_smi_r12/scan.tcl flow/gipping_smi_r12/scan_leaves.tcl $($(1)_OVERLAY))
 
 $($(1)_TOP)/cts.inputs: $($(1)_TREE)/cts.odb
 
@@ -131,7 +133,7 @@ $($(1)_TOP)/routing/sink_arrivals.txt: $($(1)_TOP)/routing/final.odb $$(ECO_PORT
 # The sink balance runs with the slow corner alone, in a folder of its own
 $($(1)_TOP)/balance/route.inputs: FORCE
 	@$$(call stamp,$($(1)_TOP)/routing/route.odb $($(1)_TOP)/routing/sink_arrivals.txt $$(R12_PORT_IN) \
-	    $$(R12_ECO) flow/gipping_smi_r12/balance.tcl)
+	    $$(R12_ECO) flow/gipping_smi_r12/balance.tcl $($(1)_OVERLAY))
 
 $($(1)_TOP)/balance/route.inputs: $($(1)_TOP)/routing/route.odb $($(1)_TOP)/routing/sink_arrivals.txt
 
@@ -139,14 +141,15 @@ $($(1)_TOP)/balance/route.odb: FLOW_THREADS = $$(TOP_THREADS)
 $($(1)_TOP)/balance/route.odb: $($(1)_TOP)/balance/route.inputs
 	@mkdir -p $($(1)_TOP)/balance
 	LEVEL_DIR=$($(1)_TOP)/balance PORT_VIEWS=$$(ECO_VIEWS) ROUTED_DB=$($(1)_TOP)/routing/route.odb \
-	SINK_ARRIVALS=$($(1)_TOP)/routing/sink_arrivals.txt \
+	SINK_ARRIVALS=$($(1)_TOP)/routing/sink_arrivals.txt RELEASE_SETTINGS=$($(1)_OVERLAY) \
 	    $$(call run_layout,flow/gipping_smi_r12/balance.tcl,$($(1)_TOP)/balance/balance.log) || \
 	    { tail -n 20 $($(1)_TOP)/balance/balance.log; exit 1; }
 	@grep '^balance:' $($(1)_TOP)/balance/balance.log
 
 # The hold mend on extracted routes
 $($(1)_TOP)/route.inputs: FORCE
-	@$$(call stamp,$($(1)_TOP)/balance/route.odb $$(R12_PORT_IN) $$(R12_ECO) flow/gipping_smi_r12/eco.tcl)
+	@$$(call stamp,$($(1)_TOP)/balance/route.odb $$(R12_PORT_IN) $$(R12_ECO) flow/gipping_smi_r12/eco.tcl \
+	    $($(1)_OVERLAY))
 
 $($(1)_TOP)/route.inputs: $($(1)_TOP)/balance/route.odb
 
@@ -154,6 +157,7 @@ $($(1)_TOP)/route.odb: FLOW_THREADS = $$(TOP_THREADS)
 $($(1)_TOP)/route.odb: $($(1)_TOP)/route.inputs
 	@mkdir -p $($(1)_TOP)
 	LEVEL_DIR=$($(1)_TOP) PORT_VIEWS=$$(ECO_VIEWS) ROUTED_DB=$($(1)_TOP)/balance/route.odb \
+	RELEASE_SETTINGS=$($(1)_OVERLAY) \
 	    $$(call run_layout,flow/gipping_smi_r12/eco.tcl,$($(1)_TOP)/eco.log) || \
 	    { tail -n 20 $($(1)_TOP)/eco.log; exit 1; }
 	@grep '^eco:' $($(1)_TOP)/eco.log

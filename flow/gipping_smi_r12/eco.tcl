@@ -89,6 +89,62 @@ route_touched $touched
 # full repair round on these routes moved a thousand repeaters and lost
 # 150 ps of setup.
 set_clock_uncertainty -hold [expr {8 + $eco_sram_hold_extra}] [get_pins u_bank*.u_rmw.u_sram*.u_macro/clk]
+
+# Hold buffers whose paths keep the margin without them go first. Each chain
+# is walked from its head, and a buffer goes if the worst hold slack at its
+# output, less the buffers already taken out ahead of it, keeps the margin
+# after its own delay.
+if {$eco_hold_unbuffer} {
+    set holds [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            dict set holds [$inst getName] $inst
+        }
+    }
+    set followers [dict create]
+    set heads {}
+    dict for {name inst} $holds {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {[dict exists $holds $driver]} {
+            dict lappend followers $driver $name
+        } else {
+            lappend heads $name
+        }
+    }
+    set removed {}
+    set touched [dict create]
+    set stack [lmap head [lsort $heads] {list $head 0.0}]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] name cost
+        set stack [lrange $stack 0 end-1]
+        set slack [get_property [get_pins $name/Y] slack_min]
+        if {[string is double -strict $slack] && $slack < 1e6 &&
+            $slack - $cost - $eco_hold_buffer_delay >= $eco_hold_margin} {
+            lappend removed $name
+            set inst [dict get $holds $name]
+            foreach pin {A Y} {
+                dict set touched [[[$inst findITerm $pin] getNet] getName] 1
+            }
+            set cost [expr {$cost + $eco_hold_buffer_delay}]
+        }
+        if {[dict exists $followers $name]} {
+            foreach follower [lsort [dict get $followers $name]] {
+                lappend stack [list $follower $cost]
+            }
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    puts "eco: [llength $removed] of [dict size $holds] hold buffers taken out"
+    route_touched $touched
+}
+
 set names [cell_names]
 repair_hold_in_place $eco_hold_margin $hold_buffer_share
 lassign [nets_of_new_cells $names] added touched

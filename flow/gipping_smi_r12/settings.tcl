@@ -36,3 +36,18 @@ set repeater_spacing 137.0
 set eco_hold_margin     9
 set eco_sram_hold_extra 6.0
 set eco_skew_limit      9.0
+
+# Hold buffers of the earlier stages are taken out ahead of the mend where
+# their paths keep the margin without them (1), or all kept (0). A buffer
+# is counted at eco_hold_buffer_delay, above the 17 ps that one held on
+# average at FF in release 1.3's first layouts.
+set eco_hold_unbuffer     0
+set eco_hold_buffer_delay 20.0
+
+# ----------------------------------------------------------------------------
+# Release settings
+# ----------------------------------------------------------------------------
+# A later release that runs these stages names its own settings here.
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
+}
