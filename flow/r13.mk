@@ -90,3 +90,18 @@ $(eval $(call release_checks,R13))
 # handoff-readback reads it.
 .PHONY: handoff
 handoff: r13-handoff
+
+# ----------------------------------------------------------------------------
+# Timing at the SRAM clock gates
+# ----------------------------------------------------------------------------
+# Worst hold at FF and setup at SS into the gates' enables and the SRAM pins,
+# on the finish stage's extraction (design review H1 and H3)
+.PHONY: r13-gate-timing
+r13-gate-timing: $(R13_TOP)/final.odb
+	@mkdir -p $(R13_DIR)/checks
+	@for corner in FF SS; do \
+	    LEVEL_DIR=$(R13_TOP) PORT_VIEWS=$(ECO_VIEWS) TIMING_CORNER=$$corner \
+	        $(TIMER) scripts/sram_gate_timing.tcl > $(R13_DIR)/checks/sram_gate_timing_$$corner.log 2>&1 || \
+	        { tail -n 5 $(R13_DIR)/checks/sram_gate_timing_$$corner.log; exit 1; }; \
+	    grep '^gates' $(R13_DIR)/checks/sram_gate_timing_$$corner.log; \
+	done
