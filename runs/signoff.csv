@@ -235,6 +235,109 @@ gipping_smi-r12,setup_slack_ns,0.074421
 gipping_smi-r12,synth_cells,49599
 gipping_smi-r12,timed_endpoints,71438
 gipping_smi-r12,wire_length_um,866400
+gipping_smi-r13,bench_bank_inc_pct,100
+gipping_smi-r13,bench_bank_read_one_pct,100
+gipping_smi-r13,bench_bank_read_pct,100
+gipping_smi-r13,bench_clear_all_loaded_ns,1791
+gipping_smi-r13,bench_clear_all_ns,564
+gipping_smi-r13,bench_forward_inc_pct,100
+gipping_smi-r13,bench_hot_read_cycles,28
+gipping_smi-r13,bench_init_under_load_ns,164.3
+gipping_smi-r13,bench_lane_gaps_extra_searches,0
+gipping_smi-r13,bench_lane_gaps_failed,0
+gipping_smi-r13,bench_lane_gaps_faults,8
+gipping_smi-r13,bench_lane_gaps_late,0
+gipping_smi-r13,bench_lane_gaps_lost,0
+gipping_smi-r13,bench_lane_gaps_realigned,0
+gipping_smi-r13,bench_lane_gaps_worst_frames,10
+gipping_smi-r13,bench_lane_header_extra_searches,0
+gipping_smi-r13,bench_lane_header_failed,0
+gipping_smi-r13,bench_lane_header_faults,8
+gipping_smi-r13,bench_lane_header_late,0
+gipping_smi-r13,bench_lane_header_lost,0
+gipping_smi-r13,bench_lane_header_realigned,0
+gipping_smi-r13,bench_lane_header_worst_frames,38
+gipping_smi-r13,bench_lane_restart_extra_searches,0
+gipping_smi-r13,bench_lane_restart_failed,0
+gipping_smi-r13,bench_lane_restart_faults,16
+gipping_smi-r13,bench_lane_restart_late,0
+gipping_smi-r13,bench_lane_restart_lost,0
+gipping_smi-r13,bench_lane_restart_realigned,0
+gipping_smi-r13,bench_lane_restart_worst_frames,12
+gipping_smi-r13,bench_lane_spacing_faults,264
+gipping_smi-r13,bench_lane_spacing_faults_16,24
+gipping_smi-r13,bench_lane_spacing_faults_2,24
+gipping_smi-r13,bench_lane_spacing_faults_3,24
+gipping_smi-r13,bench_lane_spacing_faults_4,48
+gipping_smi-r13,bench_lane_spacing_faults_5,24
+gipping_smi-r13,bench_lane_spacing_faults_6,24
+gipping_smi-r13,bench_lane_spacing_faults_7,48
+gipping_smi-r13,bench_lane_spacing_faults_8,48
+gipping_smi-r13,bench_lane_spacing_late,0
+gipping_smi-r13,bench_lane_spacing_late_16,0
+gipping_smi-r13,bench_lane_spacing_late_2,0
+gipping_smi-r13,bench_lane_spacing_late_3,0
+gipping_smi-r13,bench_lane_spacing_late_4,0
+gipping_smi-r13,bench_lane_spacing_late_5,0
+gipping_smi-r13,bench_lane_spacing_late_6,0
+gipping_smi-r13,bench_lane_spacing_late_7,0
+gipping_smi-r13,bench_lane_spacing_late_8,0
+gipping_smi-r13,bench_lane_spacing_lost,0
+gipping_smi-r13,bench_lane_spacing_lost_16,0
+gipping_smi-r13,bench_lane_spacing_lost_2,0
+gipping_smi-r13,bench_lane_spacing_lost_3,0
+gipping_smi-r13,bench_lane_spacing_lost_4,0
+gipping_smi-r13,bench_lane_spacing_lost_5,0
+gipping_smi-r13,bench_lane_spacing_lost_6,0
+gipping_smi-r13,bench_lane_spacing_lost_7,0
+gipping_smi-r13,bench_lane_spacing_lost_8,0
+gipping_smi-r13,bench_lane_spacing_masked,0
+gipping_smi-r13,bench_lane_spacing_masked_16,0
+gipping_smi-r13,bench_lane_spacing_masked_2,0
+gipping_smi-r13,bench_lane_spacing_masked_3,0
+gipping_smi-r13,bench_lane_spacing_masked_4,0
+gipping_smi-r13,bench_lane_spacing_masked_5,0
+gipping_smi-r13,bench_lane_spacing_masked_6,0
+gipping_smi-r13,bench_lane_spacing_masked_7,0
+gipping_smi-r13,bench_lane_spacing_masked_8,0
+gipping_smi-r13,bench_lane_spacing_worst_frames,20
+gipping_smi-r13,bench_lane_spacing_worst_frames_16,20
+gipping_smi-r13,bench_lane_spacing_worst_frames_2,10
+gipping_smi-r13,bench_lane_spacing_worst_frames_3,13
+gipping_smi-r13,bench_lane_spacing_worst_frames_4,13
+gipping_smi-r13,bench_lane_spacing_worst_frames_5,14
+gipping_smi-r13,bench_lane_spacing_worst_frames_6,16
+gipping_smi-r13,bench_lane_spacing_worst_frames_7,16
+gipping_smi-r13,bench_lane_spacing_worst_frames_8,16
+gipping_smi-r13,bench_lane_traces_extra_searches,0
+gipping_smi-r13,bench_lane_traces_failed,0
+gipping_smi-r13,bench_lane_traces_faults,31
+gipping_smi-r13,bench_lane_traces_late,0
+gipping_smi-r13,bench_lane_traces_lost,0
+gipping_smi-r13,bench_lane_traces_realigned,0
+gipping_smi-r13,bench_lane_traces_worst_frames,20
+gipping_smi-r13,bench_latency_cycles,20.8
+gipping_smi-r13,bench_nak_replay_cycles_port0,14.5
+gipping_smi-r13,bench_nak_replay_cycles_port1,14.5
+gipping_smi-r13,bench_nak_replay_cycles_port2,14.5
+gipping_smi-r13,bench_nak_replay_cycles_port3,14.5
+gipping_smi-r13,bench_payload_search_frames,59
+gipping_smi-r13,bench_starved_read_cycles,28
+gipping_smi-r13,bench_tile_rate_pct,99.76
+gipping_smi-r13,cell_area_um2,11749.8
+gipping_smi-r13,core_area_um2,62141.9
+gipping_smi-r13,die_area_um2,63288.7
+gipping_smi-r13,excepted_endpoints,6876
+gipping_smi-r13,exceptions,18
+gipping_smi-r13,hold_slack_ns,0.009004
+gipping_smi-r13,max_delays_ns,8.3
+gipping_smi-r13,multicycles,3
+gipping_smi-r13,period_ns,1.0666
+gipping_smi-r13,power_mw,99.5971
+gipping_smi-r13,setup_slack_ns,0.05026
+gipping_smi-r13,synth_cells,49745
+gipping_smi-r13,timed_endpoints,71456
+gipping_smi-r13,wire_length_um,866661
 smi_port,bench_bank_inc_pct,100
 smi_port,bench_bank_read_one_pct,100
 smi_port,bench_bank_read_pct,100
