@@ -69,11 +69,12 @@ $($(1)_TOP)/place.odb: $($(1)_TOP)/place.inputs
 	$$(call release_stage,$(1),flow/gipping_smi_r12/place.tcl,place,placed)
 
 # Trunk and trees as released, in a folder of their own, whose hold repair
-# the chain stage undoes on the scan inputs and repairs again
+# the chain stage undoes on the scan inputs and repairs again. The released
+# stages stamp release 1.0's partition view as well, so it is built first.
 $($(1)_TREE)/cts.inputs: FORCE
 	@$$(call stamp,$($(1)_TOP)/place.odb $$(R12_PORT_IN) $$(TOP_LATE) $$(wildcard $$(TOP_SDC)) flow/top_cts.tcl)
 
-$($(1)_TREE)/cts.inputs: $($(1)_TOP)/place.odb
+$($(1)_TREE)/cts.inputs: $($(1)_TOP)/place.odb $$(TOP_VIEWS)/smi_port_FF.lib
 
 $($(1)_TREE)/cts.odb: FLOW_THREADS = $$(TOP_THREADS)
 $($(1)_TREE)/cts.odb: $($(1)_TREE)/cts.inputs
