@@ -450,8 +450,12 @@ name of the rule, assertion or property.
        routed tile and at sign-off, and a shortfall raises the extra
        uncertainty at the SRAM pins by the measured difference (design
        plan, section 12.4).
-     - Sign-off timing with the goal ``hold_slack_ns`` of at least 0.007,
-       ``make check-flat-timing`` at FF, release 1.3 layout record
+     - Sign-off timing with the goal ``hold_slack_ns`` of at least 0.007
+       (+9.0 ps), ``make check-flat-timing`` at FF (+9.7 ps), ``make
+       r13-gate-timing`` (SRAM pins +11.6 ps). The tool read the gated SRAM
+       clocks late, which over-repaired; the last stage now takes out the
+       buffers that extracted routes do not need (release 1.3 record,
+       section 2.2)
    * - H2
      - The tree stage balances each SRAM gate on the tool's arrivals, which
        can be 38 ps off the flat timing. A pin left 44 ps off by the tree
@@ -463,8 +467,10 @@ name of the rule, assertion or property.
        skew schedule's check judges every SRAM pin on the routed tile, and
        the routed balance is run again on new flat arrivals while a gate is
        off (design plan, section 12.5).
-     - ``make check-skew-schedule`` with the goal of 14 ps, release 1.3
-       layout record
+     - ``make check-skew-schedule`` with the goal of 14 ps (12.8 ps). The
+       case came up in the first layout, where the route stage's balance
+       left one gate 60.1 ps early; the routed balance now takes as many
+       delay buffers as a group needs (release 1.3 record, section 2.1)
    * - H3
      - Enable hold at FF with a delay buffer ahead of the gate. The gate's
        clock comes up to 18 ps after ``sram_ce``'s, and with 16 ps of OCV
@@ -477,8 +483,8 @@ name of the rule, assertion or property.
        repair buffers and that sign-off and the flat FF timing judge. The
        run record gives the worst ``ENA`` hold slack of the sixteen gates
        at FF (design plan, section 12.4).
-     - Sign-off timing, ``make check-flat-timing`` at FF, release 1.3 layout
-       record
+     - Sign-off timing, ``make check-flat-timing`` at FF, ``make
+       r13-gate-timing`` (enable hold +99.0 ps at FF)
    * - H4
      - The plan put each gate beside its SRAM's clock pin on the west edge.
        ``u_sram0`` is mirrored with its pins east, and the pin channel has
@@ -489,14 +495,15 @@ name of the rule, assertion or property.
        edge, from the LEF). The gate stands in the bank's region at the
        channel's mouth and drives about 45 um up the channel, as the SRAM
        buffers of release 1.2 did (design plan, section 12.3).
-     - The global stage's gate distances, release 1.3 layout record
+     - The global stage's placement: every gate stands in the row under its
+       channel, 43.1 to 47.9 um from its pin (release 1.3 record)
    * - H5
      - The plan named a capture mode of sign-off, which has only the
        functional and shift modes.
      - minor
      - The functional mode times the gates with ``scan_en`` at 0 (design
        plan, section 12.6).
-     - Sign-off timing in both modes
+     - Sign-off timing in both modes (SIGNOFF PASS, ``gipping_smi-r13``)
    * - H6
      - The power table's totals differ from the sums of its rows by 0.003
        and 0.002 mW, the change from release 1.1 to 1.2 is 0.284 mW, the
@@ -505,7 +512,7 @@ name of the rule, assertion or property.
      - minor
      - Figures corrected in the design plan, sections 12.7 and 12.9. The
        power goal stays 101.0 mW.
-     - Sign-off ``power`` on release 1.3's top
+     - Sign-off ``power`` on release 1.3's top (99.60 mW, SRAMs 4.76 mW)
 
 2 Results of the directed runs
 ==============================

@@ -22,21 +22,23 @@ the design plan is 10% of the standard-cell area at each level.
 2 Figures
 =========
 
-The following table gives the hold buffers of release 1.2, by cell type, from
-``make r12-checks`` (``check-hold-buffers`` on release 1.2's layouts). The top
-is release 1.2's new layout, whose scan chains run along the clock leaves, so
-that a shift pair no longer needs a hold buffer (design plan, section 11.4).
-The partition is release 1.1's. Release 1.1's top held 6,765 and 2,579 of
-the two types, 756.4 um2 or 5.68% of its standard-cell area.
+The following table gives the hold buffers of release 1.3, by cell type, from
+``make r13-checks`` (``check-hold-buffers`` on release 1.3's layouts). The
+top's last stage takes out the buffers of the earlier stages whose paths
+keep the mend's 12 ps margin without them (2,046 of 3,980) and mends hold
+again on extracted routes (153 added), since the earlier stages mend on
+estimated routes and at gated sinks on the layout tool's own arrivals
+(Gipping-SMI release 1.3 record, section 2.2). The partition is release
+1.1's. Release 1.2's top held 3,130 buffers (258.9 um2, 2.15%) and release
+1.1's 9,344 (756.4 um2, 5.68%).
 
 ============ ================== ======= ============
 Level        Cell               Count   Area (um2)
 ============ ================== ======= ============
 smi_port     BUFx2_ASAP7_75t_R  1,981   144.41
 smi_port     BUFx4_ASAP7_75t_R  333     33.99
-gipping_smi  BUFx2_ASAP7_75t_R  2,074   151.19
-gipping_smi  BUFx2_ASAP7_75t_L  2       0.15
-gipping_smi  BUFx4_ASAP7_75t_R  1,054   107.57
+gipping_smi  BUFx2_ASAP7_75t_R  1,415   103.15
+gipping_smi  BUFx4_ASAP7_75t_R  672     68.58
 ============ ================== ======= ============
 
 The following table gives the share of each level and of the whole tile,
@@ -47,8 +49,8 @@ Level                           Buffers  Buffer area  Standard-cell  Share
                                          (um2)        area (um2)
 =============================== ======== ============ ============== =======
 smi_port, one copy              2,314    178.4        3,053.3        5.84%
-gipping_smi, own cells          3,130    258.9        12,030.3       2.15%
-tile, top and four partitions   12,386   972.5        24,243.5       4.01%
+gipping_smi, own cells          2,087    171.7        11,749.8       1.46%
+tile, top and four partitions   11,343   885.3        23,963.0       3.69%
 =============================== ======== ============ ============== =======
 
 3 Hold slack
@@ -61,12 +63,13 @@ bought, on the same layouts.
 Timing                             Slack      Run
 ================================== ========== ==========================================
 partition alone, sign-off          +12.3 ps   whole sign-off of smi_port-eco (release 1.1)
-top through the partition's views  +8.6 ps    final timing of the flow on release 1.2's
-                                              top
-flat tile                          +9.4 ps    ``make r12-checks``, flat timing, FF session
+top through the partition's views  +9.0 ps    sign-off of ``gipping_smi-r13``
+flat tile                          +9.7 ps    ``make r13-checks``, flat timing, FF session
+SRAM pins, worst (write data)      +11.6 ps   ``make r13-gate-timing``
+SRAM clock gate enables, worst     +99.0 ps   ``make r13-gate-timing``
 ================================== ========== ==========================================
 
-The top's worst hold paths are the write data into the counter SRAMs, whose
-timing rests on the SRAM's typical-only view. The last stage of release 1.2's
-layout mends hold to 9 ps on its own extraction and to 15 ps at the SRAM
-clock pins, because the final timing reads those pins up to 6 ps lower.
+The top's last stage mends hold to 12 ps on its own extraction, with 6 ps
+more uncertainty at the SRAM clock pins, because the final timing reads
+some paths up to 3.5 ps lower than that extraction (scan pairs between gated
+branches) and the SRAM write data pins up to 6 ps lower.

@@ -11,12 +11,14 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
-Every figure below names the run that measured it. Release 1.2 is release
+Every figure below names the run that measured it. Release 1.3 is release
 1.1's partition (the layout of commit 9ac00b8 with a functional patch of its
-lane search) under a top laid out again on the same RTL, outline, pins,
-partition and SRAM placements and power grid (design plan, section 11).
-Figures of commit 9ac00b8 below hold for release 1.2 unless section 1.4 or
-1.5 gives another, and the hand-off views of section 5 are release 1.2's.
+lane search) under a top synthesized again with a clock gate ahead of each
+counter SRAM and laid out by release 1.2's stages, on the same outline,
+pins, partition and SRAM placements and power grid (design plan, sections
+11 and 12). Figures of commit 9ac00b8 below hold for release 1.3 unless
+section 1.4, 1.5 or 1.6 gives another, and the hand-off views of section 5
+are release 1.3's.
 
 1.1 Outline and placement
 -------------------------
@@ -115,6 +117,32 @@ top wire length                         1,046,630 um    866,400 um      sign-off
 top hold buffers                        756.4 um2       258.9 um2       ``make r12-checks``
 tile power on the workload              138.164 mW      137.880 mW      sign-off of ``gipping_smi-r12``
 IR drop at the top                      1.83%           1.83%           sign-off of ``gipping_smi-r12``
+======================================= =============== =============== ==========================================
+
+1.6 Release 1.3
+---------------
+
+The following table gives the figures of the top that release 1.3 moved,
+and the runs that measured them on release 1.3's layouts. The pins, their
+layers and places, the outline and the partition are unchanged. Each counter
+SRAM's clock now comes from its own clock gate (``u_bank<b>.u_rmw.u_gate_sram0``
+and ``u_gate_sram1``), enabled by the register that drives the SRAM's chip
+enable, so the SRAM takes a clock edge only in the cycles in which it is
+accessed.
+
+======================================= =============== =============== ==========================================
+Figure                                  Release 1.2     Release 1.3     Run
+======================================= =============== =============== ==========================================
+top setup / hold, all modes and corners +74.4 / +8.6 ps +50.3 / +9.0 ps sign-off of ``gipping_smi-r13``
+flat setup at SS / hold at FF           +54.8 / +9.4 ps +34.5 / +9.7 ps ``make r13-checks``
+cclk insertion / skew at SS             422.5 / 49.5 ps 413.2 / 47.5 ps ``make r13-checks``
+skew schedule, worst group              13.1 ps         12.8 ps         ``make r13-checks``
+top standard-cell area                  12,030.3 um2    11,749.8 um2    sign-off of ``gipping_smi-r13``
+top placed cells                        65,757          63,905          sign-off of ``gipping_smi-r13``
+top wire length                         866,400 um      866,661 um      sign-off of ``gipping_smi-r13``
+top hold buffers                        258.9 um2       171.7 um2       ``make r13-checks``
+tile power on the workload              137.880 mW      99.597 mW       sign-off of ``gipping_smi-r13``
+IR drop at the top                      1.83%           1.08%           sign-off of ``gipping_smi-r13``
 ======================================= =============== =============== ==========================================
 
 2 Clocks and resets
@@ -498,6 +526,10 @@ that names each missing file, and also when the views or constraints are
 older than the routed layout or any other of their inputs. ``make
 handoff-smi_port`` and ``make handoff-gipping_smi`` build and gather one
 level, and ``make handoff-readback`` reads the folders back (section 5.3).
+``make handoff`` gathers release 1.3's views (manifest ``release 1.3``);
+``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` gather
+the earlier releases' into ``build/handoff_1.2/``, ``build/handoff_1.1/``
+and ``build/handoff_1.0/``.
 
 5.1 Files
 ---------
@@ -676,10 +708,15 @@ Level           Budget     ``VDD``                   ``VSS``                   R
                            replay SRAM               replay SRAM
 ``gipping_smi`` 2%         1.83% (12.81 mV), at      1.37% (9.62 mV), at       sign-off of commit 20b9b46
                            ``u_bank1.u_rmw.u_sram0`` ``u_bank2.u_rmw.u_sram0``
+``gipping_smi`` 2%         1.08% (7.59 mV)           0.81% (5.64 mV)           sign-off of ``gipping_smi-r13``
+release 1.3                                                                    (release 1.3)
 =============== ========== ========================= ========================= =============================
 
-The two levels were analysed apart, so their sum (2.40% on ``VDD`` and 2.00%
-on ``VSS``) bounds the tile's drop from above, since the worst points lie in
+Release 1.3's SRAMs draw their Liberty power only in the cycles in which
+they are accessed, so its top drops less, with each SRAM still loaded with
+the full-rate allowance of section 6.3. The two levels were analysed apart,
+so their sum (2.40% on ``VDD`` and 2.00% on ``VSS`` in release 1.2) bounds
+the tile's drop from above, since the worst points lie in
 different places. Both worst points lie at SRAMs, whose power is only what
 their views state, so the drops are estimates (section 7). Dynamic drop,
 electromigration and the drop of the chip's own grid were not analysed.
@@ -687,10 +724,39 @@ electromigration and the drop of the chip's own grid were not analysed.
 6.3 Power
 ---------
 
-Sign-off of commit 20b9b46 puts the tile at 143.2 mW on the testbench's
-workload run at TT, counting each partition at its own 9.32 mW. The activity
-comes from a simulation without cell delays, so glitch power is left out, and
-the SRAM power rests on their views, so the figure is an estimate.
+Sign-off puts the power of release 1.3's top on the testbench's workload run
+at TT at 99.597 mW (``power_mw``). The activity comes from a simulation
+without cell delays, so glitch power is left out. The following table gives
+its parts, from sign-off's instance table and its note on the partitions.
+
+=============================================== =========== ===========
+Part of ``power_mw``                            Release 1.2 Release 1.3
+=============================================== =========== ===========
+top's own standard cells (Liberty, workload)    10.875 mW   10.277 mW
+16 counter SRAMs, Liberty power on the workload 42.446 mW   4.760 mW
+16 counter SRAMs, fixed allowance (3.0 mW each) 48.000 mW   48.000 mW
+4 partitions, each at its own sign-off figure   36.560 mW   36.560 mW
+sum                                             137.881 mW  99.597 mW
+=============================================== =========== ===========
+
+The fixed allowance is the locked sign-off limit ``power.macro_mw``, which
+sign-off adds to each macro's Liberty power, in ``power_mw`` and in the
+static IR drop of section 6.2. The design plan's IR drop budget (section
+9.2) assumes 3 mW per 256x64 macro and 2 mW per 128x64 macro at full rate,
+whatever the workload's activity. Since sign-off can add only a fixed figure, that figure
+is the full-rate allowance, and ``power_mw`` and the IR drop come out
+conservative by the SRAMs' Liberty share. With the clocks gated that share
+is 4.76 mW of the counter SRAMs' 52.76 mW. Each partition's own figure
+counts its replay SRAM in the same way (its Liberty power and 2.0 mW).
+
+Most of release 1.3's saving rests on the ``fakeram_256x64`` Liberty, which
+charges 1.345 pJ on each clock edge whatever the chip enable is, 2.52 mW a
+macro at 937.5 MHz. The gate stops the edges of the cycles without an
+access (the SRAMs take an edge in 3.1% to 19.0% of the workload's cycles). A
+compiled SRAM that gates its own internal clock on its chip enable would
+save only the clock pin's and the clock branch's switching, about 0.23 mW
+for the sixteen, so the figure is an estimate on this model, and the chip's
+power budget should take the real macro's figures.
 
 7 SRAMs and estimates
 =====================
@@ -724,6 +790,12 @@ replay SRAM clock offset, SS        +6.4 ps at most       ``make check-skew-sche
 power of one SRAM at TT             2.65 to 2.67 mW       sign-off of commit 20b9b46
 tile power at TT                    143.2 mW              sign-off of commit 20b9b46
 IR drop, both levels                section 6.2           sign-off of commit 20b9b46
+release 1.3: top hold slack at FF   +9.0 ps               sign-off of ``gipping_smi-r13``
+release 1.3: counter SRAM clock     -12.8 ps at most      ``make r13-checks``
+offset, SS                          (limit 20 ps)
+release 1.3: power of one counter   0.21 to 0.61 mW, by   sign-off of ``gipping_smi-r13``
+SRAM at TT, gated clock             its access rate
+release 1.3: top power at TT        99.6 mW               sign-off of ``gipping_smi-r13``
 =================================== ===================== ====================================
 
 The top's worst hold path runs from ``u_bank1.u_rmw.sram_wdata[42]`` into
@@ -749,7 +821,10 @@ history.
 Run                                             Result
 =============================================== ================================================
 sign-off of ``smi_port-eco``                    SIGNOFF PASS, 29 checks
-sign-off of ``gipping_smi-eco``                 see the README of the release
+sign-off of ``gipping_smi-r13``, release 1.3    SIGNOFF PASS, 29 checks
+``make r13-checks``, release 1.3                every check and release goal passes (flat
+                                                +34.5 ps at SS, +9.7 ps at FF)
+sign-off of ``gipping_smi-eco``                 SIGNOFF PASS, 30 checks (release 1.1 record)
 sign-off of commit 20b9b46, release 1.0         SIGNOFF PASS at both levels (28 and 29 checks)
 ``make eco-checks``, flat timing                setup +34.5 ps at SS, hold +5.9 ps at FF
 ``make eco-checks``, clocks                     all five clocks within their limits
@@ -774,12 +849,12 @@ them.
   specification, section 4.3).
 - Surviving mutants with written arguments, not proofs (design review,
   section 3).
-- The top's hold margin at FF is thin (+1.5 ps, on the SRAM write data of
-  section 7), and the skew schedule passes at 20.0 ps against 20 ps.
-- Sign-off counts about 98,000 synthesized cells over both levels, in line
-  with the estimate, but 84,996 placed instances at the top and 15,943 in
-  each partition. Most of the cells that layout adds are buffers on the long
-  crossbar wires.
+- Sign-off counts about 99,000 synthesized cells over both levels, in line
+  with the estimate, and release 1.3 places 63,905 instances at the top and
+  15,943 in each partition. Most of the cells that layout adds are buffers
+  on the long crossbar wires.
+- Release 1.3's SRAM power rests on the ``fakeram_256x64`` Liberty (section
+  6.3), and the partitions' replay SRAMs are not gated.
 - A request that waits for one counter is served by its bank within 35
   cycles with five requesters (interface specification, section 5.3), where
   the plan had six cycles.

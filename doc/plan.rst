@@ -1172,7 +1172,7 @@ of a gate (its SRAM early), the gate's clock comes up to about 18 ps later
 than the launch, and with the OCV of the unshared tree (about 16 ps) and the
 8 ps hold uncertainty the requirement exceeds the flop's clock to output
 (about 25 ps at FF) and the wire. The ICG's hold check on ``ENA`` is timed
-like any other hold check, so the flow's hold repair (9 ps margin in the
+like any other hold check, so the flow's hold repair (12 ps margin in the
 last stage) buffers the enable where it falls short, and sign-off and the
 flat FF timing judge it. A missed enable hold would cut the access edge, so
 the run record gives the worst ``ENA`` hold slack of the sixteen gates at FF.
@@ -1186,7 +1186,10 @@ at the SRAM clock pins. The layout tool's arrivals at gated sinks were 20 to
 38 ps off the flat timing in release 1.2, and its hold repair works on
 them, so hold into the SRAM pins is judged on the flat FF timing of the
 routed tile and at sign-off; a shortfall there raises the extra uncertainty
-at the SRAM pins by the measured difference.
+at the SRAM pins by the measured difference. Where the tool reads them late,
+the earlier stages over-repair, so the last stage first takes out the hold
+buffers whose paths keep its margin without them, then mends hold to 12 ps
+on extracted routes (release 1.3 layout record, section 2.2).
 
 *SRAM read at SS.* ``rd_out`` goes through the half select into
 ``read_code``; its clock to output counts from the SRAM's clock pin, whose
@@ -1214,9 +1217,9 @@ gate one step if its SRAM pin is more than 9 ps off. The layout tool's own
 arrivals at gated bank registers were 20 to 38 ps off the flat timing, and
 the tree stage's balance uses them, so a gate can leave the tree stage more
 than one step off. One routed step then leaves it off by up to the error
-less 18 ps. The skew schedule's check on the routed tile judges every SRAM
-pin against the 14 ps match; if one misses, the routed balance is run again
-on new flat arrivals until no gate moves.
+less 18 ps. The routed balance therefore takes as many delay buffers as
+bring a group's furthest sink nearest the mean, and the skew schedule's
+check on the routed tile judges every SRAM pin against the 14 ps match.
 
 12.6 Scan shift, reset and power-up
 -----------------------------------
@@ -1249,27 +1252,27 @@ sign-off's workload, read from release 1.2's sign-off activity (the share
 of cycles with ``ce_in`` high) and its instance power table. The other pins'
 internal power, the switching power at the SRAM pins and the leakage stay.
 
-==============  =========  ========  ===========  ===========
+==============  ==========  ========  ===========  ===========
 SRAM            ce_in high  clock mW  release 1.2  release 1.3
-==============  =========  ========  ===========  ===========
-bank 0 SRAM 0       8.65%     2.522        2.653        0.350
-bank 0 SRAM 1       3.11%     2.522        2.651        0.208
-bank 1 SRAM 0       7.85%     2.522        2.654        0.330
-bank 1 SRAM 1       3.11%     2.522        2.651        0.208
-bank 2 SRAM 0       7.70%     2.522        2.654        0.326
-bank 2 SRAM 1       3.11%     2.522        2.651        0.208
-bank 3 SRAM 0      18.98%     2.522        2.657        0.614
-bank 3 SRAM 1       4.34%     2.522        2.652        0.239
-bank 4 SRAM 0       8.72%     2.522        2.654        0.352
-bank 4 SRAM 1       3.12%     2.522        2.651        0.208
-bank 5 SRAM 0       8.48%     2.522        2.654        0.346
-bank 5 SRAM 1       3.57%     2.522        2.651        0.219
-bank 6 SRAM 0       8.77%     2.522        2.654        0.353
-bank 6 SRAM 1       3.12%     2.522        2.651        0.208
-bank 7 SRAM 0      10.02%     2.522        2.654        0.385
-bank 7 SRAM 1       3.11%     2.522        2.651        0.208
-total                  -     40.35       42.443        4.762
-==============  =========  ========  ===========  ===========
+==============  ==========  ========  ===========  ===========
+bank 0 SRAM 0        8.65%     2.522        2.653        0.350
+bank 0 SRAM 1        3.11%     2.522        2.651        0.208
+bank 1 SRAM 0        7.85%     2.522        2.654        0.330
+bank 1 SRAM 1        3.11%     2.522        2.651        0.208
+bank 2 SRAM 0        7.70%     2.522        2.654        0.326
+bank 2 SRAM 1        3.11%     2.522        2.651        0.208
+bank 3 SRAM 0       18.98%     2.522        2.657        0.614
+bank 3 SRAM 1        4.34%     2.522        2.652        0.239
+bank 4 SRAM 0        8.72%     2.522        2.654        0.352
+bank 4 SRAM 1        3.12%     2.522        2.651        0.208
+bank 5 SRAM 0        8.48%     2.522        2.654        0.346
+bank 5 SRAM 1        3.57%     2.522        2.651        0.219
+bank 6 SRAM 0        8.77%     2.522        2.654        0.353
+bank 6 SRAM 1        3.12%     2.522        2.651        0.208
+bank 7 SRAM 0       10.02%     2.522        2.654        0.385
+bank 7 SRAM 1        3.11%     2.522        2.651        0.208
+total                   -     40.35       42.443        4.762
+==============  ==========  ========  ===========  ===========
 
 The upper SRAMs (``u_sram1``) are accessed almost only during the
 initialization sweep of the run, 3.1% of its cycles. The rows add to 0.003

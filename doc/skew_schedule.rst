@@ -91,6 +91,14 @@ where their clock branches off from these three. ``s4_op``, ``s4_init``,
 ``s4_port``, ``s4_tag`` and ``s4_flip`` reach no register of the loop, and
 ``s4_valid`` only enables the gate.
 
+From release 1.3 on, each counter SRAM's clock pin stands behind its own
+clock gate, ``u_bank*.u_rmw.u_gate_sram0.u_icg`` for ``u_sram0`` and
+``u_gate_sram1.u_icg`` for ``u_sram1``, whose enable is the register that
+drives the SRAM's chip enable. The gate's output drives only the SRAM pin, so
+the pin's arrival is the gate's clock input plus the gate's own delay and
+about 45 um of wire up the SRAM's pin channel. The SRAM pins stay the
+candidates; the gates are their handles in the balance of section 3.2.
+
 3 Schedule
 ==========
 
@@ -157,38 +165,48 @@ buffer ahead of it, where that brings its furthest sink nearer. The layout
 tool's own arrivals at the gated bank registers were up to 38 ps off the flat
 timing, so the stage does not use them.
 
+In release 1.3 no SRAM clock pin is on ``cclk`` when the tree is built, so
+the tree makes no SRAM buffers. Each SRAM's gate is a handle of the balance
+in their place, as a loop gate is: its clock input moves up past the buffer
+ahead of it, or takes delay buffers, while that brings its SRAM pin nearer
+the mean. The routed stage takes as many delay buffers as bring a group's
+furthest sink nearest the mean, since the route stage's balance had left
+bank 5's upper SRAM gate on the tap net, 60.1 ps early.
+
 3.3 Routed figures
 ------------------
 
 The following table gives the routed offsets of the candidates at SS, flat,
-on release 1.2's layouts (release 1.1's partition and release 1.2's top),
-from ``make r12-checks``, with the tile's CCLK figures from ``check-clocks``
+on release 1.3's layouts (release 1.1's partition and release 1.3's top),
+from ``make r13-checks``, with the tile's CCLK figures from ``check-clocks``
 beside them. With no offset scheduled, the skew over the tile is the skew
-with the offsets removed. Release 1.2's goal is a match within 14 ps in
+with the offsets removed. Release 1.3's goal is a match within 14 ps in
 every group.
 
 =============================== =========== ============= ===================
 Group                           Scheduled   Worst routed  Limit
 =============================== =========== ============= ===================
-top SRAM clock pins (16)        0 ps        +9.2 ps       within 20 ps
-partition SRAM clock pins (4)   0 ps        +13.1 ps      within 20 ps
-``result_value``                0 ps        +10.9 ps      within 20 ps
-``result_uncorrectable``        0 ps        +11.8 ps      within 20 ps
-``result_status``               0 ps        +11.9 ps      within 20 ps
-``s4_forward``                  0 ps        -9.1 ps       within 20 ps
-``s4_value``                    0 ps        -10.0 ps      within 20 ps
-``s4_addend``                   0 ps        -9.8 ps       within 20 ps
-``s4_status``                   0 ps        -9.5 ps       within 20 ps
-CCLK skew over the tile         --          49.5 ps       100 ps
-CCLK insertion                  --          422.5 ps      600 ps
+top SRAM clock pins (16)        0 ps        -12.8 ps      within 20 ps
+partition SRAM clock pins (4)   0 ps        +12.2 ps      within 20 ps
+``result_value``                0 ps        -10.7 ps      within 20 ps
+``result_uncorrectable``        0 ps        +8.8 ps       within 20 ps
+``result_status``               0 ps        +8.4 ps       within 20 ps
+``s4_forward``                  0 ps        -7.2 ps       within 20 ps
+``s4_value``                    0 ps        -7.7 ps       within 20 ps
+``s4_addend``                   0 ps        -7.7 ps       within 20 ps
+``s4_status``                   0 ps        -7.6 ps       within 20 ps
+CCLK skew over the tile         --          47.5 ps       100 ps
+CCLK insertion                  --          413.2 ps      600 ps
 =============================== =========== ============= ===================
 
-The partition's replay SRAM in ``u_port1`` stands furthest from the mean. It
-follows the partition's own tree, which the top reaches through the
-partition's clock pin, and the top's balance moves none of it. Release 1.1's
-layouts gave +20.0 ps at a top SRAM pin and -19.6 ps at ``result_value``. The
-tile's CCLK skew over every register rose from 36.8 ps in release 1.1 to
-49.5 ps, within its 100 ps limit.
+The worst top SRAM pin is ``u_bank5.u_rmw.u_sram1``, whose gate the routed
+balance gave three delay buffers for the 60.1 ps that it stood early. The
+partition's replay SRAM in ``u_port1`` follows the partition's own tree,
+which the top reaches through the partition's clock pin, and the top's
+balance moves none of it. Release 1.2's layouts gave +9.2 ps at a top SRAM
+pin and +13.1 ps at the replay SRAM, release 1.1's +20.0 ps at a top SRAM
+pin. The tile's CCLK skew was 36.8 ps in release 1.1 and 49.5 ps in release
+1.2, whose cause the release 1.3 record gives (section 5).
 
 4 Check
 =======

@@ -198,3 +198,54 @@ eco-checks``, in 4,455 s. The figures equal those of the runs with
 
 Lock is not applicable in a clone, which holds no locked files to compare;
 ``signoff lock`` in the repository gives LOCK PASS.
+
+6 Release summary
+=================
+
+Release 1.1 is commit 3459d78, and no tag is set on it. Release 1.0's lane
+search could stay unaligned with an IDLE every 4, 7 or 8 frames (design
+review V4, 100 of 576 faults lost in the lane spacing run) and could settle
+on a copy of a marker in ordinary traffic (L2), which chip integration cannot
+accept. The rules of the new search stand in the interface specification,
+section 4.3, and its model in the protocol models.
+
+In the patched search the lanes are ordered by their read pointers with six
+pair subtractors. A lane with an older count strides a frame a cycle until it
+catches up with the writer, so it leaves no backlog, and no fill figure
+enters the match. Every IDLE read while aligned must show the four markers
+with one count, and the lane offsets of the last two failed alignments are
+refused once each in the next search. The two-cycle assertion of
+``core_regs`` judges only samples taken after a reset, and still fires on
+its failing case (``make eco-test-init-command``).
+
+The released RTL and bench are unchanged. The RTL and bench changes are
+patches in ``eco/`` that ``make eco`` applies to a copy in the build folder.
+The scripts of release 1.0's stages are unchanged but for the GDS merge,
+which writes no time stamps. ``make`` still rebuilds release 1.0's databases.
+While release 1.1 was made, the partition's whole flow and the top's stages
+from floorplan to clock tree and its finish were redone and gave the same
+DEF, netlist, parasitics and views byte for byte (section 3), and the top's
+routing stage was not redone. The patched partition is proven equal to the
+new netlist at every sink by simulation in the patch stage and by
+equivalence at sign-off. The top is release 1.0's file for file, timed with
+the patched partition's views and merged with its GDS.
+
+6.1 Sign-off and hand-off
+-------------------------
+
+The clean checkout's ``make signoff`` of section 5 took 74 minutes. ``make
+handoff``, which then built release 1.1's views into ``build/handoff``, and
+``make handoff-readback`` (12 of 12 cases) passed on the same layouts in the
+working tree. Release 1.1's hand-off now builds with ``make handoff-1.1``
+into ``build/handoff_1.1`` (manifest ``release 1.1``), and ``make
+signoff-1.1`` signs off its layouts again.
+
+6.2 Open at release
+-------------------
+
+``bench_lane_payload`` stood in signoff/pending. With payloads that repeat
+the next IDLE's markers on three lanes, one of them a frame late, the number
+of false alignments in one recovery has no bound, and 2 of 28 faults never
+recover at full size. Three designs were tried (section 3). The interface
+specification, section 4.3, states the bound that holds and where it does
+not.

@@ -73,7 +73,15 @@ minutes for both levels.
     SIGNOFF PASS smi_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS gipping_smi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Its figures equal the README's: setup +25.3 ps and hold +11.7 ps in the
+Its figures equal those of section 1: setup +25.3 ps and hold +11.7 ps in the
 partition, +49.8 ps and +1.5 ps at the top, IR drop 0.63% and 1.83%, mutants
 28 of 30 and 19 of 20, and 29 of 30 and 19 of 20, line and branch coverage
 98.9% and 98.4%, and 99.1% and 98.8%.
+
+3 Release summary
+=================
+
+Release 1.0 is commit feba352, and ships the layouts of commit 9ac00b8. Its
+lane search fails the lane spacing run (``make bench-lane-spacing``), which
+release 1.1 fixes. ``make signoff-1.0`` signs off its layouts again, and
+``make handoff-1.0`` now builds its hand-off into ``build/handoff_1.0``.

@@ -19,7 +19,7 @@ both thread counts.
 Each trial changed one thing against the one before, unless the table says
 otherwise. Setup is at SS and hold at FF, both from the flow's final timing
 of the routed top (``flow/top_timing.tcl``, extracted and timed in OpenROAD
-one corner a session). Area is the top's own standard cells, as sign-off
+one corner a run). Area is the top's own standard cells, as sign-off
 counts them, and wire the routed length of every signal net in the final
 DEF (``scripts/diagnosis/read_nets.py``). The skew figure is the worst group
 of ``make check-skew-schedule`` on the trial's layout. The following table
@@ -176,3 +176,120 @@ release 1.0 top                  final.def, final.v, final_SS.spef, final_FF.spe
 release 1.1 partition (patched)  final.def, final.v, final_SS.spef, final_FF.spef
 release 1.1 top                  final.def, final.v (release 1.0's files)
 ================================ ============================================
+
+6 Release summary
+=================
+
+Release 1.2 is commit 8c258a1. It keeps the frozen RTL, release 1.1's
+partition, and the top's outline, pins, partition and SRAM placements and
+power grid, which come with the released floorplan database. Of the
+3,799 um2 that layout had added to release 1.1's top, 2,060 um2 were buffers
+that the timing-driven global placement made and kept, and 7,842 of the
+9,344 hold buffers sat on scan shift pairs whose flops hung on different
+leaves of the clock tree (run record "Gipping-SMI release 1.1: what layout
+added to the top level").
+
+The release's layout is trial T9. The placer keeps none of its buffers and
+places at a density of 0.72. Strip nets over 100 um are held to M4 to M7,
+with BUFx4 repeaters at most 137 um apart, the spacing that M4's RC gives.
+The chains are stitched again after the tree, leaf net by leaf net, so that
+90% of the shift pairs share their leaf. A last stage on the routed top
+balances the SRAM buffers and loop gates on the flat SS timing, repairs slew
+and load with the case analysis of ``test_mode`` taken off, and mends hold to
+9 ps (15 ps at the SRAM clock pins).
+
+``make r12`` builds the layout in ``build/r12`` from release 1.0's floorplan
+database. Global placement, placement repair and the chain stage have
+scripts of their own (``flow/gipping_smi_r12``), and the tree, routing and
+the final database run the released scripts. At release, ``make`` and
+``make signoff`` built release 1.0, applied release 1.1's patch and laid out
+release 1.2's top from an empty build folder. ``make signoff-1.2`` now signs
+off release 1.2's layouts.
+
+6.1 Sign-off
+------------
+
+The clean checkout's ``make signoff`` of section 5 took about two hours in
+all, and its figures are those of the release. The ``--record`` run of
+``signoff/gipping_smi_r12.toml`` on the working tree's layouts, whose routed
+top is the clean run's byte for byte, gave the same figures, which stand in
+runs/signoff.csv. ``make handoff`` and ``make handoff-readback`` (12 of 12
+cases) passed on the same layouts in the working tree. A fresh clone of
+commit 8c258a1 passed CI with an empty HOME, with the function checks of both
+levels side by side. The commits that followed it within release 1.2 changed
+documents and the wording of a pending row only.
+
+::
+
+    ci: 11 passed, 0 failed (16.0 minutes)
+
+The following table gives the specification's targets as the clean
+checkout's ``make signoff`` measured them, on sign-off of ``smi_port-eco``
+and ``gipping_smi-r12`` and on ``make r12-checks``.
+
+========================================== ==================== ============================================ ==============================================
+Target                                     Limit                Measured                                     Run
+========================================== ==================== ============================================ ==============================================
+tile rate                                  at least 99%         99.76%                                       bench ``+test=workload``
+request to response latency                at most 30 cycles    20.8 cycles                                  bench ``+test=latency``
+bank read, INC, forwarded INC rates        at least 99%         100%, 100%, 100%                             bench ``+test=bank_rates``
+lane recovery, IDLE every N frames         4 + 6 + N + 1        0 late, 0 lost (worst 20 frames at N = 16)   bench ``+test=lane_spacing``, directed lane
+                                           frames, 0 lost                                                    runs
+partition setup / hold, all modes, corners 0 ps                 +26.6 / +12.3 ps                             sign-off of ``smi_port-eco``
+top setup / hold, all modes, corners       0 ps                 +74.4 / +8.6 ps                              sign-off of ``gipping_smi-r12``
+flat setup / hold, whole tile              0 ps                 +54.8 / +9.4 ps (SS setup, FF hold)          ``make r12-checks``
+partition views against flat timing        within 5 ps          0.66 ps at SS, 0.36 ps at FF                 ``make r12-checks``
+tile CCLK insertion / skew at SS           600 / 100 ps         422.5 / 49.5 ps                              ``make r12-checks``
+tile RXCLK insertion / skew at SS          350 / 80 ps          122.2 / 8.4 ps                               ``make r12-checks``
+skew schedule (no offset) matched          within 20 ps         13.1 ps (partition SRAM pin), 11.9 ps (loop  ``make r12-checks``
+                                           (release goal 14 ps) registers), 9.2 ps (top SRAM pin)
+starting utilization, partition / top      54%                  54.00% / 53.97% (frozen floorplans)          ``make r12-checks``
+outline, partition / die                   5,926.3 / 63,289 um2 5,926.2 / 63,288.7 um2                       sign-off ``goals``
+hold-buffer area, partition / top / tile   under 10%            5.84% / 2.15% / 4.01%                        ``make r12-checks``
+SLVT share, partition / top                at most 25%          3.82% / 7.53% (the top's own cells)          ``make r12-checks``
+supply-grid M4 heights (rule M4.W.3)       none                 0 / 0                                        ``make r12-checks``
+IR drop, partition / top                   1% / 2%              0.63% / 1.83%                                sign-off ``ir``
+mutants caught, partition / top            26 of 30, 14 of 20   29 of 30, 20 of 20 / 28 of 30, 17 of 20      sign-off ``mutants``
+line and branch coverage                   90%                  99.0%, 99.1% / 99.3%, 99.3%                  sign-off ``coverage``
+========================================== ==================== ============================================ ==============================================
+
+The goals of section 3 are the release's floors (design plan, section 11.6),
+or the plan's estimate where that is better. The following table gives both.
+
+=================================== =================== ===========
+Figure                              Goal                Floor
+=================================== =================== ===========
+top own standard-cell area          at most 12,050 um2  12,240 um2
+top wire length                     at most 870,000 um  890,000 um
+top power at sign-off, workload     at most 131.2 mW    131.2 mW
+top hold-buffer area                at most 270 um2     454 um2
+top hold slack at FF                at least +7 ps      +5 ps
+skew schedule match, every group    at most 14 ps       15 ps
+top setup slack at SS               at least 0 ps       --
+=================================== =================== ===========
+
+The tile places 129,529 cells (65,757 at the top and 15,943 in each
+partition) against the 98,000 that the specification planned.
+
+6.2 Hand-off
+------------
+
+At release, ``make handoff`` built release 1.2's views into
+``build/handoff`` (manifest ``release 1.2``), ``make handoff-1.1`` release
+1.1's and ``make handoff-1.0`` release 1.0's. Release 1.2's hand-off now
+builds with ``make handoff-1.2`` into ``build/handoff_1.2``.
+
+6.3 Open at release
+-------------------
+
+The release met its area, wire, hold-buffer, hold and skew goals, and every
+other project check passed, with the lane search's recovery at every IDLE
+spacing (design review V4, L1, L3 to L5). Three rows stood in signoff/pending.
+The power goal failed (137.9 mW against 131.2 mW, which layout cannot reach,
+section 4). The marker payload run failed, since payloads that repeat lane
+markers on several lanes can keep the search from recovering in a bounded
+time (design review V3 and L2, ``make eco-bench-lane-payload``). The third
+row was the locked SRAM power, which counts each SRAM about twice. One
+partition mutant and five top mutants survive with written arguments, not
+proofs (design review, section 3.1), and the items of "Gipping-SMI runs",
+section 3, stayed open.

@@ -47,6 +47,11 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 21  gipping_smi  release 1.2     routed     +74.4 ps  0          +8.6 ps 0        0     12,030.3 um2 release_1.2_layout.rst
                  (T9)
 22  gipping_smi  release 1.2     sign-off   +74.4 ps  0          +8.6 ps 0        0     12,030.3 um2 release_1.2_layout.rst
+23  gipping_smi  release 1.3, R1 routed     +26.1 ps  0          +9.0 ps 0        0     --           release_1.3_layout.rst
+24  gipping_smi  release 1.3, R2 routed     +26.1 ps  0          +9.0 ps 0        0     11,906.7 um2 release_1.3_layout.rst
+25  gipping_smi  release 1.3, R3 routed     +50.4 ps  0          +5.5 ps 0        0     11,732.1 um2 release_1.3_layout.rst
+26  gipping_smi  release 1.3, R4 routed     +50.3 ps  0          +9.0 ps 0        0     11,749.8 um2 release_1.3_layout.rst
+27  gipping_smi  release 1.3     sign-off   +50.3 ps  0          +9.0 ps 0        0     11,749.8 um2 release_1.3_layout.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
@@ -116,14 +121,27 @@ Top sign-off of release 1.2  SIGNOFF OPEN, 28 checks passed, the power    releas
 Release 1.1, make signoff    SIGNOFF PASS at both levels (29 and 30       eco_1.1.rst
 on a clean checkout of       checks) and every check of make eco-checks,
 3459d78                      74 minutes
+Design review of release     H1 to H6: SRAM pin hold on the tool's gated  design_review.rst
+1.3's gated SRAM clocks      arrivals, one balance step, enable hold,
+                             gate placement, modes, arithmetic
+Release 1.3 function checks  lock, design, bench (16 of 16), coverage     release_1.3_layout.rst
+on the patched RTL           and mutants pass; the five survivors are
+                             release 1.1's
+Release 1.2's skew and       tap 2_0 late on the routed tree; 2,462 flops release_1.3_layout.rst
+register power               sized up to SDFHx4 by placement repair
+Top sign-off of release 1.3  SIGNOFF PASS, 29 checks (--record)           release_1.3_layout.rst
+(R4, working tree)
+Release 1.3, make signoff    SIGNOFF PASS at both levels (29 and 29       release_1.3_layout.rst
+on a clean checkout of       checks), record 105 of 105, and every check
+35f9eac                      of make r13-checks, 106 minutes
 ============================ ============================================ ==============================
 
 3 Open
 ======
 
 The following items are open. The project's own misses also stand in
-``signoff/pending``, which holds three rows (``bench_lane_payload``,
-``limits_sram_power`` and release 1.2's power goal).
+``signoff/pending``, which holds two rows (``bench_lane_payload`` and release
+1.2's power goal, which release 1.3 meets for its own top).
 
 - Lane alignment under marker payloads (design review V3, L2): payloads that
   repeat the next IDLE's lane markers on several lanes, one of them a frame
@@ -142,16 +160,19 @@ The following items are open. The project's own misses also stand in
   memory, ``checked`` of the same memory, and ``apply_busy`` in the NAK
   path, which is argued equivalent. The memory of failed offsets has no run
   that fails without it.
-- Release 1.2's top misses its power goal: about 137.9 mW at sign-off against
-  131.2 mW (signoff/pending). The top's own cells draw 10.9 mW, and the rest
-  is the partitions' and SRAMs'. The locked limits add 3.0 mW to each SRAM's
-  own Liberty power, so the SRAMs count about twice against the statement of
-  work's 3 mW a macro (signoff/pending, ``limits_sram_power``).
+- Release 1.3's SRAM power saving rests on the ``fakeram_256x64`` Liberty,
+  which charges its clock-pin energy on every edge whatever ``ce_in`` is; a
+  compiled SRAM that gates itself would save about 0.23 mW of the 37.7 mW
+  (integration notes, section 6.3). The partition's replay SRAM is not gated
+  yet (design plan, section 12.9).
 - Sign-off counts 98,964 synthesized cells over all levels, in line with the
   specification's estimate, and release 1.2 places 65,757 at the top and
   15,943 in each partition, 129,529 in the tile (release 1.1: 148,768). The
   partition's patch copied whole cones and grew its routed wire by 16%. The
-  tile's CCLK skew rose from 36.8 to 49.5 ps (limit 100 ps).
+  tile's CCLK skew rose from 36.8 to 49.5 ps in release 1.2 (47.5 ps in
+  release 1.3, limit 100 ps), because the routed tree's taps are not trimmed
+  again, and 2,462 flops sized up to SDFHx4 cost 0.42 mW (release 1.3
+  record, section 5); neither was fixed.
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had
   six cycles.
