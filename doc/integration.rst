@@ -529,7 +529,12 @@ level, and ``make handoff-readback`` reads the folders back (section 5.3).
 ``make handoff`` gathers release 1.3's views (manifest ``release 1.3``);
 ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` gather
 the earlier releases' into ``build/handoff_1.2/``, ``build/handoff_1.1/``
-and ``build/handoff_1.0/``.
+and ``build/handoff_1.0/``. Their views, constraints and manifest are the
+earlier release's, but the three documents in each folder (these notes, the
+hold buffers and the skew schedule) are copied from the checkout that
+gathers them, so that an earlier release's folder gathered now carries
+release 1.3's figures; the earlier release's own documents stand at its
+commit.
 
 5.1 Files
 ---------

@@ -314,7 +314,11 @@ on 130 of the die's 648 windows, and the multicycle paths at
 ``constraints/gipping_smi.sdc`` lines 73 and 75 rest on the project's own
 assertion in ``core_regs``, whose failing cases are ``make
 test-init-command`` and ``make eco-test-init-command``. A clean clone of the same commit then ran ``make
-eco r12`` in the same build folder; section 6 gives the comparison.
+eco r12`` in the same build folder; section 6 gives the comparison. In the
+same folder, ``make handoff`` gathered release 1.3's views (manifest
+``release 1.3``), ``make handoff-readback`` passed 12 of 12 (both levels,
+three corners, two modes), and ``make handoff-1.2`` gathered release 1.2's
+(manifest ``release 1.2``).
 
 5 Release 1.2's CCLK skew and register power
 ============================================
@@ -365,6 +369,14 @@ shipped one byte for byte; release 1.2's last stage gave the same database,
 so its final stage was not redone. Release 1.0's floorplan database was
 also equal.
 
+After the release run, ``make eco r12`` ran in its build folder (the clean
+checkout of ``35f9eac``), and the same targets ran in a clean checkout of
+release 1.2's commit ``8c258a1`` with a build folder of its own. The final
+DEF, netlist, GDS and the SPEF of each corner, and the floorplan database,
+of release 1.0's partition and top, release 1.1's partition and top and
+release 1.2's top were equal byte for byte in the two folders (35 files,
+compared by MD5).
+
 7 Not done
 ==========
 
@@ -388,3 +400,6 @@ also equal.
 - R1 to R3 were not signed off; their figures are the flow's.
 - The synthesis netlist changed far beyond the patch's cells (section 1); the
   causes in the synthesis run were not looked at.
+- ``make handoff-1.2`` copies the current documents into release 1.2's
+  folder, so its integration notes, hold buffers and skew schedule carry
+  release 1.3's figures (integration notes, section 5).

@@ -61,7 +61,8 @@ views, every project check, the lane search's recovery at every IDLE spacing
 (design review V4, L1, L3 to L5), and every goal of release 1.3. The
 locked SRAM power row has left
 signoff/pending, and [doc/integration.rst](doc/integration.rst) gives the
-power accounting. A fresh clone of commit `XXX` passes CI (XXX).
+power accounting. A fresh clone of commit `2381443` with an empty HOME passes CI (`ci: 11
+passed, 0 failed` in 16 minutes); the commits after it change documents only.
 
 Open: no goal of release 1.3 is missed. Payloads that repeat lane markers on
 several lanes can keep the lane search from recovering in a bounded time
