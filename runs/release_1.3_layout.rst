@@ -318,7 +318,11 @@ eco r12`` in the same build folder; section 6 gives the comparison. In the
 same folder, ``make handoff`` gathered release 1.3's views (manifest
 ``release 1.3``), ``make handoff-readback`` passed 12 of 12 (both levels,
 three corners, two modes), and ``make handoff-1.2`` gathered release 1.2's
-(manifest ``release 1.2``).
+(manifest ``release 1.2``). ``make signoff-1.2`` then ran there, from 16:52
+to 18:16 UTC: SIGNOFF PASS at ``smi_port-eco`` (29 passed), and at
+``gipping_smi-r12`` SIGNOFF OPEN with 28 passed and only its power goal
+open (137.88 mW against 131.2 mW, the pending row), record 105 of 105, as
+release 1.2 signed off; every check of ``make r12-checks`` passed.
 
 5 Release 1.2's CCLK skew and register power
 ============================================
@@ -400,6 +404,11 @@ compared by MD5).
 - R1 to R3 were not signed off; their figures are the flow's.
 - The synthesis netlist changed far beyond the patch's cells (section 1); the
   causes in the synthesis run were not looked at.
+- The rules of ``flow/r13.mk`` that copy and patch the sources and
+  synthesize the top repeat those of ``flow/eco.mk`` for the partition in
+  shape (26 lines), and ``scripts/sram_gate_timing.tcl`` opens the design
+  with the same six lines as ``flow/top_timing.tcl``. A make template for a
+  patched release, as the stage rules have, was not written.
 - ``make handoff-1.2`` copies the current documents into release 1.2's
   folder, so its integration notes, hold buffers and skew schedule carry
   release 1.3's figures (integration notes, section 5).

@@ -134,6 +134,9 @@ Top sign-off of release 1.3  SIGNOFF PASS, 29 checks (--record)           releas
 Release 1.3, make signoff    SIGNOFF PASS at both levels (29 and 29       release_1.3_layout.rst
 on a clean checkout of       checks), record 105 of 105, and every check
 35f9eac                      of make r13-checks, 106 minutes
+Release 1.2, make            smi_port-eco SIGNOFF PASS; gipping_smi-r12   release_1.3_layout.rst
+signoff-1.2 in the release   SIGNOFF OPEN, 28 passed, the power goal open
+1.3 build folder             (record 105 of 105), r12-checks passed
 ============================ ============================================ ==============================
 
 3 Open
