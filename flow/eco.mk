@@ -14,6 +14,8 @@ ECO_VIEWS    := $(ECO_PORT_DIR)/views
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RELEASE  := 1.1
 
+include flow/patched_release.mk
+
 # Every register and clock gate of the patched unit gets its cone anew, also
 # where random patterns see no difference.
 ECO_REBUILD  := flop:u_align.* clock_gate:u_align.*
@@ -33,34 +35,14 @@ eco-views: $(foreach c,$(PORT_CORNERS),$(ECO_VIEWS)/final_$(c).done)
 eco-gipping_smi: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final_timing_SS.rpt
 
 # ----------------------------------------------------------------------------
-# Patched RTL and bench
+# Patched RTL and bench, and synthesis of the patched partition
 # ----------------------------------------------------------------------------
-$(ECO_SRC)/src.inputs: FORCE
-	@$(call stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.v rtl/models/*.v tb/*)))
-
-$(ECO_SRC)/done: $(ECO_SRC)/src.inputs
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched partition
-# ----------------------------------------------------------------------------
-$(ECO_PORT_DIR)/synth.inputs: FORCE
-	@$(call stamp,$(ECO_PORT_FILES) constraints/smi_port.$(SYNTH_MODE).sdc constraints/smi_port.sdc \
-	    constraints/common.sdc tools/synth.tcl flow/common/platform.tcl)
-
-$(ECO_PORT_DIR)/synth.inputs: $(ECO_SRC)/done
-
-$(ECO_PORT_DIR)/synth.v: $(ECO_PORT_DIR)/synth.inputs
-	SYNTH_TOP=smi_port SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_FILES="$(ECO_PORT_FILES)" SYNTH_BLACKBOX="" \
-	SYNTH_SDC=constraints/smi_port.$(SYNTH_MODE).sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_MACROS="$(smi_port_MACROS)" \
-	$(SYNTH_COMMAND)
-	@cat $(@D)/cell_count.txt
+ECO_NAME       := eco
+ECO_BASE       := rtl tb
+ECO_SRC_STAMP  := $(sort $(wildcard rtl/*.v rtl/models/*.v tb/*))
+ECO_SRC_AFTER  :=
+$(eval $(call patched_sources,ECO))
+$(eval $(call patched_synth,ECO,smi_port,$(ECO_PORT_DIR),$(ECO_PORT_FILES)))
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -216,10 +198,10 @@ handoff-1.1: eco-handoff
 
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff-release $(ECO_MADE) BUILD=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff_1.1 \
-	    HANDOFF_RELEASE=$(ECO_RELEASE)
+	    HANDOFF_RELEASE=$(ECO_RELEASE) HANDOFF_DOCS_COMMIT=3459d78
 
 handoff-1.0:
-	$(MAKE) --no-print-directory handoff-release HANDOFF_DIR=$(BUILD)/handoff_1.0
+	$(MAKE) --no-print-directory handoff-release HANDOFF_DIR=$(BUILD)/handoff_1.0 HANDOFF_DOCS_COMMIT=feba352
 
 # ----------------------------------------------------------------------------
 # Bench of the patched tile

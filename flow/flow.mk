@@ -56,17 +56,26 @@ FORCE:
 synth-smi_port: $(BUILD)/smi_port/synth.v
 synth-gipping_smi: $(BUILD)/gipping_smi/synth.v
 
-$(BUILD)/%/synth.inputs: FORCE
-	@$(call stamp,$($*_FILES) constraints/$*.$(SYNTH_MODE).sdc constraints/$*.sdc constraints/common.sdc \
-	    tools/synth.tcl flow/common/platform.tcl)
+# Every synthesis, of release 1.0 and of the patched releases
+# (flow/patched_release.mk), stamps and runs alike:
+# $(call synth_stamp,LEVEL,FILES) and $(call synthesize,LEVEL,FILES)
+synth_stamp = $(call stamp,$(2) constraints/$(1).$(SYNTH_MODE).sdc constraints/$(1).sdc constraints/common.sdc \
+    tools/synth.tcl flow/common/platform.tcl)
 
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_FILES="$($*_FILES)" SYNTH_BLACKBOX="$($*_BLACKBOX)" \
-	SYNTH_SDC=constraints/$*.$(SYNTH_MODE).sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_MACROS="$($*_MACROS)" \
+define synthesize
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_FILES="$(2)" SYNTH_BLACKBOX="$($(1)_BLACKBOX)" \
+	SYNTH_SDC=constraints/$(1).$(SYNTH_MODE).sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_MACROS="$($(1)_MACROS)" \
 	$(SYNTH_COMMAND)
 	@cat $(@D)/cell_count.txt
+endef
+
+$(BUILD)/%/synth.inputs: FORCE
+	@$(call synth_stamp,$*,$($*_FILES))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	$(call synthesize,$*,$($*_FILES))
 
 # ----------------------------------------------------------------------------
 # Partition layout

@@ -89,8 +89,11 @@ gipping_smi_DOCS     := doc/skew_schedule.rst gipping_smi_skew_schedule.rst \
 # $(call handoff_pairs,LEVEL)
 handoff_pairs = $(BUILD)/$(1)/final.gds $(1).gds  $(BUILD)/$(1)/final.v $(1).v  $($(1)_VIEW_DIR)/$(1).lef $(1).lef \
     $(foreach c,$(VIEW_CORNERS),$($(1)_VIEW_DIR)/$(1)_$(c).lib $(1)_$(c).lib  $(BUILD)/$(1)/final_$(c).spef $(1)_$(c).spef) \
-    $(foreach m,$(HANDOFF_MODES),$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff_sdc/$(1).$(m).$(c).sdc $(1).$(m).$(c).sdc)) \
-    $($(1)_DOCS)
+    $(foreach m,$(HANDOFF_MODES),$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff_sdc/$(1).$(m).$(c).sdc $(1).$(m).$(c).sdc))
+
+# An earlier release's hand-off carries the documents of its own commit,
+# HANDOFF_DOCS_COMMIT; the current release's are the working tree's.
+HANDOFF_DOCS_COMMIT ?=
 
 # handoff-release gathers the layouts of $(BUILD); make handoff gives
 # release 1.1's (flow/eco.mk).
@@ -129,6 +132,14 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@rm -rf $(HANDOFF_DIR)/$*.new && mkdir -p $(HANDOFF_DIR)/$*.new
 	@set -- $(call handoff_pairs,$*); \
 	while [ $$# -gt 0 ]; do cp $$1 $(HANDOFF_DIR)/$*.new/$$2 || exit 1; shift 2; done
+	@set -- $($*_DOCS); \
+	while [ $$# -gt 0 ]; do \
+	    if [ -n "$(HANDOFF_DOCS_COMMIT)" ]; then \
+	        git show $(HANDOFF_DOCS_COMMIT):$$1 > $(HANDOFF_DIR)/$*.new/$$2 || \
+	            { echo "handoff-$*: $$1 is not in commit $(HANDOFF_DOCS_COMMIT)"; exit 1; }; \
+	    else cp $$1 $(HANDOFF_DIR)/$*.new/$$2 || exit 1; fi; \
+	    shift 2; \
+	done
 	@printf '%s\n' \
 	    "Hand-off views of $*, written by make handoff-$* from the routed layout." \
 	    "The constraints are plain SDC, one file for each mode (func, shift) and corner (SS, TT, FF)." \
@@ -139,7 +150,8 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@commit=$$(git rev-parse HEAD) && \
 	if [ -n "$$(git --no-optional-locks status --porcelain)" ]; then commit=$$commit-dirty; fi && \
 	cd $(HANDOFF_DIR)/$*.new && files=$$(ls) && \
-	{ echo "release $(HANDOFF_RELEASE)"; echo "commit $$commit"; md5sum $$files; } > MANIFEST.txt
+	{ echo "release $(HANDOFF_RELEASE)"; echo "commit $$commit"; \
+	  [ -z "$(HANDOFF_DOCS_COMMIT)" ] || echo "documents of commit $(HANDOFF_DOCS_COMMIT)"; md5sum $$files; } > MANIFEST.txt
 
 	@rm -rf $(HANDOFF_DIR)/$* && mv $(HANDOFF_DIR)/$*.new $(HANDOFF_DIR)/$*
 	@echo "handoff-$*: $(HANDOFF_DIR)/$* holds $$(ls $(HANDOFF_DIR)/$* | wc -l) files"

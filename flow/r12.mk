@@ -18,7 +18,9 @@ R12_TREE     := $(R12_TOP)/tree
 R12_RELEASE  := 1.2
 R12_SETTINGS := flow/gipping_smi_r12/settings.tcl flow/gipping_smi/settings.tcl tools/layout_hooks_r12.tcl
 R12_COMMON   := $(filter-out flow/gipping_smi/settings.tcl,$(TOP_SCRIPTS)) $(R12_SETTINGS)
-R12_PORT_IN  := $(ECO_VIEWS)/smi_port.lef $(ECO_VIEWS)/smi_port_SS.lib $(ECO_VIEWS)/smi_port_FF.lib
+R12_PORT_DIR := $(ECO_PORT_DIR)
+R12_VIEWS    := $(ECO_VIEWS)
+R12_PORT_IN  := $(R12_VIEWS)/smi_port.lef $(R12_VIEWS)/smi_port_SS.lib $(R12_VIEWS)/smi_port_FF.lib
 R12_ECO      := $(R12_COMMON) $(filter-out flow/gipping_smi/settings.tcl,$(TOP_LATE)) $(wildcard $(TOP_SDC)) \
                 flow/gipping_smi_r12/eco_route.tcl
 R12_FLOORPLAN := $(TOP_DIR)/floorplan.odb
@@ -37,6 +39,7 @@ $(eval $(call release_layout,R12))
 R12_TOP_FILES := $(ECO_TOP_FILES)
 R12_GOALS     := flow/gipping_smi_r12/goals.txt
 R12_HANDOFF   := $(BUILD)/handoff_1.2
+R12_DOCS_COMMIT := fddf21a
 $(eval $(call release_checks,R12))
 
 .PHONY: handoff-1.2

@@ -24,6 +24,9 @@ R13_PATCHES   := $(sort $(wildcard eco/r13/*.patch))
 R13_TOP_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(gipping_smi_FILES))
 R13_GOALS     := flow/gipping_smi_r13/goals.txt
 R13_HANDOFF   := $(HANDOFF_DIR)
+R13_PORT_DIR  := $(ECO_PORT_DIR)
+R13_VIEWS     := $(ECO_VIEWS)
+R13_PORT_IN   := $(R12_PORT_IN)
 
 .PHONY: r13-rtl r13-synth r13-floorplan
 r13-rtl: $(R13_SRC)/done
@@ -31,54 +34,19 @@ r13-synth: $(R13_TOP)/synth.v
 r13-floorplan: $(R13_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
-# Patched RTL and bench
+# Patched RTL and bench, and synthesis of the patched top
 # ----------------------------------------------------------------------------
 # Release 1.1's patched sources, bench included, with release 1.3's patch
-$(R13_SRC)/src.inputs: FORCE
-	@$(call stamp,$(R13_PATCHES) $(ECO_SRC)/src.inputs)
-
-$(R13_SRC)/src.inputs: $(ECO_SRC)/done
-
-$(R13_SRC)/done: $(R13_SRC)/src.inputs
-	@rm -rf $(R13_SRC)/rtl $(R13_SRC)/tb && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R13_SRC)/
-	@for patch in $(R13_PATCHES); do \
-	    patch -s -d $(R13_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "r13: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched top
-# ----------------------------------------------------------------------------
-$(R13_TOP)/synth.inputs: FORCE
-	@$(call stamp,$(R13_TOP_FILES) constraints/gipping_smi.$(SYNTH_MODE).sdc constraints/gipping_smi.sdc \
-	    constraints/common.sdc tools/synth.tcl flow/common/platform.tcl)
-
-$(R13_TOP)/synth.inputs: $(R13_SRC)/done
-
-$(R13_TOP)/synth.v: $(R13_TOP)/synth.inputs
-	SYNTH_TOP=gipping_smi SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_FILES="$(R13_TOP_FILES)" SYNTH_BLACKBOX="$(gipping_smi_BLACKBOX)" \
-	SYNTH_SDC=constraints/gipping_smi.$(SYNTH_MODE).sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	SYNTH_MACROS="$(gipping_smi_MACROS)" \
-	$(SYNTH_COMMAND)
-	@cat $(@D)/cell_count.txt
+R13_BASE      := $(ECO_SRC)/rtl $(ECO_SRC)/tb
+R13_SRC_STAMP := $(ECO_SRC)/src.inputs
+R13_SRC_AFTER := $(ECO_SRC)/done
+$(eval $(call patched_sources,R13))
+$(eval $(call patched_synth,R13,gipping_smi,$(R13_TOP),$(R13_TOP_FILES)))
 
 # ----------------------------------------------------------------------------
 # Floorplan, as released, on the patched netlist
 # ----------------------------------------------------------------------------
-$(R13_TOP)/floorplan.inputs: FORCE
-	@$(call stamp,$(R13_TOP)/synth.v $(ECO_VIEWS)/smi_port.lef $(ECO_VIEWS)/smi_port_SS.lib $(TOP_SCRIPTS) \
-	    $(wildcard $(TOP_SDC)) flow/top_floorplan.tcl)
-
-$(R13_TOP)/floorplan.inputs: $(R13_TOP)/synth.v $(ECO_VIEWS)/final_SS.done
-
-$(R13_FLOORPLAN): FLOW_THREADS = $(TOP_THREADS)
-$(R13_FLOORPLAN): $(R13_TOP)/floorplan.inputs
-	LEVEL_DIR=$(R13_TOP) PORT_VIEWS=$(ECO_VIEWS) \
-	    $(call run_layout,flow/top_floorplan.tcl,$(R13_TOP)/floorplan.log) || \
-	    { tail -n 20 $(R13_TOP)/floorplan.log; exit 1; }
-	PICTURE_STEM=$(R13_TOP)/floorplan PORT_VIEWS=$(ECO_VIEWS) \
-	    $(PICTURE) flow/top_image.tcl > $(R13_TOP)/floorplan.picture.log 2>&1
+$(eval $(call release_floorplan,R13))
 
 # ----------------------------------------------------------------------------
 # Release 1.2's stages, checks, goals and hand-off

@@ -7,14 +7,23 @@ source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/figures.tcl
-source flow/gipping_smi/settings.tcl
+# A later release names its own settings, which source the released ones
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+} else {
+    source flow/gipping_smi/settings.tcl
+}
 set out $::env(LEVEL_DIR)
 set_thread_count $threads
 
 read_platform SS $macros
 read_lef $port_views/$port_master.lef
 read_liberty $port_views/${port_master}_SS.lib
-read_db $out/floorplan.odb
+if {[info exists ::env(RELEASED_FLOORPLAN)]} {
+    read_db $::env(RELEASED_FLOORPLAN)
+} else {
+    read_db $out/floorplan.odb
+}
 
 set scan_free 1
 read_constraints $sdc_func
@@ -62,7 +71,15 @@ puts "scan: $moved partition scan pins rewired"
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# From release 1.2 on, placement is denser and the timing-driven placer's own
+# buffering is left out. Kept, it added a fifth to the cell area on the
+# released top, sized for wires still to move.
+set placer_options {}
+if {[info exists place_density_r12]} {
+    set place_density $place_density_r12
+    set placer_options {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -density $place_density {*}$placer_options
 
 # ----------------------------------------------------------------------------
 # Top chains
@@ -128,7 +145,35 @@ foreach clock [lsort [dict keys $chains_of]] {
 }
 stitch_scan_chains $scan_groups [expr {max($chain_length, $max_chain_flops)}] $sync_first_stages \
     $out/scan_chains.txt
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$placer_options
+
+# ----------------------------------------------------------------------------
+# Bus layers
+# ----------------------------------------------------------------------------
+# From release 1.2 on, long nets whose pins all lie in the strip between the
+# partitions and the SRAM row are held to the upper layers. A net with a pin
+# over a partition or beside an SRAM is left alone: held there, its estimate
+# was led round the blocked layers, and repair strung tens of buffers along
+# the detour.
+if {[info exists bus_layers]} {
+    set units    [$block getDbUnitsPerMicron]
+    set strip_y0 [expr {round($bus_strip_y0 * $units)}]
+    set strip_y1 [expr {round($bus_strip_y1 * $units)}]
+    set bus_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {([$box dx] + [$box dy]) / double($units) < $bus_span ||
+            [$box yMin] < $strip_y0 || [$box yMax] > $strip_y1} {
+            continue
+        }
+        lappend bus_nets [$net getName]
+    }
+    route_nets_on_layers [get_nets $bus_nets] $bus_layers
+    puts "global: [llength $bus_nets] nets over $bus_span um held to $bus_layers"
+}
 
 # ----------------------------------------------------------------------------
 # Checks and outputs

@@ -6,7 +6,12 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/figures.tcl
-source flow/gipping_smi/settings.tcl
+# A later release names its own settings, which source the released ones
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+} else {
+    source flow/gipping_smi/settings.tcl
+}
 set out $::env(LEVEL_DIR)
 set_thread_count $threads
 
@@ -23,6 +28,12 @@ set_dont_use $dont_use
 # The flops are scan flops by now, and repair may size them among their
 # own kind. The platform bar on SDF* only keeps synthesis from using them.
 unset_dont_use [get_lib_cells */SDFH*]
+
+# From release 1.4 on, repair keeps the largest flops out, so that a flop
+# with a heavy load gets a buffer behind it rather than a stronger clock pin.
+if {[info exists repair_flop_dont_use]} {
+    set_dont_use [get_lib_cells $repair_flop_dont_use]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -48,12 +59,24 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: $serdes_buffers SerDes port buffers held under their partition"
+# From release 1.2 on, the strip's buses take their repeaters at the spacing
+# that the plan derives from M4's wire and the repeater cell, not only where
+# a slew or load limit asks for one.
+proc repair_electrical {} {
+    global slew_margin cap_margin repeater_spacing
+    if {[info exists repeater_spacing]} {
+        repair_design_spaced $slew_margin $cap_margin $repeater_spacing
+    } else {
+        repair_design_all_ports $slew_margin $cap_margin
+    }
+}
+
 estimate_parasitics -placement
-repair_design_all_ports $slew_margin $cap_margin
+repair_electrical
 repair_timing -setup
 
 # Timing repair can leave a slew or load over its limit behind
-repair_design_all_ports $slew_margin $cap_margin
+repair_electrical
 
 # ----------------------------------------------------------------------------
 # Detailed placement
