@@ -30,9 +30,7 @@ read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# The flops are scan flops by now, and repair may size them among their
-# own kind. The platform bar on SDF* only keeps synthesis from using them.
-unset_dont_use [get_lib_cells */SDFH*]
+allow_scan_flop_sizes
 
 # ----------------------------------------------------------------------------
 # Partition chains

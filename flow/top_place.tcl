@@ -25,15 +25,7 @@ read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# The flops are scan flops by now, and repair may size them among their
-# own kind. The platform bar on SDF* only keeps synthesis from using them.
-unset_dont_use [get_lib_cells */SDFH*]
-
-# From release 1.4 on, repair keeps the largest flops out, so that a flop
-# with a heavy load gets a buffer behind it rather than a stronger clock pin.
-if {[info exists repair_flop_dont_use]} {
-    set_dont_use [get_lib_cells $repair_flop_dont_use]
-}
+allow_scan_flop_sizes
 
 # ----------------------------------------------------------------------------
 # Repair

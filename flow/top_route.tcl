@@ -7,6 +7,10 @@ source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/gipping_smi/settings.tcl
+# A later release adds its own settings
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
+}
 source flow/top_report.tcl
 source flow/top_checks.tcl
 source flow/top_sinks.tcl
@@ -28,7 +32,7 @@ unset_path_exceptions -hold -from [get_ports $raw_resets]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells */SDFH*]
+allow_scan_flop_sizes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Worst slack of the paths that one clock captures, at one corner

@@ -69,6 +69,30 @@ proc sink_mean {pins} {
     expr {$sum / [llength $pins]}
 }
 
+# Takes back one step of balance_sinks: a clock input moved up goes back to
+# its net, and a delay buffer comes out.
+proc undo_sink_step {step} {
+    set block [ord::get_db_block]
+    lassign $step kind first second
+    if {$kind eq "up"} {
+        $first disconnect
+        $first connect $second
+        return
+    }
+    set buffer [$block findInst $first]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    unset_dont_touch [get_cells $first]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Balances every group of handles against the mean of the other cclk
 # registers, with the parasitics estimated by estimate_parasitics $estimate.
 # A gate and its region copies form one group and take every step together,
@@ -108,6 +132,11 @@ proc balance_sinks {estimate} {
         }
     }
 
+    # From release 1.4 on, a step never puts a cell onto a trunk tap's net,
+    # and a step that leaves its group further off is taken back.
+    set keep_taps  [expr {[info exists ::sink_keep_taps] && $::sink_keep_taps}]
+    set undo_worse [expr {[info exists ::sink_undo_worse] && $::sink_undo_worse}]
+
     set added {}
     set steps [dict create]
     set delays [dict create]
@@ -116,6 +145,7 @@ proc balance_sinks {estimate} {
         set reference [sink_mean $others]
         set before [dict create]
         set moved {}
+        set undo [dict create]
         foreach group $open {
             set error [expr {[sink_mean [dict get $sinks $group]] - $reference}]
             dict set before $group $error
@@ -129,6 +159,11 @@ proc balance_sinks {estimate} {
                     set driver [sink_net_driver [$input getNet]]
                     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
                         [string match clk_tap_* [$driver getName]]} {
+                        set ups {}
+                        break
+                    }
+                    set above_driver [sink_net_driver [[$driver findITerm A] getNet]]
+                    if {$keep_taps && $above_driver ne "" && [string match clk_tap_* [$above_driver getName]]} {
                         set ups {}
                         break
                     }
@@ -149,10 +184,12 @@ proc balance_sinks {estimate} {
                     set driver_name [$driver getName]
                     $input disconnect
                     $input connect [[$driver findITerm A] getNet]
+                    dict lappend undo $group [list up $input $below]
 
                     # A delay buffer of an earlier step that now drives
                     # nothing is removed.
-                    if {[string match clk_sink_delay_* $driver_name] && [llength [$below getITerms]] == 1} {
+                    if {!$undo_worse && [string match clk_sink_delay_* $driver_name] &&
+                        [llength [$below getITerms]] == 1} {
                         unset_dont_touch [get_cells $driver_name]
                         odb::dbInst_destroy $driver
                         odb::dbNet_destroy $below
@@ -175,6 +212,7 @@ proc balance_sinks {estimate} {
                         -location [list $x $y] -buffer_name $name -net_name clknet_$name
                     lappend added $name
                     dict lappend steps $group "delay $name"
+                    dict lappend undo $group [list delay $name]
                 }
                 lappend moved $group
             }
@@ -184,10 +222,35 @@ proc balance_sinks {estimate} {
         # A group stays open while a step still helps
         set reference [sink_mean $others]
         set open {}
+        set undone 0
         foreach group $moved {
             set error [expr {[sink_mean [dict get $sinks $group]] - $reference}]
             if {abs($error) > $sink_trim_limit && abs($error) < abs([dict get $before $group])} {
                 lappend open $group
+            } elseif {$undo_worse && abs($error) >= abs([dict get $before $group])} {
+                foreach step [lreverse [dict get $undo $group]] {
+                    undo_sink_step $step
+                }
+                dict lappend steps $group [format "round %d undone at %+.1f ps" $round $error]
+                incr undone
+            }
+        }
+        if {$undone} {
+            estimate_parasitics $estimate
+        }
+    }
+
+    # Delay buffers left driving nothing
+    if {$undo_worse} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            set output [$inst findITerm Y]
+            if {[string match clk_sink_delay_* $name] && $output ne "NULL" && [$output getNet] ne "NULL" &&
+                [llength [[$output getNet] getITerms]] == 1} {
+                set net [$output getNet]
+                unset_dont_touch [get_cells $name]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
             }
         }
     }

@@ -74,6 +74,18 @@ set site_width  0.054
 # Each flop and its scan twin, by drive
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Once the flops are scan flops, repair may size them among their own kind.
+# The bar on SDF* above only keeps synthesis from using them. A release may
+# keep the largest out (repair_flop_dont_use), so that a flop with a heavy
+# load gets a buffer behind it rather than a stronger clock pin.
+proc allow_scan_flop_sizes {} {
+    global repair_flop_dont_use
+    unset_dont_use [get_lib_cells */SDFH*]
+    if {[info exists repair_flop_dont_use]} {
+        set_dont_use [get_lib_cells $repair_flop_dont_use]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------

@@ -147,6 +147,11 @@ dict for {group range} $errors {
                 [string match clk_tap_* [$driver getName]]} {
                 continue
             }
+            set above_driver [sink_net_driver [[$driver findITerm A] getNet]]
+            if {[info exists sink_keep_taps] && $sink_keep_taps && $above_driver ne "" &&
+                [string match clk_tap_* [$above_driver getName]]} {
+                continue
+            }
             set gain [expr {[clock_arrival [get_pins [$driver getName]/Y] cclk slow] -
                             [clock_arrival [get_pins [$driver getName]/A] cclk slow]}]
             if {[worst_after $range -$gain] >= $worst - 1.0} {

@@ -26,7 +26,7 @@ unset_path_exceptions -hold -from [get_ports $raw_resets]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells */SDFH*]
+allow_scan_flop_sizes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

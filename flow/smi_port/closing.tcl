@@ -39,3 +39,11 @@ set route_hold_floor  -5
 # ----------------------------------------------------------------------------
 # Layers that the routed partition fills, blocked in the abstract
 set abstract_layers  {M1 M2 M3 M4 M5 M6}
+
+# ----------------------------------------------------------------------------
+# Release settings
+# ----------------------------------------------------------------------------
+# A later release of the partition names its own settings here.
+if {[info exists ::env(PORT_RELEASE_SETTINGS)] && $::env(PORT_RELEASE_SETTINGS) ne ""} {
+    source $::env(PORT_RELEASE_SETTINGS)
+}

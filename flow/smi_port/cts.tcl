@@ -46,6 +46,15 @@ foreach inst [$block getInsts] {
     }
 }
 set sram_clock [$sram findITerm $sram_clock_pin]
+# Where a clock gate drives the SRAM's clock pin, the gate's clock input is
+# taken off instead, and the gate takes the SRAM's place in the tree.
+set sram_gate ""
+foreach iterm [[$sram_clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set sram_gate [$iterm getInst]
+        set sram_clock [$sram_gate findITerm CLK]
+    }
+}
 set sram_clock_net [$sram_clock getNet]
 $sram_clock disconnect
 
@@ -120,20 +129,58 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $sram_leaf_choice
 
 # The SRAM's pin and its wire would slow the edges of a whole leaf, so the
 # SRAM gets a leaf buffer of its own beside the chosen one, on the same net.
+# A gated SRAM's clock gate stands as that leaf buffer.
 set leaf_input [[$nearest findITerm A] getNet]
-set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root] clkbuf_sram_$sram_clock_pin]
-set sram_net [odb::dbNet_create $block clknet_sram_$sram_clock_pin]
-$sram_net setSigType CLOCK
-[$sram_buffer findITerm A] connect $leaf_input
-[$sram_buffer findITerm Y] connect $sram_net
-$sram_clock connect $sram_net
+if {$sram_gate eq ""} {
+    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root] clkbuf_sram_$sram_clock_pin]
+    set sram_net [odb::dbNet_create $block clknet_sram_$sram_clock_pin]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm A] connect $leaf_input
+    [$sram_buffer findITerm Y] connect $sram_net
+    $sram_clock connect $sram_net
+} else {
+    # The gate drives the SRAM's 25 fF pin and its wire as a leaf buffer
+    # would, so it takes the drive of one. Kept at its synthesized size it
+    # gave the pin a 318 ps slew and an arrival 175 ps after the registers.
+    set sram_gate_cell ICGx5_ASAP7_75t_SL
+    set sram_buffer $sram_gate
+    $sram_gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+
+    # The gate and its load take about two buffer delays, so its clock input
+    # goes one level further up, onto the input net of the buffer that
+    # drives the chosen leaf's input. On the leaf's input the SRAM clock came
+    # 23 ps after the register mean at SS.
+    set gate_net $leaf_input
+    foreach iterm [$leaf_input getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set gate_net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    $sram_clock connect $gate_net
+}
 $sram_buffer setLocation {*}[$nearest getLocation]
 $sram_buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
-puts [format "cts: SRAM clock buffer beside %s, %.1f um from the pin, on %s, input at %.1f ps against %.1f" \
-    [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}] [$leaf_input getName] \
-    $nearest_arrival $middle]
+puts [format "cts: SRAM clock %s beside %s, %.1f um from the pin, on %s, input at %.1f ps against %.1f" \
+    [expr {$sram_gate eq "" ? "buffer" : "gate [$sram_gate getName]"}] \
+    [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}] \
+    [expr {$sram_gate eq "" ? [$leaf_input getName] : [$gate_net getName]}] $nearest_arrival $middle]
+
+# ----------------------------------------------------------------------------
+# Chains along the leaves
+# ----------------------------------------------------------------------------
+# From release 1.4 on, the chains are stitched again along the clock leaves,
+# as at the top since release 1.2. Stitched by place alone, nine in ten of
+# the partition's hold buffers sat on scan inputs, mostly where a chain
+# crossed from one leaf to another.
+if {[info exists chains_along_leaves] && $chains_along_leaves} {
+    source flow/common/scan.tcl
+    source flow/gipping_smi_r12/scan_leaves.tcl
+    set chains [stitch_along_leaves $scan_groups $max_chain_flops $sync_first_stages $out/scan_chains.txt]
+    detailed_placement
+    puts "cts: $chains chains stitched along the leaves"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree

@@ -169,8 +169,54 @@ set_io_pin_constraint -pin_names {cclk crst_n} -region [north 0.50 0.54]
 set_io_pin_constraint -pin_names [ports_like {cfg_* stat_*}] -region [north 0.54 0.66]
 set_io_pin_constraint -pin_names [ports_like {rsp_*}] -region [north 0.66 0.98]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude left:* -exclude right:*
+# A later release of the partition keeps a released floorplan's pins, so that
+# the top's floorplan stays valid: RELEASED_PINS names that floorplan's DEF,
+# whose signal pins are placed again shape for shape.
+proc keep_released_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set in [open $def_file]
+    set text [read $in]
+    close $in
+    if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "floorplan: no PINS section in $def_file"
+    }
+    set placed 0
+    foreach entry [split $pins ";"] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} $entry -> px py]} {
+            error "floorplan: pin $name of $def_file is not one rectangle placed N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: released pin $name is not a port of this netlist"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    puts "floorplan: $placed pins placed as in $def_file"
+}
+
+if {[info exists ::env(RELEASED_PINS)]} {
+    keep_released_pins $::env(RELEASED_PINS)
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -exclude left:* -exclude right:*
+}
 
 # ----------------------------------------------------------------------------
 # Power grid
