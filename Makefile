@@ -15,6 +15,7 @@ include tb/bench.mk
 include flow/eco.mk
 include flow/r12.mk
 include flow/r13.mk
+include flow/r14.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk

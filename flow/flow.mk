@@ -82,7 +82,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 # ----------------------------------------------------------------------------
 PORT_DIR     := $(BUILD)/smi_port
 PORT_SCRIPTS := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/grid_vias.tcl \
-                flow/common/figures.tcl flow/smi_port/settings.tcl tools/layout_hooks.tcl
+                flow/common/figures.tcl flow/smi_port/settings.tcl tools/layout_hooks.tcl $(PORT_RELEASE_SETTINGS)
 PORT_SDC     := constraints/smi_port.func.sdc constraints/smi_port.sdc constraints/common.sdc
 
 .PHONY: floorplan-smi_port global-smi_port place-smi_port
@@ -163,8 +163,8 @@ test-check-floorplan: $(PORT_DIR)/place.odb
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow ci-floorplan
 ci-flow:
-	scripts/ci_step.sh flow-smi_port $(MAKE) --no-print-directory global-smi_port
-	scripts/ci_step.sh equivalence-smi_port $(MAKE) --no-print-directory equivalence-smi_port
+	scripts/ci_step.sh flow-smi_port $(MAKE) --no-print-directory r14-global-smi_port
+	scripts/ci_step.sh equivalence-smi_port $(MAKE) --no-print-directory r14-equivalence-global-smi_port
 
 ci-floorplan:
 	scripts/ci_step.sh floorplan-targets-smi_port $(MAKE) --no-print-directory check-floorplan-smi_port

@@ -23,7 +23,8 @@ R13_FLOORPLAN := $(R13_TOP)/floorplan.odb
 R13_PATCHES   := $(sort $(wildcard eco/r13/*.patch))
 R13_TOP_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(gipping_smi_FILES))
 R13_GOALS     := flow/gipping_smi_r13/goals.txt
-R13_HANDOFF   := $(HANDOFF_DIR)
+R13_HANDOFF   := $(BUILD)/handoff_1.3
+R13_DOCS_COMMIT := 97bb0f3
 R13_PORT_DIR  := $(ECO_PORT_DIR)
 R13_VIEWS     := $(ECO_VIEWS)
 R13_PORT_IN   := $(R12_PORT_IN)
@@ -54,10 +55,10 @@ $(eval $(call release_floorplan,R13))
 $(eval $(call release_layout,R13))
 $(eval $(call release_checks,R13))
 
-# make handoff builds release 1.3's hand-off in $(BUILD)/handoff, where make
-# handoff-readback reads it.
-.PHONY: handoff
-handoff: r13-handoff
+# Release 1.3's hand-off goes to $(BUILD)/handoff_1.3; make handoff builds
+# the current release's.
+.PHONY: handoff-1.3
+handoff-1.3: r13-handoff
 
 # ----------------------------------------------------------------------------
 # Timing at the SRAM clock gates

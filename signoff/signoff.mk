@@ -7,18 +7,28 @@ LEVELS      := smi_port gipping_smi
 ECO_LEVELS  := smi_port_eco gipping_smi_eco
 R12_LEVELS  := smi_port_eco gipping_smi_r12
 R13_LEVELS  := smi_port_eco gipping_smi_r13
+R14_LEVELS  := smi_port_r14 gipping_smi_r14
 export CI_OUT := $(BUILD)/ci
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
-# Sign-off of release 1.3: release 1.0's partition is built and release
-# 1.1's patch applied to it, the top is synthesized from release 1.3's
-# patched RTL and laid out, and the partition of release 1.1 and the new top
-# are signed off, partition first. The project's checks and the release goals
-# then run on the release 1.3 layouts. Every step runs, and any failure fails
-# the target.
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 eco-frozen-check
-signoff: eco-views eco-frozen-check r13 $(R13_PORT)
+# Sign-off of release 1.4: the partition is synthesized from release 1.4's
+# patched RTL and laid out by release 1.0's stages, the top is synthesized
+# and laid out on its views, and both are signed off, partition first. The
+# project's checks and the release goals then run on the release 1.4
+# layouts. Every step runs, and any failure fails the target.
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 eco-frozen-check
+signoff: r14
+	@status=0; \
+	for level in $(R14_LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory r14-checks || status=1; \
+	exit $$status
+
+# Sign-off of release 1.3's layouts: release 1.1's partition and release
+# 1.3's top
+signoff-1.3: eco-views eco-frozen-check r13 $(R13_PORT)
 	@status=0; \
 	for level in $(R13_LEVELS); do \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
@@ -63,17 +73,17 @@ eco-frozen-table: $(ECO_PORT_DIR)/final.odb
 # Function checks of each level, on the patched RTL and bench that ship.
 # The two levels run side by side.
 .PHONY: ci-function
-ci-function: eco-rtl r13-rtl
-	@status=0; for level in $(R13_LEVELS); do \
+ci-function: r14-rtl
+	@status=0; for level in $(R14_LEVELS); do \
 	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j 7 --out $(CI_OUT)/$$level.function & \
 	  pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Constraints and taps before routing
 .PHONY: ci-early
-ci-early: place-smi_port synth-gipping_smi
-	scripts/ci_step.sh early-smi_port signoff run signoff/smi_port.toml --early $(BUILD)/smi_port/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/smi_port.early
-	scripts/ci_step.sh early-gipping_smi signoff run signoff/gipping_smi.toml --early $(BUILD)/gipping_smi/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/gipping_smi.early
+ci-early: r14-place-smi_port $(R14_TOP)/synth.v
+	scripts/ci_step.sh early-smi_port signoff run signoff/smi_port_r14.toml --early $(R14_PORT)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/smi_port.early
+	scripts/ci_step.sh early-gipping_smi signoff run signoff/gipping_smi_r14.toml --early $(R14_TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/gipping_smi.early
 
 # Whole CI sequence
 .PHONY: ci

@@ -1,0 +1,36 @@
+# ============================================================================
+# settings.tcl
+# Release 1.4 top level layout settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mend on extracted routes
+# ----------------------------------------------------------------------------
+# The tree and route stages mend hold on estimated routes and, at gated
+# sinks, on the layout tool's own arrivals; in release 1.3's first layout
+# the paths through their buffers kept 53 ps of hold slack on average at
+# FF, against the 9 ps margin.
+set eco_hold_unbuffer 1
+
+# The mend's margin is raised, since the final timing read a scan pair
+# between two gated branches 3.5 ps under this stage's own timing once its
+# buffers were taken out (+5.5 ps at FF against the 9 ps margin).
+set eco_hold_margin 12
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Release 1.3's repair sized 2,462 flops up to SDFHx4 to drive their loads,
+# at 40% more clock energy a flop, where release 1.1 had buffers behind them.
+# Kept out of placement repair alone, 2,014 came back in the chain stage's
+# repair on the first layout, so every stage keeps them out.
+set repair_flop_dont_use {*/SDFHx3_* */SDFHx4_*}
+
+# ----------------------------------------------------------------------------
+# Sink balance
+# ----------------------------------------------------------------------------
+# In release 1.3 the balance moved gates onto trunk tap nets, which doubled a
+# tap's slew and left its registers 21 ps late, and kept a step that left an
+# SRAM gate 60 ps early.
+set sink_keep_taps  1
+set sink_undo_worse 1
