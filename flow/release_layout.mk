@@ -154,7 +154,8 @@ $($(1)_TOP)/routing/sink_arrivals.txt: $($(1)_TOP)/routing/final.odb $($(1)_PORT
         flow/gipping_smi_r12/sink_arrivals.tcl scripts/flat_load.tcl
 	@mkdir -p $($(1)_TOP)/measure && ln -sfn ../routing $($(1)_TOP)/measure/gipping_smi && \
 	    ln -sfn $$(abspath $($(1)_PORT_DIR)) $($(1)_TOP)/measure/smi_port
-	BUILD_DIR=$($(1)_TOP)/measure SINK_ARRIVALS=$$@.new $$(LAYOUT) flow/gipping_smi_r12/sink_arrivals.tcl \
+	BUILD_DIR=$($(1)_TOP)/measure SINK_ARRIVALS=$$@.new TAP_ARRIVALS=$($(1)_TOP)/routing/tap_arrivals.txt \
+	    $$(LAYOUT) flow/gipping_smi_r12/sink_arrivals.tcl \
 	    > $($(1)_TOP)/routing/sink_arrivals.log 2>&1 || { tail -n 20 $($(1)_TOP)/routing/sink_arrivals.log; exit 1; }
 	@grep '^sink arrivals' $($(1)_TOP)/routing/sink_arrivals.log
 	@mv $$@.new $$@
@@ -170,7 +171,8 @@ $($(1)_TOP)/balance/route.odb: FLOW_THREADS = $$(TOP_THREADS)
 $($(1)_TOP)/balance/route.odb: $($(1)_TOP)/balance/route.inputs
 	@mkdir -p $($(1)_TOP)/balance
 	LEVEL_DIR=$($(1)_TOP)/balance PORT_VIEWS=$($(1)_VIEWS) ROUTED_DB=$($(1)_TOP)/routing/route.odb \
-	SINK_ARRIVALS=$($(1)_TOP)/routing/sink_arrivals.txt RELEASE_SETTINGS=$($(1)_OVERLAY) \
+	SINK_ARRIVALS=$($(1)_TOP)/routing/sink_arrivals.txt TAP_ARRIVALS=$($(1)_TOP)/routing/tap_arrivals.txt \
+	RELEASE_SETTINGS=$($(1)_OVERLAY) \
 	    $$(call run_layout,flow/gipping_smi_r12/balance.tcl,$($(1)_TOP)/balance/balance.log) || \
 	    { tail -n 20 $($(1)_TOP)/balance/balance.log; exit 1; }
 	@grep '^balance:' $($(1)_TOP)/balance/balance.log

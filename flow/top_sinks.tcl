@@ -52,6 +52,25 @@ proc sink_handle_of {net handles} {
     return ""
 }
 
+# Trunk tap buffer that clocks a net, through buffers and gates
+proc sink_tap_of {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[string match clknet_clk_tap_* [$net getName]]} {
+            return [string range [$net getName] [string length clknet_] end]
+        }
+        set driver [sink_net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc sink_net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -119,6 +119,87 @@ set errors  [sink_errors $sinks $::env(SINK_ARRIVALS)]
 set touched [dict create]
 set steps   {}
 
+# ----------------------------------------------------------------------------
+# Tap trim
+# ----------------------------------------------------------------------------
+# From release 1.4 on, a trunk tap whose registers' mean on the flat SS
+# timing lies further than tap_trim_limit from the tile's mean loses the
+# tree stage's delay buffer ahead of it if late, or takes one if early. The
+# tree stage trimmed the taps on estimated wires, and on the routed tree of
+# the first release 1.4 layout their means spread over 30 ps.
+if {[info exists tap_trim_limit]} {
+    set channel [open $::env(SINK_ARRIVALS)]
+    regexp -line {^reference (\S+)$} [read $channel] -> reference
+    close $channel
+    set channel [open $::env(TAP_ARRIVALS)]
+    set tap_lines [split [string trim [read $channel]] \n]
+    close $channel
+
+    set tap_shifts [dict create]
+    foreach line $tap_lines {
+        if {[llength $line] != 3} {
+            error "balance: line not understood in $::env(TAP_ARRIVALS): $line"
+        }
+        lassign $line tap mean count
+        set error [expr {$mean - $reference}]
+        set inst [$block findInst $tap]
+        if {$inst eq "NULL"} {
+            error "balance: no tap buffer $tap"
+        }
+        set input [$inst findITerm A]
+        set driver [sink_net_driver [$input getNet]]
+        unset_dont_touch [get_cells $tap]
+        if {$error > $tap_trim_limit && $driver ne "" && [string match clk_delay_${tap}_* [$driver getName]]} {
+            set gain [expr {[clock_arrival [get_pins $tap/A] cclk slow] -
+                            [clock_arrival [get_pins [$driver getName]/A] cclk slow]}]
+            if {abs($error - $gain) >= abs($error)} {
+                set_dont_touch [get_cells $tap]
+                continue
+            }
+            set below [$input getNet]
+            set above [[$driver findITerm A] getNet]
+            set driver_name [$driver getName]
+            $input disconnect
+            $input connect $above
+            dict set touched [$above getName] 1
+            if {[llength [$below getITerms]] == 1} {
+                unset_dont_touch [get_cells $driver_name]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $below
+            }
+            dict set tap_shifts $tap [expr {-$gain}]
+            lappend steps [format "balance: %-40s %+6.1f ps, %s taken out (%.1f ps)" $tap $error $driver_name $gain]
+        } elseif {$error < -$tap_trim_limit && abs($error + $sink_delay_step) < abs($error)} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $tap/A] -location [list $x $y] \
+                -buffer_name clk_eco_delay_$tap -net_name clknet_eco_delay_$tap
+            set inserted [sink_net_driver [$input getNet]]
+            foreach iterm [$inserted getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+            set_dont_touch [get_cells [$inserted getName]]
+            dict set tap_shifts $tap $sink_delay_step
+            lappend steps [format "balance: %-40s %+6.1f ps, %s ahead" $tap $error [$inserted getName]]
+        }
+        set_dont_touch [get_cells $tap]
+    }
+
+    # The groups under a trimmed tap move with it
+    dict for {group range} $errors {
+        set handle [lindex [dict get $members $group] 0]
+        set input [[$block findInst $handle] findITerm [dict get $handles $handle]]
+        set tap [sink_tap_of [$input getNet]]
+        if {[dict exists $tap_shifts $tap]} {
+            set shift [dict get $tap_shifts $tap]
+            dict set errors $group [lmap value $range {expr {$value + $shift}}]
+        }
+    }
+}
+
 # The hand-placed clock cells are held from the tree on, and are freed while
 # they move.
 dict for {group names} $members {

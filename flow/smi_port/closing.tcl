@@ -43,7 +43,8 @@ set abstract_layers  {M1 M2 M3 M4 M5 M6}
 # ----------------------------------------------------------------------------
 # Release settings
 # ----------------------------------------------------------------------------
-# A later release of the partition names its own settings here.
+# A later release of the partition names its own settings, which are read
+# after the partition settings and again here.
 if {[info exists ::env(PORT_RELEASE_SETTINGS)] && $::env(PORT_RELEASE_SETTINGS) ne ""} {
     source $::env(PORT_RELEASE_SETTINGS)
 }

@@ -80,3 +80,12 @@ set sync_first_stages {*.meta*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Release settings
+# ----------------------------------------------------------------------------
+# A later release of the partition names its own settings, which are read
+# here and again after the closing settings.
+if {[info exists ::env(PORT_RELEASE_SETTINGS)] && $::env(PORT_RELEASE_SETTINGS) ne ""} {
+    source $::env(PORT_RELEASE_SETTINGS)
+}
