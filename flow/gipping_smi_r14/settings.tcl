@@ -34,3 +34,12 @@ set repair_flop_dont_use {*/SDFHx3_* */SDFHx4_*}
 # SRAM gate 60 ps early.
 set sink_keep_taps  1
 set sink_undo_worse 1
+
+# ----------------------------------------------------------------------------
+# Tap trim
+# ----------------------------------------------------------------------------
+# On the second layout the trunk taps' register means spread over 30 ps on
+# the flat SS timing, while the tree stage had them within 10 ps on
+# estimated wires. The routed balance trims a tap further off than half a
+# delay buffer.
+set tap_trim_limit 9.0

@@ -18,3 +18,15 @@ set chains_along_leaves 1
 # SS after detailed routing, 10 ps under its tree stage, so setup is
 # repaired with more in hand than release 1.0's 10 ps.
 set setup_margin 25
+
+# Placed denser, the second trial's hold came out at +10.0 ps at FF, on the
+# release's bound, so hold is repaired with 2 ps more in hand.
+set hold_margin 17
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Chains along the leaves doubled the scan wire (7.1 to 14.2 mm from driver
+# to scan input) and took the wire to 91,606 um. Placed denser, the logic
+# and each leaf's flops pack closer.
+set place_density 0.70
