@@ -29,6 +29,11 @@ proc route_details {report bottom top limit} {
         -top_routing_layer $top -droute_time_limit $limit -verbose 1
 }
 
+# Setup repair that changes only a few cells of the failing paths at a time
+proc repair_setup_few_cells {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+}
+
 # Setup and hold repair on extracted routes, with its own routing
 proc repair_on_extracted_routes {rounds rules bottom top limit setup_margin hold_margin} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
