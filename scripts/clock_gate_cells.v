@@ -38,3 +38,12 @@ module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
 
     ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
+
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
