@@ -16,7 +16,10 @@ to G5 came from a review of release 1.2's top layout plan (design plan,
 section 11), given the statement of work and the plan alone, before the
 layout that release 1.2 ships. Findings H1 to H6 came from a review of
 release 1.3's gated SRAM clocks (design plan, section 12), given the
-statement of work and the plan alone, before release 1.3's layout. The
+statement of work and the plan alone, before release 1.3's layout. Findings
+J1 to J4 came from a review of release 1.4's gated replay SRAM clock
+(design plan, section 13) in the same way, after the partition's first
+trial layout and before the layout that release 1.4 ships. The
 following table
 gives every finding with its fix and the check that covers it. Bench runs are
 named by their ``+test`` argument, and model checks by the model file and the
@@ -513,6 +516,53 @@ name of the rule, assertion or property.
      - Figures corrected in the design plan, sections 12.7 and 12.9. The
        power goal stays 101.0 mW.
      - Sign-off ``power`` on release 1.3's top (99.60 mW, SRAMs 4.76 mW)
+   * - J1
+     - The replay SRAM's clock came 23.4 ps after the partition's register
+       mean at SS (169.6 against 146.2 ps), beyond the 20 ps match of the
+       statement of work, with no offset planned for it and nothing to
+       pull it back. It also cost the read path 23 ps.
+     - serious
+     - The gate's clock input goes one level further up the tree, onto the
+       input net of the buffer that drives the chosen leaf's input (design
+       plan, section 13.3).
+     - The partition's stage report on the released layout (SRAM clock at
+       136.6 ps against a register mean of 142.9 ps at SS), ``make
+       check-skew-schedule`` on the tile (partition SRAM pins at most
+       10.8 ps off the tile's mean), and sign-off timing of
+       ``smi_port-r14`` (SIGNOFF PASS)
+   * - J2
+     - Hold into the SRAM pins. With the SRAM clock 18 ps after the
+       register mean at FF, a pin repaired to +12 ps on the layout tool's
+       arrivals is at about 0 ps if the tool reads the clock early, and an
+       unrepaired ``we_in`` or ``addr_in`` would turn a write into a lost
+       write. If the tool reads it late, extra buffers on the 73 SRAM inputs
+       must fit into 4.9 um2 of the 6% hold-buffer goal.
+     - serious
+     - J1 takes the SRAM clock to within 3 ps of the mean. Hold into the
+       SRAM pins is judged by sign-off on extracted routes and by the flat
+       FF timing of the tile, and the hold-buffer share is a release goal
+       (design plan, section 13.4).
+     - Sign-off timing of ``smi_port-r14`` (hold +13.2 ps at FF against the
+       goal of +10 ps), ``make check-flat-timing`` at FF and the goal
+       ``hold_buffer_pct_smi_port`` in ``make r14-checks`` (2.35%)
+   * - J3
+     - The statement of work's IR drop assumes 2 mW for each 128x64 macro at
+       full rate. Gated, the replay SRAM draws 0.42 mW of Liberty power, so
+       an IR check that loads it with its Liberty power alone runs 1.58 mW
+       a partition under the assumption.
+     - minor
+     - None needed in the layout: the locked partition limits add 2.0 mW
+       to each ``fakeram7_128x64`` in ``power_mw`` and the IR drop. The plan
+       now says so (section 13.6).
+     - Sign-off ``power`` and ``ir`` of ``smi_port-r14``
+   * - J4
+     - The top's power goal of 90.6 mW is 99.60 less 8.96 mW and leaves out
+       the 0.42 mW register saving that the plan counts, which gives
+       90.2 mW.
+     - minor
+     - The goal is the estimate, 90.2 mW, and the top's own cells' goal
+       9.86 mW (design plan, section 13.9).
+     - Sign-off goal ``power_mw`` of ``gipping_smi-r14``
 
 2 Results of the directed runs
 ==============================

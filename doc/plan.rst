@@ -1336,3 +1336,214 @@ skew schedule match, every group         13.1        14 ps        14 ps
 
 The power goal is the estimate; the others are the floors, since the new
 synthesis and layout give no better estimate than release 1.2's figures.
+
+13 Release 1.4: gated replay SRAM clock and a new partition layout
+==================================================================
+
+13.1 Cause
+----------
+
+Release 1.3 met its goals at 99.60 mW, and the four partitions now draw
+36.56 mW of it (9.14 mW each), more than the sixteen counter SRAMs' Liberty
+power and the top's own cells together. In each partition the replay SRAM
+(``u_tx.u_replay.u_sram``, ``fakeram7_128x64``) draws 2.66 mW of Liberty
+power on the workload, 2.53 mW of it the clock pin's energy on every edge,
+while ``ce_in`` is high in 11.2% of the cycles (section 12.9). The
+partition is also still release 1.0's routed database with release 1.1's
+patch on it, whose copied cones added 16% of wire (82,242 to 95,575 um).
+Release 1.4 gates the replay SRAM's clock, lays the partition out anew from
+release 1.1's patched sources with the gate, and lays the top out again on
+the new partition views. At the top it also removes the two causes of
+release 1.3's register power and CCLK skew that its record found (release
+1.3 layout record, section 5).
+
+13.2 The gate and its enable
+----------------------------
+
+In ``replay_buffer`` the gate ``u_gate_sram`` (the project's ``clock_gate``
+wrapper) takes ``clk`` and gives the SRAM's clock. Its enable is the
+SRAM's own chip enable, ``access = write_valid | read_valid``, which
+``tx_frame`` drives from ``rob_pop`` (a new frame written in the choice
+cycle) and ``read_now`` (a replay read in the other cycle). Its test enable
+is ``scan_en``, which ``tx_frame`` already has. The patch
+(``eco/r14/rtl_replay_clock_gate.patch``) adds the instance, the ``access``
+and ``sram_clock`` wires and the ``scan_en`` port of ``replay_buffer``, and
+nothing else.
+
+The gate's latch is open while ``clk`` is low, so when an edge rises it
+holds the value that ``access`` had just before it, which is the value of
+``ce_in`` that the SRAM samples at that edge. An edge therefore passes
+exactly when the SRAM samples ``ce_in`` high. At every stopped edge the
+SRAM would have sampled ``ce_in`` low, done nothing and held ``rd_out``
+(its model: "output held while idle"), so the SRAM's contents and output
+follow the same sequence as without the gate. The cases:
+
+- A frame written: ``rob_pop`` is high in the choice cycle, so the edge
+  that ends it passes and the word is written.
+- A NAK and its replay: ``read_now`` is high in each phase cycle of the
+  replay, the edge that ends it passes, and ``rd_out`` holds the frame until
+  the next access. The frame is built from ``rd_out`` in the choice cycle
+  that follows, whose closing edge can carry a new write at the earliest,
+  so ``rd_out`` is stable while it is used.
+- A new frame written during a replay: reads and writes fall in different
+  cycles of the frame slot, and each passes its own edge.
+- A reset of the link or of CCLK's domain: the gate has no reset. While
+  ``rst_n`` is low ``access`` follows the reset registers, and the first
+  access after the reset loads its enable in the same cycle as the SRAM
+  samples it, so it passes as before.
+
+13.3 Placement and the partition's clock plan
+---------------------------------------------
+
+Release 1.0's tree stage takes the SRAM's clock pin off the clock before
+the tree is built and gives it a leaf buffer of its own (``BUFx12f``),
+beside the leaf buffer near the SRAM whose input the clock reaches nearest
+the middle of all leaf inputs. With the gate, the stage takes the gate's
+clock input off instead, and the gate stands as that leaf buffer: its
+clock input goes on the chosen leaf's input net and it is placed beside
+that leaf. It drives the SRAM's 25 fF pin and about 31 um of wire, as the
+buffer did, so it is set to ``ICGx5`` (SLVT) there. At its synthesized
+``ICGx1`` the first trial gave the pin a 318 ps slew and an arrival 175 ps
+after the registers. The platform's dont-use list holds every ``ICG*``
+cell, so no repair resizes it afterwards. The gate and its load take about
+two buffer delays, so its clock input goes on the input net of the buffer
+that drives the chosen leaf's input, one level further up. On the leaf's
+own input the SRAM clock came 23.4 ps after the register mean at SS; one
+level up it came 3.7 ps before it (142.6 against 146.3 ps) and 2.7 ps after
+it at FF, and 6.3 ps before it at SS in the released layout.
+
+The partition keeps release 1.0's outline, pins, SRAM place and grid. The
+floorplan places every signal pin as in release 1.0's floorplan DEF, and
+``make check-r14-pins`` compares the pins, the outline and the SRAM place
+of the two floorplans and the pins of the two LEF views.
+
+13.4 Timing
+-----------
+
+*Enable at SS.* ``access`` is an OR of ``rob_pop`` (from the frame choice
+and ``rob_valid``, about six levels) and ``read_now`` (three flops and an
+AND). The gate checks it against its own clock input, which sits two
+buffer levels (about 50 ps at SS) ahead of the registers, so the path has
+the period less that, the ICG's set-up and the logic. It is timed like any
+other path at sign-off.
+
+*Enable hold at FF.* The gate's clock comes earlier than the registers that
+launch ``access``, so hold has their clock to output and the logic as
+margin, plus that difference.
+
+*SRAM pins at FF.* The SRAM's clock arrives through the gate within a few
+picoseconds of the register mean, as the leaf
+buffer's did in release 1.0 (6 ps at SS). Hold into ``ce_in``, ``we_in``,
+``addr_in`` and ``wd_in`` is repaired by the tree stage on the layout
+tool's arrivals, which at this level are those of a plain tree. Sign-off
+times it on extracted routes, and the flat FF timing of the tile times it
+again.
+
+*SRAM pins and read at SS.* The paths into the SRAM pins lose the few
+picoseconds by which the SRAM clock is early, and the read path from
+``rd_out`` gains them.
+
+13.5 Scan shift and reset
+-------------------------
+
+``scan_en`` high opens the gate, so in shift mode the SRAM takes every edge
+as before and its contents are not defined after shift. No chain changes
+and the gate is in no chain. Sign-off's shift mode holds ``scan_en`` at 1
+and its functional mode at 0. A reset of CCLK's domain alone in mid-replay
+clears ``replay_active`` and ``read_issued``, so ``read_now`` falls with the
+reset. An edge whose access was loaded before the reset still passes, as
+the SRAM would sample that access without the gate. Before the first reset
+edge the latch and ``access`` are unknown and the model treats an unknown
+``ce_in`` as no access, as it does without the gate. The four-state reset
+check runs on the patched RTL.
+
+13.6 Power estimate
+-------------------
+
+The replay SRAM's clock-pin energy scales with its access rate on
+sign-off's workload (11.2% of the cycles). The other pins' internal power,
+the switching at the SRAM pins and the leakage stay. The gate's own clock
+pin replaces the leaf buffer's input.
+
+==========================================  ===========  ===========
+Figure                                      Release 1.3  Release 1.4
+==========================================  ===========  ===========
+replay SRAM clock-pin power, mW                    2.53         0.28
+replay SRAM Liberty power, mW                      2.66         0.42
+partition power at sign-off, mW                    9.14         6.90
+top power at sign-off, mW                         99.60        90.2
+==========================================  ===========  ===========
+
+Each partition saves about 2.24 mW and the tile 8.96 mW. Sign-off adds
+the locked fixed figure (2.0 mW for each ``fakeram7_128x64``, the
+specification's full-rate figure) to the macro's Liberty power in
+``power_mw`` and in the partition's IR drop, as it adds 3.0 mW to each
+counter SRAM (section 12.8), so the IR drop keeps the specification's
+allowance with the clock gated. The partition's
+new layout also drops the copied cones of release 1.1's patch, whose wire
+is not counted here. The top's estimate also takes 0.42 mW off its
+registers (section 13.7). As for the counter SRAMs, most of the saving
+rests on the ``fakeram7_128x64`` Liberty, which charges its clock-pin
+energy on every edge whatever ``ce_in`` is. A compiled SRAM that gates its
+own clock on its chip enable would save only the pin's and the wire's
+switching, and the integration notes say so.
+
+13.7 Register sizing
+--------------------
+
+At the top, release 1.2's placement repair may size flops among their scan
+twins, and with no placer buffers kept it sized 2,462 flops up to SDFHx4
+to drive their loads (1.43 loads on average before, 4.07 after). An SDFHx4
+draws about 40% more energy on a clock edge than an SDFHx1. Release 1.4's
+settings keep SDFHx3 and SDFHx4 out of every repair at the top
+(``repair_flop_dont_use``), so a flop with a heavy load gets a buffer
+behind it, as in release 1.1. Kept out of placement repair alone, 2,014
+came back in the chain stage, whose chains along the leaves add a scan
+wire to each flop's load. The cost is a buffer on each such net (about
+0.06 um2 against the 0.15 um2 that an SDFHx4 adds to an SDFHx1) and one
+buffer delay on its paths, which the repair takes from the setup margin
+(release 1.3: +112.9 ps after placement repair). The run record gives the
+count of each size. In the partition every repair stage keeps the platform's bar on
+``SDF*`` cells, so its flops keep the sizes that synthesis gave them (5,245
+SDFHx1 and 25 SDFHx2 in the first layout).
+
+13.8 CCLK taps
+--------------
+
+Release 1.3's tap 2_0 arrived 21 ps after the tile's mean because the
+balances moved bank 2's loop gates up onto the tap's own net, which put
+7 fF more on it and doubled its slew. Release 1.4's settings keep every
+balance, at the tree, route and routed stages, from moving a cell onto a
+``clk_tap_*`` net (``sink_keep_taps``), so a late gate stays behind the
+first buffer under the tap. The route stage's balance also takes back a
+step that leaves its group further from the mean (``sink_undo_worse``),
+which in release 1.3 left an SRAM gate 60 ps early. Each tap's registers
+are then measured on the routed tile. If a tap is still more than a
+buffer step off the mean, its trim buffer is the next thing to change.
+
+13.9 Goals
+----------
+
+Where the estimates above are better than the release's floors, they are
+the goals: 90.2 mW at the top (99.60 less 8.96 and the 0.42 mW of section
+13.7) and 9.86 mW for the top's own cells. The others are the floors.
+
+====================================  =============  ===========
+Figure                                  Release 1.3         Goal
+====================================  =============  ===========
+top power at sign-off                      99.60 mW      90.2 mW
+partition power at sign-off                 9.14 mW       6.9 mW
+top's own cells' power                     10.28 mW      9.86 mW
+partition standard-cell area            3,053.3 um2    3,060 um2
+partition wire length                     95,575 um    88,000 um
+partition setup at SS                      +26.6 ps       +20 ps
+partition hold at FF                       +12.3 ps       +10 ps
+partition hold-buffer share                   5.84%           6%
+top standard-cell area                 11,749.8 um2   11,800 um2
+top wire length                          866,661 um   870,000 um
+top setup at SS                            +50.3 ps       +40 ps
+top hold at FF                              +9.0 ps        +7 ps
+top hold-buffer area                      171.7 um2      200 um2
+tile CCLK skew at SS                        47.5 ps      36.8 ps
+skew schedule match, every group            12.8 ps        14 ps
+====================================  =============  ===========

@@ -26,7 +26,7 @@ R14_PATCHES   := $(R13_PATCHES) $(sort $(wildcard eco/r14/*.patch))
 R14_PORT_FILES := $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(smi_port_FILES))
 R14_TOP_FILES := $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(gipping_smi_FILES))
 R14_GOALS     := flow/gipping_smi_r14/goals.txt
-R14_GOAL_FIGURES := $(R14_DIR)/checks/clocks.txt
+R14_GOAL_FIGURES := $(R14_DIR)/checks/clocks.txt $(R14_DIR)/checks/own_power.txt
 R14_HANDOFF   := $(HANDOFF_DIR)
 R14_PORT_DIR  := $(R14_PORT)
 R14_VIEWS     := $(R14_PORT)/views
@@ -117,3 +117,21 @@ r14-runs-pictures: r14-port-picture
 r14-port-picture: $(R14_PORT)/final.odb
 	PICTURE_STEM=$(R14_PORT)/final PICTURE_MACROS="$(smi_port_MACROS)" PICTURE_OUT=runs/smi_port_r14_routed.png \
 	    $(PICTURE) flow/common/picture.tcl > $(R14_PORT)/runs_picture.log 2>&1
+
+# The top's own cells' power, from the instance table of the top's sign-off,
+# for the release goal; without that table the goal fails
+r14-goals: $(R14_DIR)/checks/own_power.txt
+$(R14_DIR)/checks/own_power.txt: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/own_cell_power.py $(BUILD)/signoff/gipping_smi-r14/power/instances.tsv --level gipping_smi \
+	    --macro fakeram_256x64 --macro smi_port > $@.new && mv $@.new $@
+
+# The figure's failing case: a table with a line that is not understood
+.PHONY: test-own-cell-power
+test-own-cell-power:
+	@mkdir -p $(R14_DIR)/checks
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_bank0\tfakeram_256x64\t0\t0\t0\t0.001\nbroken line\n' \
+	    > $(R14_DIR)/checks/case_own_power.tsv
+	@if python3 scripts/own_cell_power.py $(R14_DIR)/checks/case_own_power.tsv --level gipping_smi \
+	    --macro fakeram_256x64 > /dev/null 2>&1; then echo "case own power: the figure did not fail"; exit 1; fi
+	@echo "case own power: failed as expected"
