@@ -95,7 +95,15 @@ write_top_report $out/global_route.rpt global_route $start [slack_lines]
 # but for a few pins, and the reroutes of its buffers stretched the clock
 # nets. Slew and load limits are repaired on the extracted routes.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+# From release 1.4 on, a release may have setup repaired here on the failing
+# paths' cells alone. Otherwise the repair sizes every cell together, which
+# on release 1.4's third layout took 4,336 buffers for 28 endpoints 15 ps
+# short.
+if {[info exists route_setup_few_cells] && $route_setup_few_cells} {
+    repair_setup_few_cells $setup_margin
+} else {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

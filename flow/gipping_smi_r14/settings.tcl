@@ -43,3 +43,15 @@ set sink_undo_worse 1
 # estimated wires. The routed balance trims a tap further off than half a
 # delay buffer.
 set tap_trim_limit 9.0
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The third layout met the skew goals at 12,094.4 um2 of cells, over the
+# 11,800 um2 goal: on global routes the setup repair sized every cell
+# together and added 4,336 buffers for 28 endpoints 15 ps short, and after
+# detailed routing a round of repair for the margins on slew and load kept
+# 2,507 buffers, where release 1.3's undid both rounds. The last stage
+# repairs the limits themselves on extracted routes.
+set route_setup_few_cells 1
+set routed_rounds         0
