@@ -1517,9 +1517,15 @@ balance, at the tree, route and routed stages, from moving a cell onto a
 ``clk_tap_*`` net (``sink_keep_taps``), so a late gate stays behind the
 first buffer under the tap. The route stage's balance also takes back a
 step that leaves its group further from the mean (``sink_undo_worse``),
-which in release 1.3 left an SRAM gate 60 ps early. Each tap's registers
-are then measured on the routed tile. If a tap is still more than a
-buffer step off the mean, its trim buffer is the next thing to change.
+which in release 1.3 left an SRAM gate 60 ps early. The tree stage trims
+the taps on estimated wires, and on the routed tree of release 1.4's second
+layout their register means spread over 30 ps. The routed balance therefore
+reads each tap's register mean from the flat SS timing that it already
+reads for the gates (``tap_arrivals.txt``), and a tap further than
+``tap_trim_limit`` (9 ps, half a delay buffer) from the tile's mean loses
+the tree stage's delay buffer ahead of it if late, or takes one if early.
+The gates and SRAMs under a trimmed tap move with it in the same stage's
+group balance.
 
 13.9 Goals
 ----------
