@@ -99,6 +99,13 @@ the pin's arrival is the gate's clock input plus the gate's own delay and
 about 45 um of wire up the SRAM's pin channel. The SRAM pins stay the
 candidates; the gates are their handles in the balance of section 3.2.
 
+From release 1.4 on, each partition's replay SRAM clock pin also stands
+behind its own clock gate, ``u_tx.u_replay.u_gate_sram.u_icg``, enabled by
+the SRAM's chip enable. The partition's tree stage puts the gate where the
+SRAM's own leaf buffer stood, one level further up the tree, so that the
+gate's delay takes the place of two buffer delays (design plan, section
+13.3). The replay SRAM pins stay the candidates.
+
 3 Schedule
 ==========
 
@@ -173,40 +180,45 @@ the mean. The routed stage takes as many delay buffers as bring a group's
 furthest sink nearest the mean, since the route stage's balance had left
 bank 5's upper SRAM gate on the tap net, 60.1 ps early.
 
+Release 1.4's settings keep every balance from moving a cell onto a trunk
+tap's net, have the route stage's balance take back a step that leaves its
+group further off, and have the routed stage trim a trunk tap whose
+registers' mean lies more than 9 ps from the tile's mean, by taking out or
+adding the delay buffer ahead of it, before it balances the groups under
+that tap (design plan, section 13.8).
+
 3.3 Routed figures
 ------------------
 
 The following table gives the routed offsets of the candidates at SS, flat,
-on release 1.3's layouts (release 1.1's partition and release 1.3's top),
-from ``make r13-checks``, with the tile's CCLK figures from ``check-clocks``
-beside them. With no offset scheduled, the skew over the tile is the skew
-with the offsets removed. Release 1.3's goal is a match within 14 ps in
-every group.
+on release 1.4's layouts, from ``make r14-checks``, with the tile's CCLK
+figures from ``check-clocks`` beside them. With no offset scheduled, the
+skew over the tile is the skew with the offsets removed. Release 1.4's goal
+is a match within 14 ps in every group, and a CCLK skew of at most 36.8 ps.
 
-=============================== =========== ============= ===================
-Group                           Scheduled   Worst routed  Limit
-=============================== =========== ============= ===================
-top SRAM clock pins (16)        0 ps        -12.8 ps      within 20 ps
-partition SRAM clock pins (4)   0 ps        +12.2 ps      within 20 ps
-``result_value``                0 ps        -10.7 ps      within 20 ps
-``result_uncorrectable``        0 ps        +8.8 ps       within 20 ps
-``result_status``               0 ps        +8.4 ps       within 20 ps
-``s4_forward``                  0 ps        -7.2 ps       within 20 ps
-``s4_value``                    0 ps        -7.7 ps       within 20 ps
-``s4_addend``                   0 ps        -7.7 ps       within 20 ps
-``s4_status``                   0 ps        -7.6 ps       within 20 ps
-CCLK skew over the tile         --          47.5 ps       100 ps
-CCLK insertion                  --          413.2 ps      600 ps
-=============================== =========== ============= ===================
+=============================== =========== ============= ============= ==============
+Group                           Scheduled   Release 1.3   Release 1.4   Limit
+=============================== =========== ============= ============= ==============
+top SRAM clock pins (16)        0 ps        -12.8 ps      +8.3 ps       within 20 ps
+partition SRAM clock pins (4)   0 ps        +12.2 ps      -10.8 ps      within 20 ps
+``result_value``                0 ps        -10.7 ps      +9.8 ps       within 20 ps
+``result_uncorrectable``        0 ps        +8.8 ps       +8.7 ps       within 20 ps
+``result_status``               0 ps        +8.4 ps       +9.7 ps       within 20 ps
+``s4_forward``                  0 ps        -7.2 ps       +6.6 ps       within 20 ps
+``s4_value``                    0 ps        -7.7 ps       -7.6 ps       within 20 ps
+``s4_addend``                   0 ps        -7.7 ps       -7.3 ps       within 20 ps
+``s4_status``                   0 ps        -7.6 ps       -7.4 ps       within 20 ps
+CCLK skew over the tile         --          47.5 ps       36.1 ps       100 ps
+CCLK insertion                  --          413.2 ps      421.8 ps      600 ps
+=============================== =========== ============= ============= ==============
 
-The worst top SRAM pin is ``u_bank5.u_rmw.u_sram1``, whose gate the routed
-balance gave three delay buffers for the 60.1 ps that it stood early. The
-partition's replay SRAM in ``u_port1`` follows the partition's own tree,
-which the top reaches through the partition's clock pin, and the top's
-balance moves none of it. Release 1.2's layouts gave +9.2 ps at a top SRAM
-pin and +13.1 ps at the replay SRAM, release 1.1's +20.0 ps at a top SRAM
-pin. The tile's CCLK skew was 36.8 ps in release 1.1 and 49.5 ps in release
-1.2, whose cause the release 1.3 record gives (section 5).
+The worst top SRAM pin is ``u_bank6.u_rmw.u_sram1`` and the worst replay
+SRAM pin that of ``u_port3``, whose partition pin the trunk reaches
+earliest of the four (267.6 ps against 271.3 to 275.5 ps). The routed
+balance took the delay buffer ahead of tap 4_0 out, 10.1 ps late on the flat
+SS timing; every other tap's registers lay within 7.9 ps of the tile's mean
+(403.9 ps). The tile's CCLK skew was 36.8 ps in release 1.1, 49.5 ps in
+release 1.2 and 47.5 ps in release 1.3.
 
 4 Check
 =======
