@@ -11,14 +11,13 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
-Every figure below names the run that measured it. Release 1.3 is release
-1.1's partition (the layout of commit 9ac00b8 with a functional patch of its
-lane search) under a top synthesized again with a clock gate ahead of each
-counter SRAM and laid out by release 1.2's stages, on the same outline,
-pins, partition and SRAM placements and power grid (design plan, sections
-11 and 12). Figures of commit 9ac00b8 below hold for release 1.3 unless
-section 1.4, 1.5 or 1.6 gives another, and the hand-off views of section 5
-are release 1.3's.
+Every figure below names the run that measured it. Release 1.4 is a
+partition laid out anew from release 1.1's patched RTL with a clock gate
+ahead of its replay SRAM, under release 1.3's top laid out again on the new
+partition's views, on the same outline, pins, partition and SRAM placements
+and power grid (design plan, sections 11 to 13). Figures of commit 9ac00b8
+below hold for release 1.4 unless section 1.4 to 1.7 gives another, and the
+hand-off views of section 5 are release 1.4's.
 
 1.1 Outline and placement
 -------------------------
@@ -144,6 +143,44 @@ top hold buffers                        258.9 um2       171.7 um2       ``make r
 tile power on the workload              137.880 mW      99.597 mW       sign-off of ``gipping_smi-r13``
 IR drop at the top                      1.83%           1.08%           sign-off of ``gipping_smi-r13``
 ======================================= =============== =============== ==========================================
+
+1.7 Release 1.4
+---------------
+
+The following table gives the figures that release 1.4 moved, and the runs
+that measured them on release 1.4's layouts. The partition's outline, pins
+(layers, places and shapes, ``make check-r14-pins``) and SRAM place are
+release 1.0's, so its LEF pins equal release 1.1's. Its GDS, netlist,
+Liberty views and abstract are new. The replay SRAM's clock now comes from
+its own clock gate (``u_port<n>/u_tx.u_replay.u_gate_sram``), enabled by the
+SRAM's chip enable, so the SRAM takes a clock edge only in the cycles in
+which it is accessed.
+
+======================================= =============== =============== ==========================================
+Figure                                  Release 1.3     Release 1.4     Run
+======================================= =============== =============== ==========================================
+partition setup / hold, all modes       +26.6 /         +40.4 /         sign-off of ``smi_port-r14``
+and corners                             +12.3 ps        +13.2 ps
+partition standard-cell area            3,053.3 um2     2,945.7 um2     sign-off of ``smi_port-r14``
+partition wire length                   95,575 um       87,093 um       sign-off of ``smi_port-r14``
+partition power on the workload         9.140 mW        6.836 mW        sign-off of ``smi_port-r14``
+IR drop in the partition                0.63%           0.45%           sign-off of ``smi_port-r14``
+top setup / hold, all modes and corners +50.3 / +9.0 ps +45.7 / +3.2 ps sign-off of ``gipping_smi-r14``
+flat setup at SS / hold at FF           +34.5 / +9.7 ps +29.9 / +6.1 ps ``make r14-checks``
+partition views against flat timing     0.66 / 0.36 ps  0.90 / 0.49 ps  ``make r14-checks``, SS / FF
+cclk insertion / skew at SS             413.2 / 47.5 ps 421.8 / 36.1 ps ``make r14-checks``
+skew schedule, worst group              12.8 ps         10.8 ps         ``make r14-checks``
+top standard-cell area                  11,749.8 um2    11,693.2 um2    sign-off of ``gipping_smi-r14``
+top wire length                         866,661 um      895,798 um      sign-off of ``gipping_smi-r14``
+top hold buffers                        171.7 um2       175.9 um2       ``make r14-checks``
+tile power on the workload              99.597 mW       90.232 mW       sign-off of ``gipping_smi-r14``
+IR drop at the top                      1.08%           1.14%           sign-off of ``gipping_smi-r14``
+======================================= =============== =============== ==========================================
+
+The top's hold at FF through the partition's views (+3.2 ps) is under the
+release's goal of +7 ps, though over the limit of 0; the flat timing of the
+tile reads +6.1 ps. The chip's own timing of the tile's ports should keep
+the margins of section 3.
 
 2 Clocks and resets
 ===================
@@ -526,15 +563,13 @@ that names each missing file, and also when the views or constraints are
 older than the routed layout or any other of their inputs. ``make
 handoff-smi_port`` and ``make handoff-gipping_smi`` build and gather one
 level, and ``make handoff-readback`` reads the folders back (section 5.3).
-``make handoff`` gathers release 1.3's views (manifest ``release 1.3``);
-``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` gather
-the earlier releases' into ``build/handoff_1.2/``, ``build/handoff_1.1/``
-and ``build/handoff_1.0/``. Their views, constraints and manifest are the
-earlier release's, but the three documents in each folder (these notes, the
-hold buffers and the skew schedule) are copied from the checkout that
-gathers them, so that an earlier release's folder gathered now carries
-release 1.3's figures; the earlier release's own documents stand at its
-commit.
+``make handoff`` gathers release 1.4's views (manifest ``release 1.4``);
+``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
+handoff-1.0`` gather the earlier releases' into ``build/handoff_1.3/`` and
+so on. Each earlier release's folder carries that release's own documents
+(these notes, the hold buffers and the skew schedule), taken from the commit
+that holds its release figures (``97bb0f3``, ``fddf21a``, ``3459d78`` and
+``feba352``), and its manifest names that commit.
 
 5.1 Files
 ---------
@@ -729,20 +764,24 @@ electromigration and the drop of the chip's own grid were not analysed.
 6.3 Power
 ---------
 
-Sign-off puts the power of release 1.3's top on the testbench's workload run
-at TT at 99.597 mW (``power_mw``). The activity comes from a simulation
+Sign-off puts the power of release 1.4's top on the testbench's workload run
+at TT at 90.232 mW (``power_mw``). The activity comes from a simulation
 without cell delays, so glitch power is left out. The following table gives
-its parts, from sign-off's instance table and its note on the partitions.
+its parts, from sign-off's instance tables of the top and the partition.
 
-=============================================== =========== ===========
-Part of ``power_mw``                            Release 1.2 Release 1.3
-=============================================== =========== ===========
-top's own standard cells (Liberty, workload)    10.875 mW   10.277 mW
-16 counter SRAMs, Liberty power on the workload 42.446 mW   4.760 mW
-16 counter SRAMs, fixed allowance (3.0 mW each) 48.000 mW   48.000 mW
-4 partitions, each at its own sign-off figure   36.560 mW   36.560 mW
-sum                                             137.881 mW  99.597 mW
-=============================================== =========== ===========
+=============================================== =========== =========== ===========
+Part of ``power_mw``                            Release 1.2 Release 1.3 Release 1.4
+=============================================== =========== =========== ===========
+top's own standard cells (Liberty, workload)    10.875 mW   10.277 mW   10.126 mW
+16 counter SRAMs, Liberty power on the workload 42.446 mW   4.760 mW    4.760 mW
+16 counter SRAMs, fixed allowance (3.0 mW each) 48.000 mW   48.000 mW   48.000 mW
+4 partitions, each at its own sign-off figure   36.560 mW   36.560 mW   27.345 mW
+sum                                             137.881 mW  99.597 mW   90.232 mW
+=============================================== =========== =========== ===========
+
+Each partition's own figure is its standard cells (4.417 mW in release 1.4,
+4.482 mW before), its replay SRAM's Liberty power on the workload (0.419
+mW, 2.658 mW before) and the replay SRAM's fixed allowance (2.0 mW).
 
 The fixed allowance is the locked sign-off limit ``power.macro_mw``, which
 sign-off adds to each macro's Liberty power, in ``power_mw`` and in the
@@ -754,7 +793,10 @@ conservative by the SRAMs' Liberty share. With the clocks gated that share
 is 4.76 mW of the counter SRAMs' 52.76 mW. Each partition's own figure
 counts its replay SRAM in the same way (its Liberty power and 2.0 mW).
 
-Most of release 1.3's saving rests on the ``fakeram_256x64`` Liberty, which
+Release 1.4's saving in the partitions rests in the same way on the
+``fakeram7_128x64`` Liberty, whose clock pin draws its energy on every edge
+whatever ``ce_in`` is; with the gate the replay SRAM takes an edge in 11.2%
+of the workload's cycles. Most of release 1.3's saving rests on the ``fakeram_256x64`` Liberty, which
 charges 1.345 pJ on each clock edge whatever the chip enable is, 2.52 mW a
 macro at 937.5 MHz. The gate stops the edges of the cycles without an
 access (the SRAMs take an edge in 3.1% to 19.0% of the workload's cycles). A
@@ -801,6 +843,12 @@ offset, SS                          (limit 20 ps)
 release 1.3: power of one counter   0.21 to 0.61 mW, by   sign-off of ``gipping_smi-r13``
 SRAM at TT, gated clock             its access rate
 release 1.3: top power at TT        99.6 mW               sign-off of ``gipping_smi-r13``
+release 1.4: top hold slack at FF   +3.2 ps               sign-off of ``gipping_smi-r14``
+release 1.4: replay SRAM clock      -10.8 ps at most      ``make r14-checks``
+offset, SS                          (limit 20 ps)
+release 1.4: power of one replay    0.42 mW               sign-off of ``smi_port-r14``
+SRAM at TT, gated clock
+release 1.4: top power at TT        90.2 mW               sign-off of ``gipping_smi-r14``
 =================================== ===================== ====================================
 
 The top's worst hold path runs from ``u_bank1.u_rmw.sram_wdata[42]`` into
