@@ -52,6 +52,11 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 25  gipping_smi  release 1.3, R3 routed     +50.4 ps  0          +5.5 ps 0        0     11,732.1 um2 release_1.3_layout.rst
 26  gipping_smi  release 1.3, R4 routed     +50.3 ps  0          +9.0 ps 0        0     11,749.8 um2 release_1.3_layout.rst
 27  gipping_smi  release 1.3     sign-off   +50.3 ps  0          +9.0 ps 0        0     11,749.8 um2 release_1.3_layout.rst
+28  smi_port     release 1.4, P1 sign-off   +35.2 ps  0          +10.7   0        0     3,074.9 um2  release_1.4_layout.rst
+29  smi_port     release 1.4, P5 sign-off   +44.5 ps  0          +13.2   0        0     2,938.7 um2  release_1.4_layout.rst
+30  smi_port     release 1.4, P7 sign-off   +40.4 ps  0          +13.2   0        0     2,945.7 um2  release_1.4_layout.rst
+31  gipping_smi  release 1.4, T3 routed     --        --         --      0        0     12,094.4 um2 release_1.4_layout.rst
+32  gipping_smi  release 1.4, T4 sign-off   +45.7 ps  0          +3.2 ps 0        0     11,693.2 um2 release_1.4_layout.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
@@ -137,14 +142,31 @@ on a clean checkout of       checks), record 105 of 105, and every check
 Release 1.2, make            smi_port-eco SIGNOFF PASS; gipping_smi-r12   release_1.3_layout.rst
 signoff-1.2 in the release   SIGNOFF OPEN, 28 passed, the power goal open
 1.3 build folder             (record 105 of 105), r12-checks passed
+Design review of release     J1 to J4: the SRAM clock 23 ps late, hold    design_review.rst
+1.4's gated replay SRAM      at the SRAM pins, IR allowance, power goal
+Top synthesis netlist of     flat synthesis redraws every module's cells  release_1.4_layout.rst
+release 1.3                  on any change; 60% of cells moved
+Partition sign-off of        SIGNOFF PASS, 28 checks (--record)           release_1.4_layout.rst
+release 1.4 (P7, working
+tree)
+Top sign-off of release 1.4  28 passed, goals failed: wire, power, hold   release_1.4_layout.rst
+(T4, working tree)           at FF (--record); rows in signoff/pending
+Releases 1.0 to 1.3 from a   39 final files equal to release 1.2's and    release_1.4_layout.rst
+clean clone of eba23ce       1.3's clean builds
 ============================ ============================================ ==============================
 
 3 Open
 ======
 
 The following items are open. The project's own misses also stand in
-``signoff/pending``, which holds two rows (``bench_lane_payload`` and release
-1.2's power goal, which release 1.3 meets for its own top).
+``signoff/pending``, which holds six rows: ``bench_lane_payload``, release
+1.2's power goal, and release 1.4's missed goals of the top (hold at FF,
+wire, power and the top's own cells' power).
+
+- Release 1.4's top misses four goals (release 1.4 record, sections 3 and
+  9): hold at FF +3.2 ps against +7 ps, wire 895,798 um against 870,000 um,
+  power 90.232 mW against 90.2 mW, and its own cells' power 10.126 mW
+  against 9.86 mW. Only one top layout was signed off in full.
 
 - Lane alignment under marker payloads (design review V3, L2): payloads that
   repeat the next IDLE's lane markers on several lanes, one of them a frame
@@ -163,19 +185,17 @@ The following items are open. The project's own misses also stand in
   memory, ``checked`` of the same memory, and ``apply_busy`` in the NAK
   path, which is argued equivalent. The memory of failed offsets has no run
   that fails without it.
-- Release 1.3's SRAM power saving rests on the ``fakeram_256x64`` Liberty,
-  which charges its clock-pin energy on every edge whatever ``ce_in`` is; a
-  compiled SRAM that gates itself would save about 0.23 mW of the 37.7 mW
-  (integration notes, section 6.3). The partition's replay SRAM is not gated
-  yet (design plan, section 12.9).
+- Releases 1.3's and 1.4's SRAM power savings rest on the fakeram
+  Liberty, which charges its clock-pin energy on every edge whatever
+  ``ce_in`` is; a compiled SRAM that gates itself would save little of them
+  (integration notes, section 6.3).
 - Sign-off counts 98,964 synthesized cells over all levels, in line with the
   specification's estimate, and release 1.2 places 65,757 at the top and
   15,943 in each partition, 129,529 in the tile (release 1.1: 148,768). The
-  partition's patch copied whole cones and grew its routed wire by 16%. The
-  tile's CCLK skew rose from 36.8 to 49.5 ps in release 1.2 (47.5 ps in
-  release 1.3, limit 100 ps), because the routed tree's taps are not trimmed
-  again, and 2,462 flops sized up to SDFHx4 cost 0.42 mW (release 1.3
-  record, section 5); neither was fixed.
+  partition's patch copied whole cones and grew its routed wire by 16%;
+  release 1.4 lays the partition out anew (87,093 um). Release 1.4 trims the
+  taps on the routed tree and keeps SDFHx3/x4 out of repair, and its CCLK
+  skew is 36.1 ps.
 - A waiting request to one counter is issued within 35 cycles with five
   requesters (interface specification, section 5.3), where the plan had
   six cycles.
