@@ -9,66 +9,63 @@ request order with go-back-N replay. The top level (`gipping_smi`) holds the
 request and response crossbars, eight banks of 512 counters of 57 bits with
 SEC-DED in sixteen 256x64 SRAMs, and the AHB-Lite register block.
 
-![Top level of release 1.3, routed](runs/gipping_smi_r13_routed.png)
+![Top level of release 1.4, routed](runs/gipping_smi_r14_routed.png)
 
 ## Status
 
-Release 1.3 is commit `35f9eac`, signed off: `make signoff` on a clean
-checkout of it, with an empty build folder, gave SIGNOFF PASS at
-`smi_port-eco` and `gipping_smi-r13` and passed every project check
-(106 minutes on 2026-12-21). Release 1.2 met every goal but
-power, so release 1.3 keeps release 1.1's partition (`smi_port-eco`) and
-gates the clock of each of the sixteen counter SRAMs in `bank_rmw` with its
-access enable (`sram_ce0`, `sram_ce1`) through the project's clock gate
-wrapper. The design is in [doc/plan.rst](doc/plan.rst) section 12 and review
-findings H1 to H6 in [doc/design_review.rst](doc/design_review.rst).
+Release 1.4 is commit `74011b1`. It gates each partition's replay SRAM clock
+with the SRAM's access enable (`u_tx.u_replay.u_gate_sram`), lays the
+partition out anew from release 1.1's patched RTL on release 1.0's outline,
+pins and SRAM place, and lays release 1.3's top out again on the new
+partition views, with SDFHx3/x4 flops kept out of repair and the trunk taps
+trimmed on the routed tree. The design is in [doc/plan.rst](doc/plan.rst)
+section 13, review findings J1 to J4 in
+[doc/design_review.rst](doc/design_review.rst), and the runs in
+[runs/release_1.4_layout.rst](runs/release_1.4_layout.rst).
 
-The following table gives the targets of release 1.3, from `make signoff` on
-a clean checkout of the commit given.
+The partition signs off (`smi_port-r14`, SIGNOFF PASS, 28 checks). The top
+(`gipping_smi-r14`) passes every check but its goals: it misses hold at FF,
+wire and power, which stand in `signoff/pending`, so it signs off OPEN. The
+figures below are those of `signoff run --record` on the layouts that
+`make r14` builds at `74011b1`, in the working tree, and of `make
+r14-checks` on them. `make signoff` on a clean checkout of `74011b1` with an
+empty build folder was started on 2026-12-21 and is not recorded here.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit or goal | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Tile rate | at least 99% | 99.76% | bench `+test=workload` | `35f9eac` |
-| Request to response latency | at most 30 cycles | 20.8 cycles | bench `+test=latency` | `35f9eac` |
-| Bank read, INC, forwarded INC rates | at least 99% | 100%, 100%, 100% | bench `+test=bank_rates` | `35f9eac` |
-| Lane recovery, IDLE every N frames | 4 + 6 + N + 1 frames, 0 lost | 0 late, 0 lost (worst 20 frames at N = 16) | bench `+test=lane_spacing`, directed lane runs | `35f9eac` |
-| Partition setup / hold, every mode and corner | 0 ps | +26.6 / +12.3 ps | sign-off of `smi_port-eco` | `35f9eac` |
-| Top setup / hold, every mode and corner | 0 ps | +50.3 / +9.0 ps | sign-off of `gipping_smi-r13` | `35f9eac` |
-| Flat setup / hold, whole tile, SS and FF | 0 ps | +34.5 / +9.7 ps (SS setup, FF hold) | `make r13-checks` | `35f9eac` |
-| Partition views against flat timing | within 5 ps | 0.66 ps at SS, 0.36 ps at FF | `make r13-checks` | `35f9eac` |
-| Tile CCLK insertion / skew at SS | 600 / 100 ps | 413.2 / 47.5 ps | `make r13-checks` | `35f9eac` |
-| Tile RXCLK insertion / skew at SS | 350 / 80 ps | 122.2 / 8.4 ps | `make r13-checks` | `35f9eac` |
-| Skew schedule (no offset) matched | within 20 ps | 12.8 ps (top SRAM pin) | `make r13-checks` | `35f9eac` |
-| Starting utilization, partition / top | 54% | 54.00% / 54.01% | `make r13-checks` | `35f9eac` |
-| Outline, partition / die | 5,926.3 / 63,289 um2 | 5,926.2 / 63,288.7 um2 | sign-off `goals` | `35f9eac` |
-| Hold-buffer area, partition / top / tile | under 10% | 5.84% / 1.46% / 3.69% | `make r13-checks` | `35f9eac` |
-| SLVT share, partition / top | at most 25% | 3.82% / 8.29% | `make r13-checks` | `35f9eac` |
-| Supply-grid M4 heights (rule M4.W.3) | none | 0 / 0 | `make r13-checks` | `35f9eac` |
-| IR drop, partition / top | 1% / 2% | 0.63% / 1.08% | sign-off `ir` | `35f9eac` |
-| Mutants caught, partition / top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` | `35f9eac` |
-| Line and branch coverage | 90% | 99.0%, 99.1% / 99.3%, 99.3% | sign-off `coverage` | `35f9eac` |
-| Top power at sign-off | at most 101.0 mW (floor 124.1) | 99.60 mW | sign-off of `gipping_smi-r13` | `35f9eac` |
-| SRAM Liberty power on the workload | reported | 4.76 mW (42.45 in release 1.2) | sign-off of `gipping_smi-r13` | `35f9eac` |
-| Top own standard-cell area | at most 12,150 um2 | 11,749.8 um2 | sign-off of `gipping_smi-r13` | `35f9eac` |
-| Top wire length | at most 875,000 um | 866,661 um | sign-off of `gipping_smi-r13` | `35f9eac` |
-| Top hold-buffer area | at most 270 um2 | 171.7 um2 | `make r13-checks` | `35f9eac` |
-| Top hold slack at FF | at least +7 ps | +9.0 ps | sign-off of `gipping_smi-r13` | `35f9eac` |
-| Skew schedule match, every group | at most 14 ps | 12.8 ps | `make r13-checks` | `35f9eac` |
+| Top power at sign-off | at most 90.2 mW (floor 90.6) | 90.232 mW, **missed** | sign-off of `gipping_smi-r14` | `74011b1` |
+| Partition power at sign-off | at most 6.9 mW | 6.836 mW | sign-off of `smi_port-r14` | `74011b1` |
+| Replay SRAM Liberty power, workload | reported | 0.419 mW (2.658 in release 1.1), clock edges in 11.2% of cycles | sign-off of `smi_port-r14` | `74011b1` |
+| Top's own cells' power | at most 9.86 mW (floor 9.9) | 10.126 mW, **missed** | `make r14-checks` | `74011b1` |
+| SDFHx3 / SDFHx4, top / partition | reported | 0 / 0 and 0 / 0 (release 1.3 top: 209 / 2,285) | final netlists | `74011b1` |
+| Partition cell area / wire | 3,060 um2 / 88,000 um | 2,945.7 um2 / 87,093 um | sign-off of `smi_port-r14` | `74011b1` |
+| Partition setup at SS / hold at FF | at least +20 / +10 ps | +40.4 / +13.2 ps | sign-off of `smi_port-r14` | `74011b1` |
+| Partition hold-buffer share | at most 6% | 2.35% | `make r14-checks` | `74011b1` |
+| Top cell area / wire | 11,800 um2 / 870,000 um | 11,693.2 um2 / 895,798 um, wire **missed** | sign-off of `gipping_smi-r14` | `74011b1` |
+| Top setup at SS / hold at FF | at least +40 / +7 ps | +45.7 / +3.2 ps, hold **missed** | sign-off of `gipping_smi-r14` | `74011b1` |
+| Top hold-buffer area | at most 200 um2 | 175.9 um2 | `make r14-checks` | `74011b1` |
+| Tile CCLK skew at SS | at most 36.8 ps | 36.1 ps | `make r14-checks` | `74011b1` |
+| Skew schedule match, every group | at most 14 ps | 10.8 ps | `make r14-checks` | `74011b1` |
+| Flat setup at SS / hold at FF | 0 ps | +29.9 / +6.1 ps | `make r14-checks` | `74011b1` |
+| Partition views against flat timing | within 5 ps | 0.90 ps at SS, 0.49 ps at FF | `make r14-checks` | `74011b1` |
+| IR drop, partition / top | 1% / 2% | 0.45% / 1.14% | sign-off `ir` | `74011b1` |
+| Mutants caught, partition / top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` | `74011b1` |
 
 Closed: the specification, models, RTL, bench with mutants and coverage in
 CI, constraints of both modes, both levels routed to GDS with their hand-off
-views, every project check, the lane search's recovery at every IDLE spacing
-(design review V4, L1, L3 to L5), and every goal of release 1.3. The
-locked SRAM power row has left
-signoff/pending, and [doc/integration.rst](doc/integration.rst) gives the
-power accounting. A fresh clone of commit `2381443` with an empty HOME passes CI (`ci: 11
-passed, 0 failed` in 16 minutes); the commits after it change documents only.
+views, every limit of both levels and every project check on release 1.4's
+layouts (scan shift of 12 and 80 chains, four-state reset, flat timing,
+views, clocks, skew schedule, utilization, SLVT, grid vias), the replay SRAM
+gate at its estimate, and the partition's, hold-buffer and skew goals. The
+release goal check of `make r14-checks` fails on the top's own-cell power. Releases 1.0
+to 1.3 rebuild byte for byte from a clean clone of `eba23ce` (39 files).
 
-Open: no goal of release 1.3 is missed. Payloads that repeat lane markers on
-several lanes can keep the lane search from recovering in a bounded time
-(design review V3 and L2, `make eco-bench-lane-payload`, which fails). One
-partition mutant and five top mutants survive with written arguments, not
-proofs (design review, section 3.1). The items in
+Open: the top's hold at FF, wire, power and own-cell power goals (rows in
+`signoff/pending`, causes in the release 1.4 record, sections 3 and 9).
+Payloads that repeat lane markers on several lanes can keep the lane search
+from recovering in a bounded time (design review V3 and L2, `make
+eco-bench-lane-payload`, which fails). One partition mutant and five top
+mutants survive with written arguments, not proofs. The items in
 [runs/runs.rst](runs/runs.rst) section 3 are open too.
 
 ## Use
@@ -80,25 +77,27 @@ platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of release 1.3's partition and top, the partition's flow through global placement with its equivalence proof, the early constraint, floorplan and scan checks, and the full-size lane runs |
+| `make ci` | the test command: function checks of release 1.4's partition and top, release 1.4's partition through global placement with its equivalence proof, the early constraint checks on release 1.4, the floorplan and scan checks, and the full-size lane runs |
 | `make bench-verilator`, `make bench`, `make bench-lane-spacing` | release 1.0's twelve bench runs in Verilator or in the simulator, and its lane spacing run, which fails |
 | `make eco-bench`, `make eco-bench-lane-search`, `make eco-bench-lane-payload` | release 1.1's sign-off list in Verilator, its full-size lane runs, and the marker payload runs, which fail |
 | `make model` | the Murphi models of the link, the bank pipeline and the lane search |
 | `make eco`, `make r12` | release 1.1's patched partition (in `build/eco/`) and release 1.2's top (in `build/r12/`) |
 | `make r13` | release 1.3: the SRAM clock gate patch on a copy of release 1.1's sources, the top synthesized again, floorplanned by the released script and laid out by release 1.2's stages (in `build/r13/`) |
-| `make signoff` | release 1.0's partition built and release 1.1's patch applied to it, release 1.3's top synthesized and laid out, the whole sign-off of `smi_port-eco` and `gipping_smi-r13`, and `make r13-checks` |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of an earlier release |
-| `make` (`make handoff`), `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | release 1.3's hand-off views in `build/handoff/` (manifest `release 1.3`), or an earlier release's in `build/handoff_1.2/`, `build/handoff_1.1/` or `build/handoff_1.0/` |
+| `make r14` | release 1.4: both patches on a copy of release 1.1's sources, the partition synthesized and laid out by release 1.0's stages (`make r14-smi_port`), the top synthesized, floorplanned and laid out by the stage template (in `build/r14/`) |
+| `make signoff` | release 1.4 built, the whole sign-off of `smi_port-r14` and `gipping_smi-r14`, and `make r14-checks` |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the whole sign-off of an earlier release |
+| `make` (`make handoff`), `make handoff-1.3` to `make handoff-1.0` | release 1.4's hand-off views in `build/handoff/` (manifest `release 1.4`), or an earlier release's in `build/handoff_1.3/` and so on, with that release's own documents |
 | `make handoff-readback` | each hand-off folder read back per corner |
-| `make r13-checks`, `make r12-checks`, `make eco-checks`, `make checks` | the project's own checks and release goals on release 1.3's, 1.2's, 1.1's or 1.0's layouts |
+| `make r14-checks`, `make r13-checks`, `make r12-checks`, `make eco-checks`, `make checks` | the project's own checks and release goals on release 1.4's, 1.3's, 1.2's, 1.1's or 1.0's layouts; `make check-r14-pins` compares release 1.4's partition pins with release 1.0's |
 | `make r13-gate-timing` | worst hold at FF and setup at SS into release 1.3's SRAM clock gates and SRAM pins |
-| `make test-checks`, `make test-scan-leaves`, `make test-check-goals`, `make test-init-command`, `make eco-test-init-command` | the failing case of each check |
-| `make r13-runs-pictures`, `make r12-runs-pictures`, `make eco-runs-pictures`, `make runs-pictures` | the layout pictures under `runs/` |
+| `make test-checks`, `make test-scan-leaves`, `make test-check-goals`, `make test-check-r14-pins`, `make test-own-cell-power`, `make test-init-command`, `make eco-test-init-command` | the failing case of each check |
+| `make r14-runs-pictures`, `make r13-runs-pictures`, `make r12-runs-pictures`, `make eco-runs-pictures`, `make runs-pictures` | the layout pictures under `runs/` |
 
 `build/` holds every result and is never committed.
 
 ## Releases
 
+- Release 1.4, commit `74011b1`, gates the replay SRAM clocks and lays both levels out again ([runs/release_1.4_layout.rst](runs/release_1.4_layout.rst)).
 - Release 1.3, commit `35f9eac`, gates the counter SRAM clocks ([runs/release_1.3_layout.rst](runs/release_1.3_layout.rst)).
 - Release 1.2, commit `8c258a1`, lays out the top again under release 1.1's partition ([runs/release_1.2_layout.rst](runs/release_1.2_layout.rst)).
 - Release 1.1, commit `3459d78`, patches the lane search into release 1.0's routed partition ([runs/eco_1.1.rst](runs/eco_1.1.rst)).
