@@ -335,6 +335,11 @@ asks for it (the route stage's few-cells repair and the layout hooks' proc
 behind it), which releases 1.0 to 1.3 do not; that part was reasoned, not
 rebuilt.
 
+In the same clone, ``make handoff-1.3`` gathered release 1.3's views into
+``build/handoff_1.3`` (17 and 20 files, manifest ``release 1.3``), whose
+integration notes, hold buffers and skew schedule equal those of commit
+``97bb0f3``, the last commit of release 1.3's documents, file for file.
+
 9 Not done
 ==========
 

@@ -29,7 +29,10 @@ wire and power, which stand in `signoff/pending`, so it signs off OPEN. The
 figures below are those of `signoff run --record` on the layouts that
 `make r14` builds at `74011b1`, in the working tree, and of `make
 r14-checks` on them. `make signoff` on a clean checkout of `74011b1` with an
-empty build folder was started on 2026-12-21 and is not recorded here.
+empty build folder was started on 2026-12-21 and is not recorded here. A
+fresh clone of `74011b1` with an empty HOME passes CI (`ci: 11 passed, 0
+failed`, 18 minutes while a layout ran beside it); the commits after it
+change documents only.
 
 | Target | Limit or goal | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
