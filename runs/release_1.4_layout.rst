@@ -340,6 +340,34 @@ In the same clone, ``make handoff-1.3`` gathered release 1.3's views into
 integration notes, hold buffers and skew schedule equal those of commit
 ``97bb0f3``, the last commit of release 1.3's documents, file for file.
 
+8.1 Release run
+---------------
+
+``make signoff`` ran on a clean clone of the release commit ``74011b1`` with
+an empty build folder, from 22:24 UTC on 2026-12-21, with no commit added
+to the release while it ran (later commits change documents only). It built
+release 1.0's partition for its pins and views, the sources, both levels'
+synthesis and release 1.4's partition and top, whose final DEF, netlist,
+GDS and SPEF equal the working tree's signed-off layouts byte for byte. It
+gave ``SIGNOFF PASS smi_port-r14: 28 passed``, with its record check at
+every figure of ``runs/signoff.csv`` within its tolerance, and ``SIGNOFF
+OPEN gipping_smi-r14 (not signed off): 28 passed; open: goals``, whose
+three failing goals (wire, power, hold at FF) are the rows of
+signoff/pending and whose record check passed 105 of 105 items. Every
+check of ``make r14-checks`` passed (scan shift of 12 and 80 chains, reset,
+views, flat timing, clocks, skew schedule, utilization, hold buffers, SLVT,
+grid vias) with the figures of section 5. The goal check passed four goals
+and failed on the top's own cells' power (10.126 mW against 9.86 mW), the
+project row in signoff/pending, so the target exited with an error after
+114 minutes.
+
+``make signoff-1.3`` ran in the clean clone of ``eba23ce`` after its
+rebuild: ``SIGNOFF PASS smi_port-eco: 29 passed``, and every check of ``make
+r13-checks`` and both of release 1.3's goals passed. Its sign-off of
+``gipping_smi-r13`` was stopped after about 40 minutes, with the 18 checks
+that had finished passed, to leave the cores to the release run, so release 1.3's top
+was not signed off again in this session.
+
 9 Not done
 ==========
 

@@ -26,11 +26,13 @@ section 13, review findings J1 to J4 in
 The partition signs off (`smi_port-r14`, SIGNOFF PASS, 28 checks). The top
 (`gipping_smi-r14`) passes every check but its goals: it misses hold at FF,
 wire and power, which stand in `signoff/pending`, so it signs off OPEN. The
-figures below are those of `signoff run --record` on the layouts that
-`make r14` builds at `74011b1`, in the working tree, and of `make
-r14-checks` on them. `make signoff` on a clean checkout of `74011b1` with an
-empty build folder was started on 2026-12-21 and is not recorded here. A
-fresh clone of `74011b1` with an empty HOME passes CI (`ci: 11 passed, 0
+figures below are those of `make signoff` on a clean checkout of
+`74011b1` with an empty build folder (114 minutes on 2026-12-21), whose
+layouts equal the working tree's byte for byte: SIGNOFF PASS at
+`smi_port-r14`, SIGNOFF OPEN at `gipping_smi-r14` (28 passed, its three
+missed goals open), record 105 of 105 at both levels, and every check of
+`make r14-checks` passed; its goal check failed on the top's own-cell
+power, so the target ends with an error. A fresh clone of `74011b1` with an empty HOME passes CI (`ci: 11 passed, 0
 failed`, 18 minutes while a layout ran beside it); the commits after it
 change documents only.
 
