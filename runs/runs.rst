@@ -153,6 +153,11 @@ Top sign-off of release 1.4  28 passed, goals failed: wire, power, hold   releas
 (T4, working tree)           at FF (--record); rows in signoff/pending
 Releases 1.0 to 1.3 from a   39 final files equal to release 1.2's and    release_1.4_layout.rst
 clean clone of eba23ce       1.3's clean builds
+Release 1.4, make signoff    smi_port-r14 SIGNOFF PASS (28),              release_1.4_layout.rst
+on a clean checkout of       gipping_smi-r14 SIGNOFF OPEN (28 passed,
+74011b1                      goals open), record 105 of 105, r14-checks
+                             passed, goal check failed on own-cell power,
+                             114 minutes
 ============================ ============================================ ==============================
 
 3 Open
