@@ -366,7 +366,7 @@ rebuild: ``SIGNOFF PASS smi_port-eco: 29 passed``, and every check of ``make
 r13-checks`` and both of release 1.3's goals passed. Its sign-off of
 ``gipping_smi-r13`` was stopped after about 40 minutes, with the 18 checks
 that had finished passed, to leave the cores to the release run, so release 1.3's top
-was not signed off again in this session.
+was not signed off again for release 1.4.
 
 9 Not done
 ==========
