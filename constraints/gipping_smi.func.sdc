@@ -18,7 +18,7 @@ create_clock -name hclk   -period 4000   [get_ports hclk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode: reset synchronizers in use, no test bypass.
+# Functional mode: test mode off, reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # The layout flow sets scan_free, so that the shift paths get their hold

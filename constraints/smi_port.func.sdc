@@ -14,7 +14,7 @@ create_clock -name rxclk -period 1066.4 [get_ports rxclk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Functional mode: reset synchronizers in use, no test bypass.
+# Functional mode: test mode off, reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # The layout flow sets scan_free, so that the shift paths get their hold

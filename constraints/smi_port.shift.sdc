@@ -14,7 +14,7 @@ create_clock -name rxclk -period 10000 [get_ports rxclk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: reset synchronizers bypassed from the pins.
+# Shift mode: test mode on, every reset synchronizer held released.
 set_case_analysis 1 [get_ports test_mode]
 
 # Shift mode: every flop takes its scan input.

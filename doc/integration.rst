@@ -287,8 +287,8 @@ least 4 cycles of its own clock, and the clock of its domain must run
 throughout, because both edges of every reset are taken through a two-flop
 synchronizer on that clock (the ASAP7 scan flop has no asynchronous reset).
 At power-up all resets must be asserted while the clocks run. In test mode
-(``test_mode`` = 1) each reset passes from its pin to the logic without the
-synchronizer, so that the tester controls it. The following table gives what
+(``test_mode`` = 1) every synchronizer holds its reset released, so the reset
+pins have no effect and the scan chains alone set the state. The following table gives what
 a reset of one domain alone does, from the interface specification,
 section 2.
 
@@ -491,8 +491,7 @@ Mode       Clocks                                ``scan_en``  ``test_mode`` Rese
 ========== ===================================== ============ ============= =====================
 ``func``   periods of section 2.1                0            0             through the
                                                                             synchronizers
-``shift``  every clock at 10 ns from its own pin 1            1             straight from the
-                                                                            pins
+``shift``  every clock at 10 ns from its own pin 1            1             held released
 ========== ===================================== ============ ============= =====================
 
 4.2 Chains

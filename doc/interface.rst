@@ -35,7 +35,8 @@ HCLK     ``hclk``         4.0 ns       AHB-Lite register bus
 Each clock domain has its own active-low reset, which is asynchronous to every
 clock and is synchronized inside the design. The clock of a domain must run
 while its reset is low, and a reset must be held low for at least 4 cycles of
-its own clock. The following table gives what a reset of one domain alone does.
+its own clock. ``hclk`` may stop between accesses, with no effect on traffic or
+counts. The following table gives what a reset of one domain alone does.
 
 ============== ============ ==================================================
 Reset          Domain       Effect of this reset alone
@@ -119,7 +120,8 @@ Code   Type        Direction Sequenced    Use
 ====== =========== ========= ============ ====================================
 
 A NAK carries in its sequence field the sequence number that its sender expects
-next. ACK and IDLE carry zero there. Every frame carries the current cumulative
+next. ACK and IDLE carry zero there, and LINK_INIT carries zero in bits
+119:105. Every frame carries the current cumulative
 acknowledge and, on transmit, the current cumulative credit count.
 
 3.3 Lanes, beats and lane markers
@@ -190,11 +192,13 @@ current acknowledge and credit count and a new CRC.
 
 After a NAK that names a frame of the window, the first beat of that frame's
 replay leaves the transmit pins at most 30 cycles after the first beat of the
-NAK arrives at the receive pins on the latest lane. The replay timeout is
-counted from the first beat of the frame that made the window non-empty, or
-of the last acknowledge that advanced it, and restarts at each replay. The
-first replayed frame then leaves the transmit pins between ``REPLAY_TIMEOUT``
-and ``REPLAY_TIMEOUT`` + 8 cycles after that point.
+NAK arrives at the receive pins on the latest lane. The replay timeout runs
+from the frame that made the window non-empty, or from the last acknowledge
+that advanced it, and restarts at each replay. The first replayed frame then
+leaves the transmit pins between ``REPLAY_TIMEOUT`` and ``REPLAY_TIMEOUT`` + 8
+cycles after the first beat of that frame or the start of the replay, and
+between ``REPLAY_TIMEOUT`` + 8 and ``REPLAY_TIMEOUT`` + 19 cycles after the
+first beat of that acknowledge on the latest lane.
 
 The far end must follow the same rules with its own window of at most 64
 request frames, and must send at least one IDLE or LINK_INIT frame in every
@@ -290,8 +294,9 @@ is 0, it is in SEND_INIT and the port sends LINK_INIT frames with the seen bit
 frames and accepts no request.
 
 After a cclk reset, and after ``cfg_enable`` rises, the port ignores every
-received LINK_INIT frame for ``REPLAY_TIMEOUT`` cycles (the quiet time). The
-frames that either end sent before the reset have then left the link, so no
+received LINK_INIT frame for ``REPLAY_TIMEOUT`` cycles (the quiet time),
+counted from the release of the port's reset synchronizer, 2 to 3 cycles after
+``crst_n`` rises, or from the rise of ``cfg_enable``. The frames that either end sent before the reset have then left the link, so no
 leftover LINK_INIT can complete the new exchange and no old response or
 request can be taken as a new one. The round trip of the link must therefore
 be shorter than ``REPLAY_TIMEOUT``. The far end must keep the same quiet time
@@ -301,14 +306,15 @@ after its own reset, and must not send IDLE frames in SEND_INIT or SEEN_INIT.
 State         Leaves on                                         To
 ============= ================================================= ================
 SEND_INIT     any LINK_INIT received                            SEEN_INIT
-SEEN_INIT     LINK_INIT with seen = 1, or any other valid       RUN
-              frame (which is then processed in RUN)
+SEEN_INIT     LINK_INIT with seen = 1, or any valid frame other     RUN
+              than LINK_INIT (which is then processed in RUN)
 RUN           LINK_INIT with seen = 0 (the far end was reset)   FLUSH
 FLUSH         the request queue and the reorder buffer are      SEEN_INIT
               empty
 ============= ================================================= ================
 
-In SEEN_INIT the port sends LINK_INIT with seen = 1. In RUN a LINK_INIT with
+In SEEN_INIT the port sends LINK_INIT with seen = 1, and a LINK_INIT with
+seen = 0 leaves it in SEEN_INIT. In RUN a LINK_INIT with
 seen = 1 is a leftover and is ignored. In FLUSH the port discards the requests
 that are still queued, lets those already issued to a bank finish and drops
 their responses, sends IDLE frames, and accepts no request. Whenever the link
@@ -427,7 +433,11 @@ address, an unmapped address, or a write to a read-only register is answered
 ERROR with the usual two-cycle response. Every register lives in the cclk
 domain. An access takes a few wait states while it crosses to cclk and back.
 While the cclk logic is in reset, including an access in flight when the reset
-arrives, the answer is ERROR and a write has no effect. An access that starts
+arrives, the answer is ERROR and a write has no effect. The reset arrives when
+the cclk logic's synchronizer asserts it, 2 to 3 cclk cycles after ``crst_n``
+falls. An access answered before then completes OKAY, up to 4 hclk cycles
+after the fall, and a write so answered is lost when the registers reset. An
+access that starts
 within 4 cclk plus 3 hclk cycles after ``crst_n`` rises may still be answered
 ERROR; later ones complete normally.
 
@@ -455,7 +465,8 @@ Offset Register         Type Reset        Fields
 0x200  ECC_COUNTS       RW   0            bank b at 0x200 + 4 b
 ====== ================ ==== ============ ===========================================
 
-Reads of INIT_CMD are answered ERROR. Changing REPLAY_TIMEOUT while a port's
+Bits outside the fields read as 0 and are ignored on write. Reads of INIT_CMD
+are answered ERROR. Changing REPLAY_TIMEOUT while a port's
 link enable is 1 has an undefined effect on that port.
 
 6.3 Initialization
@@ -464,7 +475,8 @@ link enable is 1 has an undefined effect on that port.
 INIT_CMD starts an indirect access to the counter that INIT_INDEX names. READ
 stores the value in INIT_DATA_LO and INIT_DATA_HI and its status in
 INIT_STATUS. WRITE stores the value of INIT_DATA_LO and INIT_DATA_HI, with the
-codeword bits that ECC_FLIP enables inverted. Both flip enables are cleared
+codeword bits that ECC_FLIP enables inverted (a bit that both fields name is
+inverted once). Both flip enables are cleared
 when the WRITE starts.
 CLEAR_ALL writes zero with clean check bits to all 4,096 counters. The banks
 clear in parallel, one counter a cycle each, so on an otherwise idle tile
@@ -577,8 +589,9 @@ Port                      Dir    Function
 The port holds two request slots at each bank (``SLOT_DEPTH``). It issues a
 request to bank b only while it holds a slot credit for b, and it gets the
 credit back by a pulse on ``req_credit[b]``. It issues nothing while
-``QUEUE_DEPTH`` of its issued requests have not been released in order.
-Responses may arrive in any order, at most one a cycle. A port that sends
+``QUEUE_DEPTH`` of its issued requests, address errors included, have not been
+released in order. Responses may arrive in any order, at most one a cycle. A
+request's slot credit reaches the port no later than its response. A port that sends
 READs back to back to a bank that no other requester uses issues one request
 every two cycles.
 

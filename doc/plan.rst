@@ -516,8 +516,8 @@ domain's clock, and both assertion and release are synchronous, because the
 ASAP7 scan flop has no asynchronous reset. The clock of a domain must
 therefore run while its reset is low. Only control and valid registers are
 reset. Data registers are never read before they are written and have no
-reset. In test mode ``reset_sync`` passes the reset pin straight through, so
-that test patterns control it.
+reset. In test mode ``reset_sync`` holds its output released whatever its pin
+does, so the reset pins have no effect and the scan chains alone set the state.
 
 Each partition synchronizes ``crst_n`` itself, so its release can differ from
 the top's by one cycle. This is harmless, because a port issues nothing

@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_sync.v
-// Reset synchronizer with test-mode bypass
+// Reset synchronizer, held released in test mode
 // ============================================================================
 
 module reset_sync (
