@@ -19,6 +19,8 @@
 #     PREFIX_NAME       stem of the phony targets (r12 gives r12-global ...)
 #     PREFIX_OVERLAY    the release's own layout settings, which release 1.2's
 #                       settings source last (empty for release 1.2)
+#     PREFIX_ECO_OVERLAY  the release's settings of the mend on extracted
+#                       routes alone, sourced after the others (may be empty)
 #     PREFIX_PORT_DIR   folder of the routed partition that the top places
 #     PREFIX_VIEWS      that partition's views
 #     PREFIX_PORT_IN    the partition's LEF and Liberty files that the
@@ -180,7 +182,7 @@ $($(1)_TOP)/balance/route.odb: $($(1)_TOP)/balance/route.inputs
 # The hold mend on extracted routes
 $($(1)_TOP)/route.inputs: FORCE
 	@$$(call stamp,$($(1)_TOP)/balance/route.odb $($(1)_PORT_IN) $$(R12_ECO) flow/gipping_smi_r12/eco.tcl \
-	    $($(1)_OVERLAY))
+	    $($(1)_OVERLAY) $($(1)_ECO_OVERLAY))
 
 $($(1)_TOP)/route.inputs: $($(1)_TOP)/balance/route.odb
 
@@ -188,7 +190,7 @@ $($(1)_TOP)/route.odb: FLOW_THREADS = $$(TOP_THREADS)
 $($(1)_TOP)/route.odb: $($(1)_TOP)/route.inputs
 	@mkdir -p $($(1)_TOP)
 	LEVEL_DIR=$($(1)_TOP) PORT_VIEWS=$($(1)_VIEWS) ROUTED_DB=$($(1)_TOP)/balance/route.odb \
-	RELEASE_SETTINGS=$($(1)_OVERLAY) \
+	RELEASE_SETTINGS=$($(1)_OVERLAY) ECO_SETTINGS=$($(1)_ECO_OVERLAY) \
 	    $$(call run_layout,flow/gipping_smi_r12/eco.tcl,$($(1)_TOP)/eco.log) || \
 	    { tail -n 20 $($(1)_TOP)/eco.log; exit 1; }
 	@grep '^eco:' $($(1)_TOP)/eco.log
@@ -242,6 +244,8 @@ endef
 #     PREFIX_HANDOFF    hand-off folder
 #     PREFIX_DOCS_COMMIT  commit whose documents the hand-off carries (empty
 #                       for the current release)
+#     PREFIX_EXTRA_CHECKS  the release's own check targets, run after the
+#                       project's checks (empty for none)
 #
 # The flow's own rules would rebuild the released stages in the mirror, so
 # its final databases are marked as made.
@@ -253,6 +257,9 @@ $($(1)_NAME)-checks: $($(1)_NAME)-final $($(1)_DIR)/smi_port
 	@status=0; \
 	$$(MAKE) --no-print-directory checks $$($(1)_MADE) BUILD=$($(1)_DIR) \
 	    RESET_FILES="$$($(1)_TOP_FILES) $$(wildcard rtl/models/*.v) scripts/clock_gate_cells.v" || status=1; \
+	for target in $$($(1)_EXTRA_CHECKS); do \
+	    echo "=== $$$$target"; $$(MAKE) --no-print-directory $$$$target || status=1; \
+	done; \
 	echo "=== $($(1)_NAME)-goals"; $$(MAKE) --no-print-directory $($(1)_NAME)-goals || status=1; \
 	exit $$$$status
 

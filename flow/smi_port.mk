@@ -7,6 +7,7 @@ PORT_CORNERS := SS TT FF
 PORT_LATE    := $(PORT_SCRIPTS) flow/smi_port/closing.tcl flow/common/corners.tcl \
                 flow/common/report.tcl
 PORT_VIEWS   := $(PORT_DIR)/views
+PORT_ROUTED  := $(if $(PORT_ECO_SETTINGS),$(PORT_DIR)/eco/route.odb,$(PORT_DIR)/route.odb)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
@@ -23,12 +24,12 @@ $(PORT_DIR)/route.inputs: FORCE
 	@$(call stamp,$(PORT_DIR)/cts.odb $(PORT_LATE) $(PORT_SDC) flow/smi_port/route.tcl)
 
 $(PORT_DIR)/final.inputs: FORCE
-	@$(call stamp,$(PORT_DIR)/route.odb $(PORT_LATE) $(PORT_SDC) flow/smi_port/finish.tcl \
+	@$(call stamp,$(PORT_ROUTED) $(PORT_LATE) $(PORT_SDC) flow/smi_port/finish.tcl \
 	    flow/common/merge_gds.py)
 
 $(PORT_DIR)/cts.inputs: $(PORT_DIR)/place.odb
 $(PORT_DIR)/route.inputs: $(PORT_DIR)/cts.odb
-$(PORT_DIR)/final.inputs: $(PORT_DIR)/route.odb
+$(PORT_DIR)/final.inputs: $(PORT_ROUTED)
 
 $(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.inputs
 	$(call layout_stage,cts,cts)
@@ -36,9 +37,31 @@ $(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.inputs
 $(PORT_DIR)/route.odb: $(PORT_DIR)/route.inputs
 	$(call layout_stage,route,routed)
 
+# A release that names PORT_ECO_SETTINGS mends hold on the routed
+# partition's extracted wires (flow/smi_port/eco.tcl), in a folder of its
+# own, and the finish takes the mended database.
+ifneq ($(PORT_ECO_SETTINGS),)
+$(PORT_DIR)/eco/route.inputs: FORCE
+	@$(call stamp,$(PORT_DIR)/route.odb $(PORT_LATE) $(PORT_SDC) flow/smi_port/eco.tcl \
+	    flow/gipping_smi_r12/eco_route.tcl tools/layout_hooks_r12.tcl $(PORT_ECO_SETTINGS))
+
+$(PORT_DIR)/eco/route.inputs: $(PORT_DIR)/route.odb
+
+$(PORT_DIR)/eco/route.odb: $(PORT_DIR)/eco/route.inputs
+	LEVEL_DIR=$(PORT_DIR)/eco ROUTED_DB=$(PORT_DIR)/route.odb ECO_SETTINGS=$(PORT_ECO_SETTINGS) \
+	    $(call run_layout,flow/smi_port/eco.tcl,$(PORT_DIR)/eco/eco.log) || \
+	    { tail -n 20 $(PORT_DIR)/eco/eco.log; exit 1; }
+	@grep '^eco:' $(PORT_DIR)/eco/eco.log
+	PICTURE_STEM=$(PORT_DIR)/eco/routed PICTURE_MACROS="$(smi_port_MACROS)" \
+	    $(PICTURE) flow/common/picture.tcl > $(PORT_DIR)/eco/picture.log 2>&1
+endif
+
 # The GDS is merged from the DEF by KLayout, with the cells' own layout.
 $(PORT_DIR)/final.odb: $(PORT_DIR)/final.inputs
-	$(call layout_stage,finish,final)
+	LEVEL_DIR=$(PORT_DIR) ROUTED_DB=$(PORT_ROUTED) $(call run_layout,flow/smi_port/finish.tcl,$(PORT_DIR)/finish.log) || \
+	    { tail -n 20 $(PORT_DIR)/finish.log; exit 1; }
+	PICTURE_STEM=$(PORT_DIR)/final PICTURE_MACROS="$(smi_port_MACROS)" \
+	    $(PICTURE) flow/common/picture.tcl > $(PORT_DIR)/finish.picture.log 2>&1
 	klayout -zz -rd def_file=$(PORT_DIR)/final.def -rd gds_file=$(PORT_DIR)/final.gds \
 	    -rd macros="$(smi_port_MACROS)" -r flow/common/merge_gds.py > $(PORT_DIR)/gds.log 2>&1 || \
 	    { tail -n 20 $(PORT_DIR)/gds.log; exit 1; }

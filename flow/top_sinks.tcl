@@ -229,6 +229,11 @@ proc balance_sinks {estimate} {
                     set name clk_sink_delay_[string map {. _} $handle]_[dict get $delays $group]
                     insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $handle/[dict get $handles $handle]] \
                         -location [list $x $y] -buffer_name $name -net_name clknet_$name
+
+                    # The buffer's name may carry a suffix that makes it
+                    # unique, so the undo takes it from the member's input.
+                    set input [[$block findInst $handle] findITerm [dict get $handles $handle]]
+                    set name [[sink_net_driver [$input getNet]] getName]
                     lappend added $name
                     dict lappend steps $group "delay $name"
                     dict lappend undo $group [list delay $name]

@@ -10,6 +10,9 @@ source flow/gipping_smi_r12/settings.tcl
 source flow/top_report.tcl
 source flow/top_checks.tcl
 source flow/gipping_smi_r12/eco_route.tcl
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+    source $::env(ECO_SETTINGS)
+}
 set out   $::env(LEVEL_DIR)
 set start [clock seconds]
 
@@ -33,13 +36,16 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Limits on extracted routes
+# Slew and load limits
 # ----------------------------------------------------------------------------
 # The functional constraints hold test_mode at 0, so no repair sees a slew on
 # the nets behind it, while sign-off judges those slews too: the inverter of
 # test_mode drove 133 um at 490 ps against 320. The case analysis is taken
 # off for a design repair with a 10% slew margin and none on load, which
-# buffers only the few nets near or over a limit.
+# buffers only the few nets near or over a limit. The repair times the
+# estimated wires. On the layout tool's extraction, which reads about 8% more
+# wire capacitance than sign-off's, it took 2,294 buffers on release 1.5's
+# first top.
 remove_fillers
 extract_parasitics -ext_model_file $rules
 unset_case_analysis [get_ports test_mode]
@@ -78,6 +84,23 @@ puts "eco: $repeaters repeaters on long scan wires"
 lassign [nets_of_new_cells $names] added touched
 puts "eco: $added buffers for slew and load limits on extracted routes"
 route_touched $touched
+
+# ----------------------------------------------------------------------------
+# Setup on extracted routes
+# ----------------------------------------------------------------------------
+# A release that sets eco_setup_margin repairs setup here on the failing
+# paths' cells alone, ahead of the hold mend. With eco_extracted_timing set,
+# both mends time the extracted wires from here on.
+if {[info exists eco_extracted_timing] && $eco_extracted_timing} {
+    extract_routes
+}
+if {[info exists eco_setup_margin]} {
+    set names [cell_names]
+    repair_setup_few_cells $eco_setup_margin
+    lassign [nets_of_changed_cells $names] changed touched
+    puts "eco: $changed cells added or resized for setup on extracted routes"
+    route_touched $touched
+}
 
 # ----------------------------------------------------------------------------
 # Hold on extracted routes

@@ -13,7 +13,11 @@ set out   $::env(LEVEL_DIR)
 set start [clock seconds]
 
 read_platform_corners $macros
-read_db $out/route.odb
+if {[info exists ::env(ROUTED_DB)] && $::env(ROUTED_DB) ne ""} {
+    read_db $::env(ROUTED_DB)
+} else {
+    read_db $out/route.odb
+}
 
 set scan_free 1
 set clock_tree_built 1
