@@ -16,6 +16,7 @@ include flow/eco.mk
 include flow/r12.mk
 include flow/r13.mk
 include flow/r14.mk
+include flow/r15.mk
 include model/model.mk
 include signoff/signoff.mk
 -include scripts/checks.mk

@@ -163,12 +163,14 @@ test-check-floorplan: $(PORT_DIR)/place.odb
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow ci-floorplan
 ci-flow:
-	scripts/ci_step.sh flow-smi_port $(MAKE) --no-print-directory r14-global-smi_port
-	scripts/ci_step.sh equivalence-smi_port $(MAKE) --no-print-directory r14-equivalence-global-smi_port
+	scripts/ci_step.sh flow-smi_port $(MAKE) --no-print-directory r15-global-smi_port
+	scripts/ci_step.sh equivalence-smi_port $(MAKE) --no-print-directory r15-equivalence-global-smi_port
 
+# The current release's partition, at its floorplan and after placement,
+# with its own settings
 ci-floorplan:
-	scripts/ci_step.sh floorplan-targets-smi_port $(MAKE) --no-print-directory check-floorplan-smi_port
-	scripts/ci_step.sh floorplan-check-case $(MAKE) --no-print-directory test-check-floorplan
+	scripts/ci_step.sh floorplan-targets-smi_port $(MAKE) --no-print-directory r15-check-floorplan
+	scripts/ci_step.sh floorplan-check-case $(MAKE) --no-print-directory r15-test-check-floorplan
 
 -include flow/gipping_smi.mk
 -include flow/smi_port.mk

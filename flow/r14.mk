@@ -27,7 +27,8 @@ R14_PORT_FILES := $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(smi_port_FILES))
 R14_TOP_FILES := $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(gipping_smi_FILES))
 R14_GOALS     := flow/gipping_smi_r14/goals.txt
 R14_GOAL_FIGURES := $(R14_DIR)/checks/clocks.txt $(R14_DIR)/checks/own_power.txt
-R14_HANDOFF   := $(HANDOFF_DIR)
+R14_HANDOFF   := $(BUILD)/handoff_1.4
+R14_DOCS_COMMIT := 811cd3e
 R14_PORT_DIR  := $(R14_PORT)
 R14_VIEWS     := $(R14_PORT)/views
 R14_PORT_IN   := $(R14_VIEWS)/smi_port.lef $(R14_VIEWS)/smi_port_SS.lib $(R14_VIEWS)/smi_port_FF.lib
@@ -94,9 +95,9 @@ $(eval $(call release_floorplan,R14))
 $(eval $(call release_layout,R14))
 $(eval $(call release_checks,R14))
 
-# make handoff builds release 1.4's hand-off in $(BUILD)/handoff
-.PHONY: handoff
-handoff: r14-handoff
+# Release 1.4's hand-off, with the documents of its release
+.PHONY: handoff-1.4
+handoff-1.4: r14-handoff
 
 # The pin check's failing case: the partition's cclk pin moved by one track
 .PHONY: test-check-r14-pins

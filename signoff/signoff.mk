@@ -8,17 +8,27 @@ ECO_LEVELS  := smi_port_eco gipping_smi_eco
 R12_LEVELS  := smi_port_eco gipping_smi_r12
 R13_LEVELS  := smi_port_eco gipping_smi_r13
 R14_LEVELS  := smi_port_r14 gipping_smi_r14
+R15_LEVELS  := smi_port_r15 gipping_smi_r15
 export CI_OUT := $(BUILD)/ci
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
-# Sign-off of release 1.4: the partition is synthesized from release 1.4's
+# Sign-off of release 1.5: the partition is synthesized from release 1.5's
 # patched RTL and laid out by release 1.0's stages, the top is synthesized
 # and laid out on its views, and both are signed off, partition first. The
-# project's checks and the release goals then run on the release 1.4
+# project's checks and the release goals then run on the release 1.5
 # layouts. Every step runs, and any failure fails the target.
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 eco-frozen-check
-signoff: r14
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 eco-frozen-check
+signoff: r15
+	@status=0; \
+	for level in $(R15_LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory r15-checks || status=1; \
+	exit $$status
+
+# Sign-off of release 1.4's layouts
+signoff-1.4: r14
 	@status=0; \
 	for level in $(R14_LEVELS); do \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
@@ -73,17 +83,17 @@ eco-frozen-table: $(ECO_PORT_DIR)/final.odb
 # Function checks of each level, on the patched RTL and bench that ship.
 # The two levels run side by side.
 .PHONY: ci-function
-ci-function: r14-rtl
-	@status=0; for level in $(R14_LEVELS); do \
+ci-function: r15-rtl
+	@status=0; for level in $(R15_LEVELS); do \
 	  scripts/ci_step.sh function-$$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j 7 --out $(CI_OUT)/$$level.function & \
 	  pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Constraints and taps before routing
 .PHONY: ci-early
-ci-early: r14-place-smi_port $(R14_TOP)/synth.v
-	scripts/ci_step.sh early-smi_port signoff run signoff/smi_port_r14.toml --early $(R14_PORT)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/smi_port.early
-	scripts/ci_step.sh early-gipping_smi signoff run signoff/gipping_smi_r14.toml --early $(R14_TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/gipping_smi.early
+ci-early: r15-place-smi_port $(R15_TOP)/synth.v
+	scripts/ci_step.sh early-smi_port signoff run signoff/smi_port_r15.toml --early $(R15_PORT)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/smi_port.early
+	scripts/ci_step.sh early-gipping_smi signoff run signoff/gipping_smi_r15.toml --early $(R15_TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/gipping_smi.early
 
 # Whole CI sequence
 .PHONY: ci
@@ -95,5 +105,6 @@ ci:
 	-$(MAKE) --no-print-directory ci-floorplan
 	-scripts/ci_step.sh init-command-case $(MAKE) --no-print-directory test-init-command
 	-scripts/ci_step.sh eco-init-command-case $(MAKE) --no-print-directory eco-test-init-command
-	-scripts/ci_step.sh eco-lane-search $(MAKE) --no-print-directory eco-bench-lane-search
+	-scripts/ci_step.sh link-restart-case $(MAKE) --no-print-directory r15-test-link-restart
+	-scripts/ci_step.sh lane-search $(MAKE) --no-print-directory r15-bench-lane-search
 	@scripts/ci_summary.sh $(CI_OUT)/steps.txt
