@@ -1049,6 +1049,12 @@ taken off, since sign-off judges the slews of the nets behind it, and puts a
 repeater halfway along each scan wire of the chain stitch longer than the
 repeater spacing.
 
+The layout tool's timer keeps its estimated wires after an extraction until
+the extraction is read back as a SPEF. In releases 1.2 to 1.4 this stage
+did not read it back, so its hold mend and its slew and load repair worked
+on the estimates. From release 1.5 on the mends read the extraction back
+first (section 14.2), and the slew and load repair stays on the estimates.
+
 Ahead of it, a stage on the routed top brings the SRAM buffers and loop
 gates back to the register mean, since detailed routing moved them up to
 19 ps off it on the first trial of this plan. The routed top is finished and
@@ -1553,3 +1559,56 @@ top hold-buffer area                      171.7 um2      200 um2
 tile CCLK skew at SS                        47.5 ps      36.8 ps
 skew schedule match, every group            12.8 ps        14 ps
 ====================================  =============  ===========
+
+14 Release 1.5: credit count of LINK_INIT
+=========================================
+
+14.1 Change
+-----------
+
+``tx_frame`` chooses each frame by ``link``, its registered copy of the link
+state, and clears ``credit_count`` by the same register. The count is
+therefore still the old one in the first cycle in which ``link_clear`` is
+set, and a frame chosen in that cycle carried it. Release 1.5 takes the
+credit field of the frame body as 0 while ``link_clear`` is set
+(``eco/r15/rtl_link_init_credit.patch``), so every frame of SEND_INIT and
+SEEN_INIT carries 0 in bits 95:88 (interface specification, section 4.5).
+
+The other fields of those frames follow no late-cleared state. The type and
+seen bit come from ``link`` itself. The acknowledge is ``rx_expected_seq``,
+which ``rx_check`` clears at the edge at which ``link_state`` changes, a
+cycle before ``link`` does. The address and sequence bits are constants,
+and the marker payload follows ``frame_count``, which no link state clears.
+The RSP fields (``next_seq``, the replay state) are cleared by ``link`` as
+well, but no RSP is chosen while ``link_clear`` is set.
+
+The bench's ``link_restart`` run (``eco/r15/bench_link_restart.patch``)
+restarts one port four times by its link enable and four times by a far-end
+reset, each one cclk later against the frame boundary, and checks every
+LINK_INIT up to the next link-up.
+
+14.2 Layout
+-----------
+
+The partition is synthesized from the patched copy and laid out as release
+1.4's, by release 1.0's stages with release 1.4's partition settings, on
+release 1.0's outline, pins, SRAM place and grid. Its route stage repairs
+hold on global-route parasitics. A hold mend on the routed database
+(``flow/smi_port/eco.tcl``) then times the extracted wires and buffers the
+paths under 13 ps, 3 ps over the release's goal, since the first layout
+signed off at +8.7 ps at FF on the scan input of chain 1.
+
+The top is laid out as release 1.4's on the new views. Its last stage
+reads the extraction back into the timer before it mends, repairs setup on
+the failing paths' cells to 30 ps, and mends hold to 9 ps, with
+``flow/gipping_smi_r15/eco_settings.tcl``.
+The slew and load repair of that stage stays on the estimated wires. The
+goals are release 1.4's (section 13.9).
+
+14.3 Checks
+-----------
+
+CI holds release 1.5's partition to the floorplan and scan targets at its
+floorplan and after placement, with the release's settings, and
+``make r15-checks`` holds the routed partition to them after the tree
+stage has stitched its chains again.
