@@ -22,24 +22,23 @@ the design plan is 10% of the standard-cell area at each level.
 2 Figures
 =========
 
-The following table gives the hold buffers of release 1.4, by cell type,
-from ``make r14-checks`` (``check-hold-buffers`` on release 1.4's layouts).
-The partition is laid out anew, and its chains are stitched again along the
-clock leaves after the tree, which took its hold buffers from 2,571 (6.42%)
-in the first trial to 849; stitched by place, nine in ten sat on scan
-inputs (Gipping-SMI release 1.4 record, section 2). The top's last stage
-takes out the buffers of the earlier stages whose paths keep the mend's
-12 ps margin without them (2,261 of 4,227) and mends hold again on extracted
-routes (178 added). Release 1.3's partition (release 1.1's) held 2,314
-buffers (178.4 um2, 5.84%) and its top 2,087 (171.7 um2, 1.46%).
+The following table gives the hold buffers of release 1.5, by cell type,
+from ``make r15-checks`` (``check-hold-buffers`` on release 1.5's layouts).
+The partition's route stage left 852 buffers, and its hold mend on the
+extracted wires added 195 for the three endpoints under its 13 ps margin.
+The top's last stage takes out the buffers of the earlier stages whose
+paths keep the mend's 9 ps margin without them (1,919 of 4,022) and mends
+hold again on the extracted wires (1,321 added). Release 1.4's partition
+held 849 buffers (69.3 um2, 2.35%) and its top 2,144 (175.9 um2, 1.50%),
+mended on the estimated wires (Gipping-SMI release 1.5 record, section 3).
 
 ============ ================== ======= ============
 Level        Cell               Count   Area (um2)
 ============ ================== ======= ============
-smi_port     BUFx2_ASAP7_75t_R  596     43.45
-smi_port     BUFx4_ASAP7_75t_R  253     25.82
-gipping_smi  BUFx2_ASAP7_75t_R  1,473   107.38
-gipping_smi  BUFx4_ASAP7_75t_R  671     68.48
+smi_port     BUFx2_ASAP7_75t_R  753     54.89
+smi_port     BUFx4_ASAP7_75t_R  294     30.01
+gipping_smi  BUFx2_ASAP7_75t_R  2,459   179.26
+gipping_smi  BUFx4_ASAP7_75t_R  965     98.49
 ============ ================== ======= ============
 
 The following table gives the share of each level and of the whole tile,
@@ -49,10 +48,13 @@ which counts the partition four times.
 Level                           Buffers  Buffer area  Standard-cell  Share
                                          (um2)        area (um2)
 =============================== ======== ============ ============== =======
-smi_port, one copy              849      69.3         2,945.7        2.35%
-gipping_smi, own cells          2,144    175.9        11,693.2       1.50%
-tile, top and four partitions   5,540    452.9        23,476.0       1.93%
+smi_port, one copy              1,047    84.9         2,953.0        2.88%
+gipping_smi, own cells          3,424    277.7        11,733.6       2.37%
+tile, top and four partitions   7,612    617.3        23,545.6       2.62%
 =============================== ======== ============ ============== =======
+
+The top's buffers miss the release goal of 200 um2, which stands in
+``signoff/pending``.
 
 3 Hold slack
 ============
@@ -63,16 +65,15 @@ bought, on the same layouts.
 ================================== ========== ==========================================
 Timing                             Slack      Run
 ================================== ========== ==========================================
-partition alone, sign-off          +13.2 ps   whole sign-off of ``smi_port-r14``
-top through the partition's views  +3.2 ps    sign-off of ``gipping_smi-r14`` (goal +7 ps,
-                                              missed)
-flat tile                          +6.1 ps    ``make r14-checks``, flat timing, FF session
+partition alone, sign-off          +16.4 ps   whole sign-off of ``smi_port-r15``
+top through the partition's views  +8.7 ps    sign-off of ``gipping_smi-r15`` (goal +7 ps)
+flat tile                          +9.3 ps    ``make r15-checks``, flat timing, FF session
 ================================== ========== ==========================================
 
-The top's last stage mends hold to 12 ps on its own extraction, with 6 ps
-more uncertainty at the SRAM clock pins, because the final timing reads
-some paths up to 3.5 ps lower than that extraction (scan pairs between gated
-branches) and the SRAM write data pins up to 6 ps lower. On release 1.4's
-top sign-off read a scan pair between two gated branches of the request
-crossbar about 9 ps lower than the mend, at +3.2 ps, which misses the
-release's goal and stands in signoff/pending.
+The last stage of each level reads its extraction back into the timer
+before it mends hold, so its margin is counted on the extracted wires. The
+top's mend works to 9 ps, with 6 ps more uncertainty at the SRAM clock pins,
+and the final timing and sign-off read +8.7 ps. The top mends of releases
+1.2 to 1.4 worked on the layout tool's estimated wires, and on release
+1.4's top sign-off read a scan pair between two gated branches of the
+request crossbar about 9 ps lower than that mend, at +3.2 ps.

@@ -11,13 +11,12 @@ each with its own four SerDes ports, its own AHB-Lite select and its own
 resets. The behaviour at the ports and registers is given in the Gipping-SMI
 interface specification, and the inside of the tile in the Gipping-SMI design
 plan. This document gives what the chip must provide and what it receives.
-Every figure below names the run that measured it. Release 1.4 is a
-partition laid out anew from release 1.1's patched RTL with a clock gate
-ahead of its replay SRAM, under release 1.3's top laid out again on the new
-partition's views, on the same outline, pins, partition and SRAM placements
-and power grid (design plan, sections 11 to 13). Figures of commit 9ac00b8
-below hold for release 1.4 unless section 1.4 to 1.7 gives another, and the
-hand-off views of section 5 are release 1.4's.
+Every figure below names the run that measured it. Release 1.5 is release
+1.4's design with every LINK_INIT carrying a credit count of 0, with the
+partition and the top laid out again on the same outline, pins, partition
+and SRAM placements and power grid (design plan, sections 11 to 14).
+Figures of commit 9ac00b8 below hold for release 1.5 unless section 1.4 to
+1.8 gives another, and the hand-off views of section 5 are release 1.5's.
 
 1.1 Outline and placement
 -------------------------
@@ -181,6 +180,38 @@ The top's hold at FF through the partition's views (+3.2 ps) is under the
 release's goal of +7 ps, though over the limit of 0; the flat timing of the
 tile reads +6.1 ps. The chip's own timing of the tile's ports should keep
 the margins of section 3.
+
+1.8 Release 1.5
+---------------
+
+Release 1.5 changes one behaviour at the pins: a port that enters SEND_INIT
+or SEEN_INIT sends 0 in bits 95:88 of every LINK_INIT from the first one on
+(interface specification, section 4.5), where release 1.4's first LINK_INIT
+after a restart carried the old credit count. Both levels are laid out
+again. The partition's outline, pins and SRAM place are release 1.0's
+(``make check-r15-pins``), so its LEF pins equal release 1.4's. The
+following table gives the figures that release 1.5 moved.
+
+======================================= =============== =============== ==========================================
+Figure                                  Release 1.4     Release 1.5     Run
+======================================= =============== =============== ==========================================
+partition setup / hold, all modes       +40.4 /         +42.3 /         sign-off of ``smi_port-r15``
+and corners                             +13.2 ps        +16.4 ps
+partition standard-cell area            2,945.7 um2     2,953.0 um2     sign-off of ``smi_port-r15``
+partition wire length                   87,093 um       87,661 um       sign-off of ``smi_port-r15``
+partition power on the workload         6.836 mW        6.829 mW        sign-off of ``smi_port-r15``
+IR drop in the partition                0.45%           0.48%           sign-off of ``smi_port-r15``
+top setup / hold, all modes and corners +45.7 / +3.2 ps +56.7 / +8.7 ps sign-off of ``gipping_smi-r15``
+flat setup at SS / hold at FF           +29.9 / +6.1 ps +43.7 / +9.3 ps ``make r15-checks``
+partition views against flat timing     0.90 / 0.49 ps  1.96 / 1.09 ps  ``make r15-checks``, SS / FF
+cclk insertion / skew at SS             421.8 / 36.1 ps 424.4 / 33.2 ps ``make r15-checks``
+skew schedule, worst group              10.8 ps         11.0 ps         ``make r15-checks``
+top standard-cell area                  11,693.2 um2    11,733.6 um2    sign-off of ``gipping_smi-r15``
+top wire length                         895,798 um      848,249 um      sign-off of ``gipping_smi-r15``
+top hold buffers                        175.9 um2       277.7 um2       ``make r15-checks``
+tile power on the workload              90.232 mW       89.969 mW       sign-off of ``gipping_smi-r15``
+IR drop at the top                      1.14%           1.18%           sign-off of ``gipping_smi-r15``
+======================================= =============== =============== ==========================================
 
 2 Clocks and resets
 ===================
@@ -501,16 +532,14 @@ The chains are plain mux-D chains with no compression, stitched in the layout
 after global placement, and each holds the flops of one clock only, so the
 tester shifts it with that clock and no lockup latch is needed. The design
 plan, section 7.2, limits a chain to 600 flops. The following table gives the
-chains of release 1.1, from the stitch report of the top and the chains
-traced again in the patched partition (``scan_chains.txt`` of the patch
-stage). The patch's 87 new and 4 removed registers all fell in partition
-chains 0 and 1, which held 442 flops each in release 1.0. Partition n uses its own scan bits
-0 to 11, which the top brings to tile bits 12n to 12n + 11.
+chains of release 1.5, as the scan shift check traced them in the routed
+netlists (``make r15-checks``). Partition n uses its own scan bits 0 to 11,
+which the top brings to tile bits 12n to 12n + 11.
 
 =============== ==================== ========= ======= ================================
 Level           Tile bits            Clock     Chains  Flops a chain
 =============== ==================== ========= ======= ================================
-partition n     12n to 12n + 8       cclk      9       502, 465, 442 (six chains), 441
+partition n     12n to 12n + 8       cclk      9       452 (eight chains), 444
 partition n     12n + 9 to 12n + 11  rxclk n   3       404, 404, 402
 top             48 to 78             cclk      31      531 (thirty chains), 510 (bit 78)
 top             79                   hclk      1       101
@@ -520,10 +549,11 @@ Every scan flop has only an inverted output, and each chain is stitched from
 it to the next flop's scan input, so a chain of odd length delivers its bits
 inverted. The RTL ties ``scan_out`` to 0, so test patterns must be generated
 from the layout netlist of the hand-off views, together with the chain order
-that the layout writes to ``build/<level>/scan_chains.txt``. Release 1.2's
-top stitches its chains again after the clock tree, along the leaves of the
-tree, with the same ports, clocks and lengths; its order is in
-``build/r12/gipping_smi/scan_chains.txt``.
+that the layout writes to ``scan_chains.txt`` in the level's folder. Both
+levels of release 1.5 stitch their chains again after the clock tree, along
+the leaves of the tree, and their order is in
+``build/r15/gipping_smi/scan_chains.txt`` and
+``build/r15/smi_port/scan_chains.txt``.
 
 4.3 Shift figures
 -----------------
@@ -562,13 +592,14 @@ that names each missing file, and also when the views or constraints are
 older than the routed layout or any other of their inputs. ``make
 handoff-smi_port`` and ``make handoff-gipping_smi`` build and gather one
 level, and ``make handoff-readback`` reads the folders back (section 5.3).
-``make handoff`` gathers release 1.4's views (manifest ``release 1.4``);
-``make handoff-1.3``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make
-handoff-1.0`` gather the earlier releases' into ``build/handoff_1.3/`` and
-so on. Each earlier release's folder carries that release's own documents
-(these notes, the hold buffers and the skew schedule), taken from the commit
-that holds its release figures (``97bb0f3``, ``fddf21a``, ``3459d78`` and
-``feba352``), and its manifest names that commit.
+``make handoff`` gathers release 1.5's views (manifest ``release 1.5``);
+``make handoff-1.4``, ``make handoff-1.3``, ``make handoff-1.2``, ``make
+handoff-1.1`` and ``make handoff-1.0`` gather the earlier releases' into
+``build/handoff_1.4/`` and so on. Each earlier release's folder carries that
+release's own documents (these notes, the hold buffers and the skew
+schedule), taken from the commit that holds its release figures
+(``811cd3e``, ``97bb0f3``, ``fddf21a``, ``3459d78`` and ``feba352``), and
+its manifest names that commit.
 
 5.1 Files
 ---------
@@ -763,24 +794,25 @@ electromigration and the drop of the chip's own grid were not analysed.
 6.3 Power
 ---------
 
-Sign-off puts the power of release 1.4's top on the testbench's workload run
-at TT at 90.232 mW (``power_mw``). The activity comes from a simulation
+Sign-off puts the power of release 1.5's top on the testbench's workload run
+at TT at 89.969 mW (``power_mw``). The activity comes from a simulation
 without cell delays, so glitch power is left out. The following table gives
 its parts, from sign-off's instance tables of the top and the partition.
 
-=============================================== =========== =========== ===========
-Part of ``power_mw``                            Release 1.2 Release 1.3 Release 1.4
-=============================================== =========== =========== ===========
-top's own standard cells (Liberty, workload)    10.875 mW   10.277 mW   10.126 mW
-16 counter SRAMs, Liberty power on the workload 42.446 mW   4.760 mW    4.760 mW
-16 counter SRAMs, fixed allowance (3.0 mW each) 48.000 mW   48.000 mW   48.000 mW
-4 partitions, each at its own sign-off figure   36.560 mW   36.560 mW   27.345 mW
-sum                                             137.881 mW  99.597 mW   90.232 mW
-=============================================== =========== =========== ===========
+=============================================== =========== =========== =========== ===========
+Part of ``power_mw``                            Release 1.2 Release 1.3 Release 1.4 Release 1.5
+=============================================== =========== =========== =========== ===========
+top's own standard cells (Liberty, workload)    10.875 mW   10.277 mW   10.126 mW   9.893 mW
+16 counter SRAMs, Liberty power on the workload 42.446 mW   4.760 mW    4.760 mW    4.760 mW
+16 counter SRAMs, fixed allowance (3.0 mW each) 48.000 mW   48.000 mW   48.000 mW   48.000 mW
+4 partitions, each at its own sign-off figure   36.560 mW   36.560 mW   27.345 mW   27.315 mW
+sum                                             137.881 mW  99.597 mW   90.232 mW   89.969 mW
+=============================================== =========== =========== =========== ===========
 
-Each partition's own figure is its standard cells (4.417 mW in release 1.4,
-4.482 mW before), its replay SRAM's Liberty power on the workload (0.419
-mW, 2.658 mW before) and the replay SRAM's fixed allowance (2.0 mW).
+Each partition's own figure is its standard cells (4.409 mW in release 1.5,
+4.417 mW in release 1.4 and 4.482 mW before), its replay SRAM's Liberty
+power on the workload (0.419 mW from release 1.4 on, 2.658 mW before) and
+the replay SRAM's fixed allowance (2.0 mW).
 
 The fixed allowance is the locked sign-off limit ``power.macro_mw``, which
 sign-off adds to each macro's Liberty power, in ``power_mw`` and in the
@@ -848,10 +880,17 @@ offset, SS                          (limit 20 ps)
 release 1.4: power of one replay    0.42 mW               sign-off of ``smi_port-r14``
 SRAM at TT, gated clock
 release 1.4: top power at TT        90.2 mW               sign-off of ``gipping_smi-r14``
+release 1.5: top hold slack at FF   +8.7 ps               sign-off of ``gipping_smi-r15``
+release 1.5: replay SRAM clock      -3.1 ps at most       ``make r15-checks``
+offset, SS                          (limit 20 ps)
+release 1.5: counter SRAM clock     +7.9 ps at most       ``make r15-checks``
+offset, SS                          (limit 20 ps)
+release 1.5: top power at TT        90.0 mW               sign-off of ``gipping_smi-r15``
 =================================== ===================== ====================================
 
-The top's worst hold path runs from ``u_bank1.u_rmw.sram_wdata[42]`` into
-the write data of ``u_bank1.u_rmw.u_sram0``. The clock offsets are taken
+In release 1.5 the top's worst hold path at FF runs from
+``u_bank2.u_rmw.result_value[48]`` to ``u_bank2.u_rmw.sram_wdata[54]``
+(+8.7 ps, sign-off of ``gipping_smi-r15``). The clock offsets are taken
 against the mean arrival of the CCLK registers of the flat tile, as the
 Gipping-SMI skew schedule, section 3.3, gives them.
 
@@ -872,6 +911,11 @@ history.
 =============================================== ================================================
 Run                                             Result
 =============================================== ================================================
+sign-off of ``smi_port-r15``, release 1.5       SIGNOFF PASS, 28 checks
+sign-off of ``gipping_smi-r15``, release 1.5    SIGNOFF PASS, 29 checks
+``make r15-checks``, release 1.5                every check passes (flat +43.7 ps at SS, +9.3 ps
+                                                at FF); the release goals on the top's
+                                                hold-buffer area and own cells' power fail
 sign-off of ``smi_port-eco``                    SIGNOFF PASS, 29 checks
 sign-off of ``gipping_smi-r13``, release 1.3    SIGNOFF PASS, 29 checks
 ``make r13-checks``, release 1.3                every check and release goal passes (flat
@@ -905,8 +949,11 @@ them.
   with the estimate, and release 1.3 places 63,905 instances at the top and
   15,943 in each partition. Most of the cells that layout adds are buffers
   on the long crossbar wires.
-- Release 1.3's SRAM power rests on the ``fakeram_256x64`` Liberty (section
-  6.3), and the partitions' replay SRAMs are not gated.
+- The SRAM power from release 1.3 on rests on the ``fakeram_256x64`` and
+  ``fakeram7_128x64`` Liberty (section 6.3).
+- Release 1.5's top misses two release goals that sign-off does not judge:
+  its hold buffers take 277.7 um2 against 200 um2, and its own cells draw
+  9.893 mW against 9.86 mW (Gipping-SMI release 1.5 record, section 3).
 - A request that waits for one counter is served by its bank within 35
   cycles with five requesters (interface specification, section 5.3), where
   the plan had six cycles.

@@ -191,34 +191,33 @@ that tap (design plan, section 13.8).
 ------------------
 
 The following table gives the routed offsets of the candidates at SS, flat,
-on release 1.4's layouts, from ``make r14-checks``, with the tile's CCLK
+on release 1.5's layouts, from ``make r15-checks``, with the tile's CCLK
 figures from ``check-clocks`` beside them. With no offset scheduled, the
-skew over the tile is the skew with the offsets removed. Release 1.4's goal
-is a match within 14 ps in every group, and a CCLK skew of at most 36.8 ps.
+skew over the tile is the skew with the offsets removed. The goal of
+releases 1.4 and 1.5 is a match within 14 ps in every group, and a CCLK
+skew of at most 36.8 ps.
 
 =============================== =========== ============= ============= ==============
-Group                           Scheduled   Release 1.3   Release 1.4   Limit
+Group                           Scheduled   Release 1.4   Release 1.5   Limit
 =============================== =========== ============= ============= ==============
-top SRAM clock pins (16)        0 ps        -12.8 ps      +8.3 ps       within 20 ps
-partition SRAM clock pins (4)   0 ps        +12.2 ps      -10.8 ps      within 20 ps
-``result_value``                0 ps        -10.7 ps      +9.8 ps       within 20 ps
-``result_uncorrectable``        0 ps        +8.8 ps       +8.7 ps       within 20 ps
-``result_status``               0 ps        +8.4 ps       +9.7 ps       within 20 ps
-``s4_forward``                  0 ps        -7.2 ps       +6.6 ps       within 20 ps
-``s4_value``                    0 ps        -7.7 ps       -7.6 ps       within 20 ps
-``s4_addend``                   0 ps        -7.7 ps       -7.3 ps       within 20 ps
-``s4_status``                   0 ps        -7.6 ps       -7.4 ps       within 20 ps
-CCLK skew over the tile         --          47.5 ps       36.1 ps       100 ps
-CCLK insertion                  --          413.2 ps      421.8 ps      600 ps
+top SRAM clock pins (16)        0 ps        +8.3 ps       +7.9 ps       within 20 ps
+partition SRAM clock pins (4)   0 ps        -10.8 ps      -3.1 ps       within 20 ps
+``result_value``                0 ps        +9.8 ps       +10.4 ps      within 20 ps
+``result_uncorrectable``        0 ps        +8.7 ps       +10.2 ps      within 20 ps
+``result_status``               0 ps        +9.7 ps       +10.2 ps      within 20 ps
+``s4_forward``                  0 ps        +6.6 ps       +10.6 ps      within 20 ps
+``s4_value``                    0 ps        -7.6 ps       +11.0 ps      within 20 ps
+``s4_addend``                   0 ps        -7.3 ps       +11.0 ps      within 20 ps
+``s4_status``                   0 ps        -7.4 ps       +10.2 ps      within 20 ps
+CCLK skew over the tile         --          36.1 ps       33.2 ps       100 ps
+CCLK insertion                  --          421.8 ps      424.4 ps      600 ps
 =============================== =========== ============= ============= ==============
 
-The worst top SRAM pin is ``u_bank6.u_rmw.u_sram1`` and the worst replay
-SRAM pin that of ``u_port3``, whose partition pin the trunk reaches
-earliest of the four (267.6 ps against 271.3 to 275.5 ps). The routed
-balance took the delay buffer ahead of tap 4_0 out, 10.1 ps late on the flat
-SS timing; every other tap's registers lay within 7.9 ps of the tile's mean
-(403.9 ps). The tile's CCLK skew was 36.8 ps in release 1.1, 49.5 ps in
-release 1.2 and 47.5 ps in release 1.3.
+The worst top SRAM pin is ``u_bank5.u_rmw.u_sram0`` and the worst replay
+SRAM pin that of ``u_port0``. The routed balance took the delay buffer
+ahead of tap 4_0 out, 10.2 ps late on the flat SS timing. The tile's mean
+CCLK arrival is 407.9 ps. The tile's CCLK skew was 36.8 ps in release 1.1,
+49.5 ps in release 1.2, 47.5 ps in release 1.3 and 36.1 ps in release 1.4.
 
 4 Check
 =======

@@ -57,6 +57,15 @@ No. Level        RTL             Stage      Setup WNS Setup TNS  Hold    Overflo
 30  smi_port     release 1.4, P7 sign-off   +40.4 ps  0          +13.2   0        0     2,945.7 um2  release_1.4_layout.rst
 31  gipping_smi  release 1.4, T3 routed     --        --         --      0        0     12,094.4 um2 release_1.4_layout.rst
 32  gipping_smi  release 1.4, T4 sign-off   +45.7 ps  0          +3.2 ps 0        0     11,693.2 um2 release_1.4_layout.rst
+33  smi_port     release 1.5, Q1 sign-off   +41.2 ps  0          +8.7 ps --       --    --           release_1.5_layout.rst
+                                 (timing)
+34  smi_port     release 1.5, Q2 sign-off   +42.3 ps  0          +16.4   0        0     2,953.0 um2  release_1.5_layout.rst
+                                                                 ps
+35  gipping_smi  release 1.5, T0 routed     -30.4 ps  -30.4 ps   -15.4   0        0     --           release_1.5_layout.rst
+                                                                 ps
+36  gipping_smi  release 1.5, T1 routed     +43.6 ps  0          +10.6   0        0     11,893 um2   release_1.5_layout.rst
+                                                                 ps
+37  gipping_smi  release 1.5, T2 sign-off   +56.7 ps  0          +8.7 ps 0        0     11,733.6 um2 release_1.5_layout.rst
 === ============ =============== ========== ========= ========== ======= ======== ===== ============ ===================================
 
 Runs 15 and 16 give the layout tool's own final timing; from run 17 on the
@@ -158,15 +167,30 @@ on a clean checkout of       gipping_smi-r14 SIGNOFF OPEN (28 passed,
 74011b1                      goals open), record 105 of 105, r14-checks
                              passed, goal check failed on own-cell power,
                              114 minutes
+Restart run on release 1.5's fails on 4 of 8 restarts, each on the first  release_1.5_layout.rst
+RTL without the fix          LINK_INIT's credit count (47 or 49)
+Partition sign-off of        SIGNOFF PASS, 28 checks (--record)           release_1.5_layout.rst
+release 1.5 (Q2, working
+tree)
+Top sign-off of release 1.5  SIGNOFF PASS, 29 checks, every goal met      release_1.5_layout.rst
+(T2, working tree)           (--record); r15-checks goals fail on the
+                             hold-buffer area and own-cell power
 ============================ ============================================ ==============================
 
 3 Open
 ======
 
 The following items are open. The project's own misses also stand in
-``signoff/pending``, which holds six rows: ``bench_lane_payload``, release
-1.2's power goal, and release 1.4's missed goals of the top (hold at FF,
-wire, power and the top's own cells' power).
+``signoff/pending``, which holds seven rows: ``bench_lane_payload``, release
+1.2's power goal, release 1.4's missed sign-off goals of the top (hold at
+FF, wire and power), and release 1.5's missed goals of the project's
+checks (the top's hold-buffer area and own cells' power).
+
+- Release 1.5's top misses two release goals that sign-off does not judge
+  (release 1.5 record, section 3): its hold buffers take 277.7 um2 against
+  200 um2, and its own cells draw 9.893 mW against 9.86 mW. Its last stage
+  mends hold on the extracted wires, where release 1.4's mended on
+  estimates. Two hold margins were run, and one layout was signed off.
 
 - Release 1.4's top misses four goals (release 1.4 record, sections 3 and
   9): hold at FF +3.2 ps against +7 ps, wire 895,798 um against 870,000 um,
