@@ -198,3 +198,18 @@ r15-test-link-restart: $(R15_UNFIXED)/done
 	grep -qE "$(R15_RESTART_FAULT)" $(R15_UNFIXED)/run.log || \
 	    { echo "case link_restart: no line reports the LINK_INIT credit field"; exit 1; }
 	@echo "case link_restart: failed as expected without the credit fix"
+
+# The init command assertion's failing case on release 1.5's sources: the
+# command register raised in the cycle that loads a bank request
+R15_INIT_CASE := $(R15_BENCH_OUT)/init_command
+
+.PHONY: r15-test-init-command
+r15-test-init-command: $(R15_SRC)/done
+	@rm -rf $(R15_INIT_CASE)/src && mkdir -p $(R15_INIT_CASE)/src && cp -r $(R15_SRC)/rtl $(R15_SRC)/tb $(R15_INIT_CASE)/src/
+	@python3 tests/cases/init_command/raise_at_load.py $(R15_SRC)/rtl/core_regs.v $(R15_INIT_CASE)/src/rtl/core_regs.v
+	$(call r15_bench_build,$(R15_INIT_CASE)/src,$(R15_INIT_CASE))
+	@$(R15_INIT_CASE)/verilator/V$(BENCH_TOP) +test=registers +period_ns=$(BENCH_PERIOD) > $(R15_INIT_CASE)/run.log 2>&1; \
+	while read -r pattern; do \
+	    grep -qF -e "$$pattern" $(R15_INIT_CASE)/run.log || { echo "case init_command: no line has '$$pattern'"; exit 1; }; \
+	done < tests/cases/init_command/expected.txt
+	@echo "case init_command: failed as expected on the patched core_regs"

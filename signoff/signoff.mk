@@ -104,7 +104,7 @@ ci:
 	-$(MAKE) --no-print-directory ci-early
 	-$(MAKE) --no-print-directory ci-floorplan
 	-scripts/ci_step.sh init-command-case $(MAKE) --no-print-directory test-init-command
-	-scripts/ci_step.sh eco-init-command-case $(MAKE) --no-print-directory eco-test-init-command
+	-scripts/ci_step.sh r15-init-command-case $(MAKE) --no-print-directory r15-test-init-command
 	-scripts/ci_step.sh link-restart-case $(MAKE) --no-print-directory r15-test-link-restart
 	-scripts/ci_step.sh lane-search $(MAKE) --no-print-directory r15-bench-lane-search
 	@scripts/ci_summary.sh $(CI_OUT)/steps.txt
