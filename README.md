@@ -98,7 +98,7 @@ platform under `$FLOW_HOME`.
 | `make handoff-readback` | each hand-off folder read back per corner |
 | `make r15-checks`, `make r14-checks`, `make r13-checks`, `make r12-checks`, `make eco-checks`, `make checks` | the project's own checks and release goals on release 1.5's, 1.4's, 1.3's, 1.2's, 1.1's or 1.0's layouts; `make check-r15-pins` and `make check-r14-pins` compare a release's partition pins with release 1.0's; `make r15-check-floorplan` and `make r15-check-floorplan-routed` hold release 1.5's placed and routed partition to the floorplan and scan targets |
 | `make r13-gate-timing` | worst hold at FF and setup at SS into release 1.3's SRAM clock gates and SRAM pins |
-| `make test-checks`, `make test-scan-leaves`, `make test-check-goals`, `make test-check-r15-pins`, `make test-check-r14-pins`, `make r15-test-check-floorplan`, `make r15-test-link-restart`, `make test-own-cell-power`, `make test-init-command`, `make eco-test-init-command` | the failing case of each check |
+| `make test-checks`, `make test-scan-leaves`, `make test-check-goals`, `make test-check-r15-pins`, `make test-check-r14-pins`, `make r15-test-check-floorplan`, `make r15-test-link-restart`, `make test-own-cell-power`, `make test-init-command`, `make eco-test-init-command`, `make r15-test-init-command` | the failing case of each check |
 | `make r15-runs-pictures`, `make r14-runs-pictures`, `make r13-runs-pictures`, `make r12-runs-pictures`, `make eco-runs-pictures`, `make runs-pictures` | the layout pictures under `runs/` |
 
 `build/` holds every result and is never committed.
