@@ -176,6 +176,34 @@ found every chain on one clock, at most 452 flops, none ending on a
 synchronizer's first stage and every scan flop chained, and the keep-outs,
 SRAM orientation, pin sides and layers as planned.
 
+5.1 Release run
+---------------
+
+``make signoff`` on a clean checkout of ``7204615`` with an empty build
+folder took 61 minutes. It gave SIGNOFF PASS at ``smi_port-r15`` (28 checks,
+record 104 of 104) and at ``gipping_smi-r15`` (29 checks, record 105 of
+105), with both levels' final DEF, GDS, netlist and fast partition view
+equal to the working tree's byte for byte. Every check of ``make
+r15-checks`` passed, and its goal check failed on the two goals above. The
+lock check was not applicable there, since the clone has no locked limits
+beside it; in the working tree it passed. These lines are from its log:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 66 s
+   PASS  record       104 of 104 items passed, 0 s
+   SIGNOFF PASS smi_port-r15: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  slack        36 of 36 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 2037 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       105 of 105 items passed, 0 s
+   SIGNOFF PASS gipping_smi-r15: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FAIL  hold_buffer_area_um2_gipping_smi 277.75, at most 200 (release 1.4 goal)
+   FAIL  own_cell_power_mw_gipping_smi 9.893, at most 9.86 (release 1.4 goal, the plan's estimate, from the top sign-off's instance table) The
+build did not lay out release 1.1's patched partition: its folder held only
+the patched sources. A fresh clone of ``a72ad60`` passed CI with an empty
+HOME (12 steps, 792 s).
+
 6 Not done
 ==========
 

@@ -175,6 +175,11 @@ tree)
 Top sign-off of release 1.5  SIGNOFF PASS, 29 checks, every goal met      release_1.5_layout.rst
 (T2, working tree)           (--record); r15-checks goals fail on the
                              hold-buffer area and own-cell power
+Release 1.5, make signoff    SIGNOFF PASS at both levels (28 and 29       release_1.5_layout.rst
+on a clean checkout of       checks), record 104 and 105 of 104 and 105,
+7204615                      r15-checks passed, goal check failed on the
+                             hold-buffer area and own-cell power, 61
+                             minutes
 ============================ ============================================ ==============================
 
 3 Open

@@ -25,12 +25,17 @@ last stage that reads its extraction back into the timer before it mends.
 The design is in [doc/plan.rst](doc/plan.rst) section 14 and the runs in
 [runs/release_1.5_layout.rst](runs/release_1.5_layout.rst).
 
-Both levels sign off: SIGNOFF PASS at `smi_port-r15` (28 checks) and at
-`gipping_smi-r15` (29 checks), every sign-off goal met, on the working
-tree's layouts of `7204615`'s scripts. `make r15-checks` passes every
-project check; its goal check fails on two release goals that sign-off does
-not judge, the top's hold-buffer area and its own cells' power, which stand
-in `signoff/pending`. The figures below are those runs'.
+Both levels sign off. `make signoff` on a clean checkout of `7204615` with
+an empty build folder (61 minutes on 2026-12-22) gave SIGNOFF PASS at
+`smi_port-r15` (28 checks, record 104 of 104) and at `gipping_smi-r15` (29
+checks, record 105 of 105), every sign-off goal met, and its layouts equal
+the working tree's byte for byte. `make r15-checks` there passed every
+project check; its goal check failed on two release goals that sign-off
+does not judge, the top's hold-buffer area and its own cells' power, which
+stand in `signoff/pending`, so the target ends with an error. A fresh clone
+of `a72ad60` with an empty HOME passes CI (`ci: 12 passed, 0 failed`, 13
+minutes). The figures below are those of the working tree's sign-offs with
+`--record` and of `make r15-checks`, which the clean run repeated.
 
 | Target | Limit or goal | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
