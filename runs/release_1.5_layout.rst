@@ -199,9 +199,10 @@ beside it; in the working tree it passed. These lines are from its log:
    PASS  record       105 of 105 items passed, 0 s
    SIGNOFF PASS gipping_smi-r15: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    FAIL  hold_buffer_area_um2_gipping_smi 277.75, at most 200 (release 1.4 goal)
-   FAIL  own_cell_power_mw_gipping_smi 9.893, at most 9.86 (release 1.4 goal, the plan's estimate, from the top sign-off's instance table) The
-build did not lay out release 1.1's patched partition: its folder held only
-the patched sources. A fresh clone of ``a72ad60`` passed CI with an empty
+   FAIL  own_cell_power_mw_gipping_smi 9.893, at most 9.86 (release 1.4 goal, the plan's estimate, from the top sign-off's instance table)
+
+The build did not lay out release 1.1's patched partition: its folder held
+only the patched sources. A fresh clone of ``a72ad60`` passed CI with an empty
 HOME (12 steps, 792 s).
 
 6 Not done
