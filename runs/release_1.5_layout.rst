@@ -202,7 +202,12 @@ beside it; in the working tree it passed. These lines are from its log:
    FAIL  own_cell_power_mw_gipping_smi 9.893, at most 9.86 (release 1.4 goal, the plan's estimate, from the top sign-off's instance table)
 
 The build did not lay out release 1.1's patched partition: its folder held
-only the patched sources. A fresh clone of ``a72ad60`` passed CI with an empty
+only the patched sources. The flow changes of release 1.5 touch scripts
+that the earlier releases share (the top's last stage and sink balance, the
+partition's finish), with the new steps off unless a release sets them.
+With ``64eccd1``'s scripts, ``make r14`` in the working tree redid release
+1.4's partition finish and its top from the tree stage on, and gave the same
+final DEF and GDS byte for byte; release 1.0's partition finish did too. A fresh clone of ``a72ad60`` passed CI with an empty
 HOME (12 steps, 792 s).
 
 6 Not done

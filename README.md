@@ -77,7 +77,11 @@ The scripts and patches of releases 1.0 to 1.4 stay in the tree and out of
 release 1.5's build and CI: the release 1.1 patch of the routed partition
 (`flow/eco/`), the release 1.2 and 1.3 tops and release 1.4's partition and
 top. Releases 1.0 to 1.3 rebuild byte for byte from a clean clone of
-`eba23ce`, and release 1.4 from one of `74011b1`.
+`eba23ce`, and release 1.4 from one of `74011b1`. With `64eccd1`'s scripts,
+whose last stage, sink balance and partition finish release 1.5 changed,
+`make r14` redid release 1.4's partition finish and its top from the tree
+stage on, and gave the same final DEF and GDS byte for byte, as release
+1.0's partition finish did.
 
 ## Use
 
